@@ -1,0 +1,41 @@
+{
+ "top": "rob_slice",
+ "files": [
+  "rtl/rob_pkg.sv",
+  "rtl/rob_sync.sv",
+  "rtl/rob_reset_sync.sv",
+  "rtl/rob_clock_gate.sv",
+  "rtl/rob_sram_512x32.sv",
+  "rtl/rob_sram_512x16.sv",
+  "rtl/rob_slice.sv",
+  "rtl/rob_top.sv"
+ ],
+ "inc": [],
+ "clocks": [
+  {
+   "port": "clk",
+   "period_ns": 8.47,
+   "target_ns": 8.47
+  }
+ ],
+ "reset": {
+  "port": "rst_n",
+  "active": "low",
+  "sync": false
+ },
+ "more_resets": [],
+ "bench": null,
+ "spec": "doc/interface.rst",
+ "model": "model/reference.py",
+ "macros": [
+  "RM_IHPSG13_2P_512x32_c2_bm_bist",
+  "RM_IHPSG13_2P_512x16_c2_bm_bist"
+ ],
+ "platform": "ihp-sg13g2",
+ "flow": null,
+ "goal": null,
+ "lineage": {
+  "kind": "own",
+  "documents": []
+ }
+}
