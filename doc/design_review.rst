@@ -1,0 +1,211 @@
+===============
+Design review
+===============
+
+Before design work started, the plan was read by reviewers who had no part in
+writing it and had only the requirements and the plan in hand. They worked
+concrete cases through it, recomputed its budgets and reported the faults they
+could show, which are DR1 to DR10 below. A second reading of the plan against the
+interface specification found DR11 to DR15. Every fault has been fixed in the
+plan and the interface specification. Runs named ``test=...`` are runs of the
+top-level testbench, and the message and pipeline models are the protocol
+models of the plan. A row is marked covered once its test exists and passes.
+Later changes of the architecture are reviewed the same way and add rows here.
+
+A fault is rated high when it loses or corrupts data, leaks a slot or hangs the
+block in ordinary traffic, and medium when it needs a narrower case or misses a
+target.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 7 28 28 24 8
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+     - Status
+   * - DR1
+     - high
+     - Both lanes complete sectors of different commands in the cycle a release
+       ends. That is two sets and a clear to three scoreboard words with one
+       write port. A lost set stalls its command and leaks the slot, and a lost
+       clear leaves a stale bit for the tag's next use.
+     - A write queue merges sets and clears for one word and drains into port A
+       every cycle and into port B when the scanner is idle. Its depth is
+       bounded by 16 sets and 2 clears and held by an assertion. Scan reads take
+       the bits of queued and in-flight writes and of the check pipeline.
+     - ``test=races`` (both last beats and a release end in one cycle, to three
+       words), the assertion that every accepted sector's bit is set before the
+       pick pointer reaches it, and the pipeline model.
+     - planned
+   * - DR2
+     - high
+     - One long command with every sector present. With only a ready bit and a
+       scan after each release, its next sector is either picked twice or found
+       6 to 7 cycles late, and the same gap comes back at each 16-sector word.
+       That gives 64.4 to 71 cycles a sector.
+     - Pick pointer, head and run for each command, and a fast path at the end
+       of a run. The scanner reads the next word as soon as the run's end enters
+       it. A pick moves the pointer and shortens the run at once, and the next
+       pick reaches the release engine before the current sector ends.
+     - ``test=workload`` with long single-command runs (all present with the
+       head last, in order over two channels, 128 sectors over 8 channels),
+       ``FIGURE sector_cycles`` of 64.0, and the check in every run that each
+       tag and offset leaves once.
+     - planned
+   * - DR3
+     - high
+     - ``cpl_ready`` is held low and one-sector commands come back to back. The
+       merge grants sector 9 while the completion FIFO holds 7, sector 8's push
+       fills it, and sector 9's completion has no entry. Skipping a slice whose
+       final sector cannot be granted would let the other slices take any
+       number of grants.
+     - The completion entry is reserved at grant, so a final sector is granted
+       only while the FIFO's count plus the granted unfinished final sectors is
+       below 8. When that fails the round-robin waits on that slice instead of
+       skipping it.
+     - ``test=completions`` with ``cpl_ready`` low across 20 final sectors and
+       ``host_tready`` high, an assertion that nothing is pushed into a full
+       FIFO, each tag completing once, and ``FIGURE merge_wait_grants`` of at
+       most 3.
+     - planned
+   * - DR4
+     - medium
+     - The head advances in cycle R and the scanner reads the new head's word.
+       Sector h is in the arrival check in R+1 and makes the command ready by
+       the fast path. The older scan result, with bit h clear, then sets ready
+       back to 0 and the command stalls for good.
+     - Scan results only extend a run, and only a pick shortens it. Forwarding
+       covers every write issued between a read and its result, including the
+       check pipeline.
+     - The pipeline model, and ``test=races`` with arrivals in each cycle from
+       R-2 to R+3 around a head advance.
+     - planned
+   * - DR5
+     - medium
+     - The latency path left out the scanner's two selection levels and the
+       output FIFO. It came to 12 cycles rather than 10, which left only 2 for
+       the long paths that the plan itself expects to split.
+     - An idle bypass from the arrival check to the release engine with its
+       slot, and a bypass of the output FIFO while it is empty. The interface
+       specification keeps the register table E0 to E10.
+     - ``test=latency``, with ``FIGURE release_latency_cycles`` for every slice
+       and lane and the head sector arriving last into an idle block, on the RTL
+       and on the netlists.
+     - planned
+   * - DR6
+     - high
+     - At 1,420 x 980 um the slice reaches 53% only with no core margin at all.
+       With the flow's margins and halos it lands at 54% to 57%, and sign-off's
+       ``utilisation_pct``, which counts the macros, reads 75% to 80%.
+     - Utilization is defined as standard-cell area without fill and decap over
+       the core less the macros and their halos, on the routed database. The
+       slice becomes 1,420 x 1,030 um and the top is derived again. The
+       project's script reports both figures, and the ECO's growth separately.
+     - The utilization script, in CI on the placed DEF and in ``make signoff``
+       on the routed database.
+     - planned
+   * - DR7
+     - medium
+     - The slice ports must sit between the macro rows, so the south slices'
+       lanes run beside the north slices' lanes and the passthrough. The spine
+       carries about 930 bits rather than 600, which is 74% of the Metal2 and
+       Metal4 tracks of a 300 um spine.
+     - A spine of 400 um (56% of its tracks) and a top of 3,260 x 2,490 um
+       (1.31:1).
+     - Global route of the top floorplan with the slices' real pins, with no
+       overflow and the spine's Metal2 and Metal4 congestion in the run record.
+     - planned
+   * - DR8
+     - medium
+     - In one cycle the release engine frees a slot and a dropped arrival frees
+       another in the same pool. A single pulse loses a credit for good, and
+       after eight such losses the pool is closed and every command on that
+       lane hangs.
+     - A return counter for each pool, which sends one pulse a cycle.
+     - ``test=races`` with drops timed to the cycle a release ends, and the
+       check at idle that back-end credits plus occupied slots equal 8 in every
+       pool.
+     - planned
+   * - DR9
+     - medium
+     - (a) The same sector on both lanes, ending in one cycle, where each check
+       misses the other. (b) ``ch_last`` missing on beat 63, so the slot never
+       frees and the next sector starts without a credit. (c) ``COMMANDS`` of 32
+       with a tag index of 33, which aliases another row.
+     - (a) The lanes and the arrivals in flight are compared, the first to
+       complete wins and lane 0 wins a tie. (b) The crossbar counts beats and a
+       sector ends at beat 63 (its outcome is settled in DR12). (c) The index
+       is checked against ``COMMANDS`` at the open and at arrival. Every
+       outcome is in the interface specification.
+     - ``test=errors``, the build with ``ROB_COMMANDS`` = 32 driven with tags up
+       to 0xFF, and the duplicates and drops of the message model.
+     - planned
+   * - DR10
+     - medium
+     - (a) In shift mode the register that carries the reset to a slice is a
+       scan flop, so shifting a 0 through it resets the slice chains in the
+       middle of a load, and after shift the scoreboard holds random bits.
+       (b) An APB read of a core register during a core reset hangs on the
+       handshake or returns stale data without an error.
+     - ``test_mode`` bypasses the output of every register that carries a reset,
+       at both levels. After shift both resets and the scoreboard clear are
+       required. Core registers answer with ``pslverr`` during a core reset and
+       until the crossing is idle.
+     - The scan shift simulation through all 21 chains with alternating
+       patterns, and ``test=resets`` with an APB read and write in every
+       ``pclk`` cycle of a minimum-length core reset and in the first cycle
+       after it.
+     - planned
+   * - DR11
+     - high
+     - A tag is reused while a slow duplicate from its previous use is still
+       being received. The duplicate completes after the new open and is taken
+       as the new command's data.
+     - An open marks as stale every slot of its command index that is still
+       being filled. A stale arrival is dropped and its credit returned.
+     - ``test=races`` with an open during a slow duplicate's fill and in the
+       cycle of its check, and a reused tag with a slow copy in the message
+       model.
+     - planned
+   * - DR12
+     - high
+     - A sector with a bad ``ch_last`` is dropped. Its command then never
+       completes, and repeated cases fill the pools with sectors of commands
+       that can never finish.
+     - The sector is accepted with its framing-error flag and released with its
+       error bit set, and the command completes with status bit 1.
+     - ``test=errors`` with ``ch_last`` early and missing, each such command
+       completing with status bit 1.
+     - planned
+   * - DR13
+     - high
+     - A command opened while the slices still clear the scoreboard after reset
+       reads arrival bits left from before the reset.
+     - ``CMD_OPEN`` ends with ``pslverr`` until ``READY``, which includes the
+       end of every slice's clear.
+     - ``test=resets`` with ``CMD_OPEN`` written in every ``pclk`` cycle of the
+       clear.
+     - planned
+   * - DR14
+     - high
+     - The scanner takes an arrival from the check pipeline that the check then
+       drops and extends a run over it. The release engine then finds no slot
+       for that sector.
+     - Only accepted arrivals are forwarded to a scan.
+     - The pipeline model, and ``test=races`` with duplicate and out-of-range
+       arrivals landing at the end of a run.
+     - planned
+   * - DR15
+     - medium
+     - A run stops at a present sector because its word was read before that
+       sector arrived and is not read again. The command stalls for good if no
+       later arrival moves its end.
+     - After every extension, by the fast path or by a scan, the scanner reads
+       the end's word again until the bit at the end is clear. This includes
+       arrivals accepted between a read and its result.
+     - The pipeline model, and ``test=races`` with arrivals in each cycle
+       between a scan read and its result.
+     - planned
