@@ -1,0 +1,86 @@
+include = "signoff/rob_top.limits.toml"
+design = "designs/rob_top.json"
+
+[files]
+synth = "build/rob_top/synth/rob_top.v"
+def = "build/rob_top/final/rob_top.def"
+gds = "build/rob_top/final/rob_top.gds"
+
+# Modes
+[[mode]]
+name = "func"
+sdc = ["constraints/rob_top.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/rob_top.shift.sdc"]
+
+# Port budgets beyond the specification's
+# The scan ports sit on the north edge with the host port and take its budget. While
+# shifting, every port keeps its functional budget against the 40 ns clocks.
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 3.4]
+output_ns = [0.0, 3.4]
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 3.4]
+output_ns = [0.0, 3.4]
+
+# Memories inside the slices
+[[macro]]
+name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_2P_512x16_c2_bm_bist"
+
+# Hardened slice, placed four times
+[[macro]]
+name = "rob_slice"
+lef = "build/rob_slice/final/rob_slice.lef"
+gds = "build/rob_slice/final/rob_slice.gds"
+lib = { slow = "build/rob_slice/final/rob_slice_slow.lib", typical = "build/rob_slice/final/rob_slice_typ.lib", fast = "build/rob_slice/final/rob_slice_fast.lib" }
+
+# Scan
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the four top chains and the APB chain are stitched after global placement, and the RTL ties their scan_out bits low"
+
+# Resets
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "presetn"]
+modes = ["func"]
+reason = "asserted asynchronously and released through a two-flop synchronizer in each domain; either reset also clears both ends of the command queue through its own synchronizers"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "presetn"]
+modes = ["shift"]
+reason = "test_mode bypasses every reset synchronizer and the registered slice resets so that shifting never resets a register; both resets are held inactive while shifting"
+
+# Crossings between clk and pclk
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_cmd_fifo.write_gray", "u_cmd_fifo.read_gray"]
+reason = "Gray-coded pointers of the command queue, one bit changing at a time"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_apb_regs.request", "u_counter_cdc.acknowledge_q", "u_counter_cdc.core_ready"]
+reason = "the counter read's request and acknowledge and the core's ready state are levels held until the other side has seen them"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_cmd_fifo.g_entry*.stored"]
+reason = "a queued command word is written before its write pointer moves and is read on clk only behind the synchronized pointer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb_regs.select", "u_counter_cdc.holding"]
+reason = "the counter select is held on pclk for the whole request, and the held counter word on clk until the next request; each is taken behind the synchronized request or acknowledge"
