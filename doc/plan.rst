@@ -353,36 +353,46 @@ Slice
 
 Utilization in this plan is the area of all standard cells except fill and
 decap, divided by the free core, measured on the routed database. The free core
-is the core less the macros and their halos. The slice is sized for 53% at RTL
-freeze.
+is the core less the macros and the keep-outs around them. The slice is sized
+for 53% at RTL freeze.
 
-About 15,000 cells come to roughly 350,000 um2 after the clock tree and repair
-(an estimate from the synthesis area plus the expected buffers), so the free
-core must be 350,000 / 0.53 = 660,000 um2. The macros take 691,082 um2. A halo
-of 10 um along the inner edges of the two rows and around the scoreboard takes
-about 38,000 um2 (2 x 1,371 x 10 for the rows and about 10,000 for the
-scoreboard). The core is then about 660,000 + 691,082 + 38,000 = 1,389,000 um2.
-Its width is set by a row of two 512x32 macros, 2 x 685.49 = 1,370.98 um, plus
-a little room, so the core is 1,390 x 1,000 um. With a core margin of 15 um the
-slice is 1,420 x 1,030 um. Sign-off's ``utilisation_pct`` counts the macros too
-and divides by the whole core, (350,000 + 691,082) / 1,390,000 = 75%. The
+The cell area is an estimate. About 15,000 cells come to roughly 350,000 um2
+after the clock tree and repair, and at 53% they need 350,000 / 0.53 =
+660,000 um2 of free core. The macros take 691,082 um2 and their keep-outs about
+40,000 um2 more, so the core must hold about 1,391,000 um2. Its width is set by
+a row of two 512x32 macros (2 x 685.49 = 1,370.98 um) with a little room between
+them, which makes the core about 1,390 x 1,000 um. With a core margin of 15 um
+the slice is 1,420 x 1,030 um.
+
+On sites and rows the core comes to 1,389.6 x 997.9 um, or 1,386,700 um2. The
+keep-outs are a 10 um halo along the inner edge of each row
+(2 x 1,389.6 x 10 = 27,800 um2), the 18.6 um gap between the two macros of a
+row, which is too narrow to route out of (2 x 18.6 x 219.8 = 8,200 um2), and a
+10 um halo around the scoreboard (8,600 um2). That leaves
+1,386,700 - 691,100 - 44,600 = 651,000 um2 of free core. The 350,000 um2
+estimate would give 53.8% there, so the slice stays at 53% only while its cells
+stay below about 345,000 um2. Sign-off's ``utilisation_pct`` counts the macros
+too and divides by the whole core, (350,000 + 691,082) / 1,386,700 = 75%. The
 project's own script reports both figures.
 
 Bank 1 forms a row along the north edge of the slice, placed R0 with its pins
 facing south. Bank 0 forms a row along the south edge, placed MX with its pins
-facing north. The logic lies in the band between the rows, which is
-1,000 - 2 x 219.77 = 560 um high. The scoreboard sits at the outer end of that
-band, placed R0 with its pins facing south, with the command table and the
-scanner around it. No macro is rotated, because a rotated macro would turn its
-Metal4 supply stripes parallel to the Metal5 straps that must cross them.
+facing north. Each row fills the width of the core, with one macro flush with
+each side. The logic lies in the band between the rows, which is
+997.9 - 2 x 219.77 = 558 um high. The scoreboard sits at the outer (west) end of
+that band, centred between the rows and turned R90 so that its pin edge faces
+east into the logic. The command table and the scanner lie around it. Turned,
+its Metal4 supply stripes run east to west, parallel to the Metal5 straps, so it
+takes its supply from the TopMetal1 straps directly (see Power).
 
 The ports sit on the spine-side edge (east in the slice's own view) between the
-two rows, because the rows leave only about 25 um beside them. The lane inputs
-and the write port lie near that edge and the release engine in the middle of
-the band. The slice has 319 signal ports (196 lane inputs, 90 on the output
-stream, 15 on the command port, 2 for credits, 4 status, 8 scan and 4 clock,
-reset and test). On the 560 um of edge between the rows there are
-560 / 0.42 = 1,333 Metal3 tracks, so the ports use about a quarter of them.
+two rows, because the rows leave only the 15 um core margin beside them. The
+lane inputs and the write port lie near that edge and the release engine in the
+middle of the band. The slice has 319 signal ports (196 lane inputs, 90 on the
+output stream, 15 on the command port, 2 for credits, 4 status, 8 scan and 4
+clock, reset and test). At three Metal3 tracks a pin (1.26 um) they take
+402 um of the 558 um of edge between the rows.
+
 
 Top
 ---
@@ -459,10 +469,14 @@ Power
      - Standard-cell rails.
    * - slice
      - Metal5
-     - Horizontal straps, crossing the SRAMs' Metal4 supply stripes.
+     - Horizontal straps over the bank macros, crossing their upright Metal4
+       supply stripes.
    * - slice
      - TopMetal1
-     - Vertical straps, which are the slice's supply pins.
+     - Vertical straps, which are the slice's supply pins. Over the turned
+       scoreboard they cross its Metal4 stripes directly. They are offset so
+       that a VDD strap lands on its periphery supply (``VDD!``), which covers
+       only the 47 um next to its pin edge.
    * - top
      - Metal1
      - Rails of the top's own cells.
