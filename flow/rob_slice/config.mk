@@ -1,0 +1,62 @@
+# rob_slice layout settings
+export DESIGN_NAME = rob_slice
+export DESIGN_NICKNAME = rob_slice
+export PLATFORM = ihp-sg13g2
+
+SLICE_FLOW_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+SLICE_SCRIPTS := $(SLICE_FLOW_DIR)/scripts
+PDK_ROOT ?= /opt/pdk
+SRAM_DIR := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+SRAM_BANK := RM_IHPSG13_2P_512x32_c2_bm_bist
+SRAM_SCOREBOARD := RM_IHPSG13_2P_512x16_c2_bm_bist
+
+# Netlist and constraints
+export SYNTH_NETLIST_FILES ?= $(SLICE_NETLIST)
+export SDC_FILE ?= $(SLICE_SDC)
+
+# Views at both corners, SRAMs included
+export CORNERS = slow fast
+export ADDITIONAL_LEFS = $(SRAM_DIR)/lef/$(SRAM_BANK).lef \
+                         $(SRAM_DIR)/lef/$(SRAM_SCOREBOARD).lef
+export ADDITIONAL_SLOW_LIBS = $(SRAM_DIR)/lib/$(SRAM_BANK)_slow_1p08V_125C.lib \
+                              $(SRAM_DIR)/lib/$(SRAM_SCOREBOARD)_slow_1p08V_125C.lib
+export ADDITIONAL_FAST_LIBS = $(SRAM_DIR)/lib/$(SRAM_BANK)_fast_1p32V_m55C.lib \
+                              $(SRAM_DIR)/lib/$(SRAM_SCOREBOARD)_fast_1p32V_m55C.lib
+export ADDITIONAL_TYP_LIBS = $(SRAM_DIR)/lib/$(SRAM_BANK)_typ_1p20V_25C.lib \
+                             $(SRAM_DIR)/lib/$(SRAM_SCOREBOARD)_typ_1p20V_25C.lib
+export ADDITIONAL_GDS = $(SRAM_DIR)/gds/$(SRAM_BANK).gds \
+                        $(SRAM_DIR)/gds/$(SRAM_SCOREBOARD).gds
+
+# Floorplan
+# The two bank rows are 685.49 um macros side by side (1,370.98 um), which with a
+# 15 um margin each side sets the width. The height holds two rows of 219.77 um and
+# 558 um of logic between them. Core: 2,895 sites of 0.48 um by 264 rows of 3.78 um.
+export DIE_AREA = 0 0 1420 1030
+export CORE_AREA = 15.36 15.12 1404.96 1013.04
+export MAKE_TRACKS = $(SLICE_SCRIPTS)/tracks.tcl
+export FASTROUTE_TCL = $(SLICE_SCRIPTS)/fastroute.tcl
+export POST_FLOORPLAN_TCL = $(SLICE_SCRIPTS)/scan_swap.tcl
+
+# Macros and pins
+export MACRO_PLACEMENT_TCL = $(SLICE_SCRIPTS)/macros.tcl
+export POST_MACRO_PLACE_TCL = $(SLICE_SCRIPTS)/pins.tcl
+export SLICE_BANK0_MACROS = *bank0*
+export SLICE_BANK1_MACROS = *bank1*
+export SLICE_MACRO_HALO = 10
+export MACRO_PLACE_HALO = $(SLICE_MACRO_HALO) $(SLICE_MACRO_HALO)
+export SLICE_PIN_LAYER = Metal3
+
+# Power grid
+export PDN_TCL = $(SLICE_SCRIPTS)/pdn.tcl
+
+# Placement
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(SLICE_SCRIPTS)/scan_stitch.tcl
+export SLICE_SCAN_CHAINS = 4
+export SLICE_SCAN_SYNC_FIRST = *stage1*
+export PLACE_DENSITY = 0.62
+export TNS_END_PERCENT = 100
+export HOLD_SLACK_MARGIN = 0.1
+
+# Routing
+export MIN_ROUTING_LAYER = Metal2
+export MAX_ROUTING_LAYER = Metal5

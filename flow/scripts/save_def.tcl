@@ -1,0 +1,3 @@
+# Stage database as DEF
+read_db $::env(STAGE_DB)
+write_def $::env(STAGE_DEF)
