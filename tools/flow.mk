@@ -1,0 +1,49 @@
+# Slice layout through the stock flow, run by laypnr
+
+FLOW_HOME ?= /opt/orfs/flow
+ROUTER ?= /usr/local/bin/laypnr
+SLICE_NETLIST ?= $(BUILD)/rob_slice/synth/rob_slice.v
+SLICE_SDC ?= constraints/rob_slice.sdc
+SLICE_WORK ?= $(BUILD)/rob_slice/flow
+SLICE_RESULTS = $(abspath $(SLICE_WORK))/results/ihp-sg13g2/rob_slice/base
+
+# The netlist and constraints are copied in by hand, and make is told that they are
+# old, so that it never starts synthesis of its own. A new copy drops the stage
+# databases behind it.
+SLICE_MAKE = env HOME=$${HOME:-/tmp} $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(abspath flow/rob_slice/config.mk) \
+  WORK_HOME=$(abspath $(SLICE_WORK)) \
+  OPENROAD_EXE=$(ROUTER) \
+  NUM_CORES=$(THREADS) \
+  SLICE_NETLIST=$(abspath $(SLICE_NETLIST)) \
+  SLICE_SDC=$(abspath $(SLICE_SDC)) \
+  -o $(SLICE_RESULTS)/1_2_yosys.v -o $(SLICE_RESULTS)/1_2_yosys.sdc
+
+SLICE_SAVE_DEF = STAGE_DB=$(SLICE_RESULTS)/$(1).odb STAGE_DEF=$(SLICE_RESULTS)/$(1).def \
+  $(ROUTER) -exit -no_init -threads $(THREADS) flow/scripts/save_def.tcl > $(SLICE_RESULTS)/$(1).def.log
+
+$(SLICE_RESULTS)/1_2_yosys.v: $(SLICE_NETLIST)
+	mkdir -p $(@D)
+	cp $< $@
+	rm -f $(SLICE_RESULTS)/1_synth.odb $(SLICE_RESULTS)/1_synth.sdc
+
+$(SLICE_RESULTS)/1_2_yosys.sdc: $(SLICE_SDC)
+	mkdir -p $(@D)
+	cp $< $@
+	rm -f $(SLICE_RESULTS)/1_synth.odb $(SLICE_RESULTS)/1_synth.sdc
+
+.PHONY: floorplan-slice place-slice check-floorplan-slice clean-slice
+floorplan-slice: $(SLICE_RESULTS)/1_2_yosys.v $(SLICE_RESULTS)/1_2_yosys.sdc ## slice floorplan, macros, pins and power grid
+	$(SLICE_MAKE) floorplan
+	$(call SLICE_SAVE_DEF,2_floorplan)
+
+place-slice: floorplan-slice ## slice global and detailed placement with scan chains
+	$(SLICE_MAKE) place
+	$(call SLICE_SAVE_DEF,3_place)
+
+check-floorplan-slice: ## hold the placed slice to its floorplan and scan targets
+	python3 scripts/check_floorplan.py --def $(SLICE_RESULTS)/3_place.def \
+	  --config flow/rob_slice/config.mk --lef $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef
+
+clean-slice:
+	rm -rf $(SLICE_WORK)
