@@ -501,9 +501,10 @@ by ``rst_n``.
    * - 0x004
      - ``STATUS``
      - RO
-     - Bit 0 ``READY``: the core is out of reset, every slice has finished its
-       scoreboard clear, and the crossing is idle. Bit 1 ``OPEN_FULL``: the
-       command FIFO is full. Bits 15:8: ``COMMANDS``. Other bits read 0.
+     - Bit 0 (``READY``) is 1 when the core is out of reset, every slice has
+       finished its scoreboard clear, and the crossing is idle. Bit 1
+       (``OPEN_FULL``) is 1 when the command FIFO is full. Bits 15:8 hold
+       ``COMMANDS``. Other bits read 0.
    * - 0x008
      - ``CMD_OPEN``
      - WO

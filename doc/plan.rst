@@ -150,7 +150,7 @@ Starvation" of the reference documents.
 
 When the final sector of a command leaves the host port, the merge pushes a
 completion into an 8-entry FIFO, so a completion never overtakes its data. The
-entry is reserved at grant: a final sector is granted only while the FIFO's
+entry is reserved at grant, so a final sector is granted only while the FIFO's
 count plus the final sectors granted and not yet finished is below 8. When that
 fails the round-robin stays on that slice and waits. We chose to wait rather
 than skip, because skipping would let the other slices take any number of
