@@ -40,8 +40,8 @@ export POST_FLOORPLAN_TCL = $(SLICE_SCRIPTS)/scan_swap.tcl
 # Macros and pins
 export MACRO_PLACEMENT_TCL = $(SLICE_SCRIPTS)/macros.tcl
 export POST_MACRO_PLACE_TCL = $(SLICE_SCRIPTS)/pins.tcl
-export SLICE_BANK0_MACROS = *bank0*
-export SLICE_BANK1_MACROS = *bank1*
+export SLICE_BANK0_MACROS = *g_bank\[0\]*
+export SLICE_BANK1_MACROS = *g_bank\[1\]*
 export SLICE_MACRO_HALO = 10
 export MACRO_PLACE_HALO = $(SLICE_MACRO_HALO) $(SLICE_MACRO_HALO)
 export SLICE_PIN_LAYER = Metal3
@@ -53,7 +53,7 @@ export PDN_TCL = $(SLICE_SCRIPTS)/pdn.tcl
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(SLICE_SCRIPTS)/scan_stitch.tcl
 export SLICE_SCAN_CHAINS = 4
 export SLICE_SCAN_SYNC_FIRST = *stage1*
-export PLACE_DENSITY = 0.62
+export PLACE_DENSITY = 0.80
 export TNS_END_PERCENT = 100
 export HOLD_SLACK_MARGIN = 0.1
 

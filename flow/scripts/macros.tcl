@@ -15,7 +15,7 @@ set bank1 {}
 set scoreboard {}
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
-  set name [$inst getName]
+  set name [string map {\\ ""} [$inst getName]]
   if {[string match RM_IHPSG13_2P_512x16* $master]} {
     lappend scoreboard $inst
   } elseif {[string match RM_IHPSG13_2P_512x32* $master]} {
