@@ -6,6 +6,7 @@ SLICE_NETLIST ?= $(BUILD)/rob_slice/synth/rob_slice.v
 SLICE_SDC ?= constraints/rob_slice.sdc
 SLICE_WORK ?= $(BUILD)/rob_slice/flow
 SLICE_RESULTS = $(abspath $(SLICE_WORK))/results/ihp-sg13g2/rob_slice/base
+SRAM_LEF = $${PDK_ROOT:-/opt/pdk}/ihp-sg13g2/libs.ref/sg13g2_sram/lef
 
 # The netlist and constraints are copied in by hand, and make is told that they are
 # old, so that it never starts synthesis of its own. A new copy drops the stage
@@ -42,8 +43,15 @@ place-slice: floorplan-slice ## slice global and detailed placement with scan ch
 	$(call SLICE_SAVE_DEF,3_place)
 
 check-floorplan-slice: ## hold the placed slice to its floorplan and scan targets
-	python3 scripts/check_floorplan.py --def $(SLICE_RESULTS)/3_place.def \
-	  --config flow/rob_slice/config.mk --lef $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef
+	python3 scripts/check_floorplan.py --def $(SLICE_RESULTS)/3_place.def --config flow/rob_slice/config.mk \
+	  --lef $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef \
+	  --lef $(SRAM_LEF)/RM_IHPSG13_2P_512x32_c2_bm_bist.lef --lef $(SRAM_LEF)/RM_IHPSG13_2P_512x16_c2_bm_bist.lef
 
 clean-slice:
 	rm -rf $(SLICE_WORK)
+
+report-place-slice: ## placed slice timing at both corners
+	$(SLICE_MAKE) run RUN_SCRIPT=$(abspath flow/scripts/place_timing.tcl) RUN_LOG_NAME_STEM=3_place_timing
+
+run-slice: ## any script in the slice flow's settings, as RUN_SCRIPT=path
+	$(SLICE_MAKE) run RUN_SCRIPT=$(abspath $(RUN_SCRIPT)) RUN_LOG_NAME_STEM=$(basename $(notdir $(RUN_SCRIPT)))
