@@ -1,7 +1,7 @@
 # Protocol models and the reference model
 
 MODEL_DIR := $(BUILD)/model
-MODEL_NAMES := message
+MODEL_NAMES := message pipeline
 MODEL_THREADS ?= 4
 MODEL_SECONDS ?= 300
 
