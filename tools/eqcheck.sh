@@ -1,0 +1,56 @@
+#!/usr/bin/env bash
+# Proves a synthesized level equal to its RTL: tools/eqcheck.sh TOP SYNTH_DIR RUN_DIR CLOCK..
+set -euo pipefail
+top=$1
+synth=$2
+run=$3
+shift 3
+clocks=("$@")
+wall=${EQCHECK_WALL:-3600}
+threads=${EQCHECK_THREADS:-4}
+kit=$PDK_ROOT/ihp-sg13g2/libs.ref
+
+# eqcheck refuses links on its paths and inputs in its working folder
+rm -rf "$run"
+mkdir -p "$run/in"
+run=$(realpath "$run")
+cp "$synth/reference.v" "$synth/reference.v.boxes" "$synth/$top.v" "$run/in/"
+cp -r "$synth/stages" "$run/in/stages"
+cp "$kit/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib" \
+   "$kit/sg13g2_sram/lib/RM_IHPSG13_2P_512x32_c2_bm_bist_slow_1p08V_125C.lib" \
+   "$kit/sg13g2_sram/lib/RM_IHPSG13_2P_512x16_c2_bm_bist_slow_1p08V_125C.lib" "$run/in/"
+
+# Job
+clock_list=$(printf "'%s', " "${clocks[@]}")
+{
+  echo "input_paths:"
+  echo "  - ['in/reference.v', 'in/reference.v.boxes']"
+  echo "  - ['in/$top.v', 'in/reference.v.boxes']"
+  echo "verilog_design1_top: '$top'"
+  echo "verilog_design2_top: '$top'"
+  echo "liberty_files: ['in/sg13g2_stdcell_slow_1p08V_125C.lib', 'in/RM_IHPSG13_2P_512x32_c2_bm_bist_slow_1p08V_125C.lib', 'in/RM_IHPSG13_2P_512x16_c2_bm_bist_slow_1p08V_125C.lib']"
+  echo "mode: replace"
+  echo "golden_x: free"
+  echo "coarse_cells: true"
+  echo "clock: [${clock_list%, }]"
+  # Several clocks leave glitches and crossings to the crossing checks of sign-off
+  if [ ${#clocks[@]} -gt 1 ]; then
+    echo "control_rule: off"
+  fi
+  echo "constants: {scan_en: 0}"
+  echo "hints: ['in/stages']"
+  echo "threads: $threads"
+  echo "budget_wall_s: $wall"
+  echo "report_json: report.json"
+  echo "log_file: eqcheck.log"
+} > "$run/job.yaml"
+
+# Only exit 0 is a proof
+cd "$run"
+status=0
+eqcheck --config job.yaml > eqcheck.out 2>&1 || status=$?
+tail -n 20 eqcheck.out
+if [ $status -ne 0 ]; then
+  echo "eqcheck: $top not proved (exit $status), see $run/eqcheck.out" >&2
+fi
+exit $status
