@@ -3,8 +3,8 @@ design = "designs/rob_slice.json"
 
 [files]
 synth = "build/rob_slice/synth/rob_slice.v"
-def = "build/rob_slice/final/rob_slice.def"
-gds = "build/rob_slice/final/rob_slice.gds"
+def = "build/rob_slice/flow/results/ihp-sg13g2/rob_slice/base/6_final.def"
+gds = "build/rob_slice/flow/results/ihp-sg13g2/rob_slice/base/6_final.gds"
 
 # Modes
 [[mode]]

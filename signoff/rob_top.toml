@@ -3,8 +3,8 @@ design = "designs/rob_top.json"
 
 [files]
 synth = "build/rob_top/synth/rob_top.v"
-def = "build/rob_top/final/rob_top.def"
-gds = "build/rob_top/final/rob_top.gds"
+def = "build/rob_top/flow/results/ihp-sg13g2/rob_top/base/6_final.def"
+gds = "build/rob_top/flow/results/ihp-sg13g2/rob_top/base/6_final.gds"
 
 # Modes
 [[mode]]
@@ -40,9 +40,9 @@ name = "RM_IHPSG13_2P_512x16_c2_bm_bist"
 # Hardened slice, placed four times
 [[macro]]
 name = "rob_slice"
-lef = "build/rob_slice/final/rob_slice.lef"
-gds = "build/rob_slice/final/rob_slice.gds"
-lib = { slow = "build/rob_slice/final/rob_slice_slow.lib", typical = "build/rob_slice/final/rob_slice_typ.lib", fast = "build/rob_slice/final/rob_slice_fast.lib" }
+lef = "build/rob_slice/flow/results/ihp-sg13g2/rob_slice/base/rob_slice.lef"
+gds = "build/rob_slice/flow/results/ihp-sg13g2/rob_slice/base/6_final.gds"
+lib = { slow = "build/rob_slice/flow/results/ihp-sg13g2/rob_slice/base/rob_slice_slow.lib", typical = "build/rob_slice/flow/results/ihp-sg13g2/rob_slice/base/rob_slice_typ.lib", fast = "build/rob_slice/flow/results/ihp-sg13g2/rob_slice/base/rob_slice_fast.lib" }
 
 # Scan
 [[inserted]]
