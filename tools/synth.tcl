@@ -40,8 +40,10 @@ set gates [get_cells -hierarchical -filter "ref_name == sg13g2_slgcp_1"]
 if {[llength $gates]} { set_dont_touch $gates }
 
 # Build
+# High effort met the slice's clock by 0.18 ns where medium missed it by 0.16 ns
+# on the CRC path, for 5% fewer cells and a minute and a half of run time.
 set_thread_count $threads
-synthesize -stages $out/stages
+synthesize -effort high -stages $out/stages
 
 # Reports
 report_results > $out/results.txt
