@@ -32,7 +32,12 @@
   "RM_IHPSG13_2P_512x16_c2_bm_bist"
  ],
  "platform": "ihp-sg13g2",
- "flow": null,
+ "flow": {
+  "config": "flow/rob_slice/config.mk",
+  "sdc": [
+   "constraints/rob_slice.sdc"
+  ]
+ },
  "goal": null,
  "lineage": {
   "kind": "own",

@@ -43,7 +43,12 @@
   "RM_IHPSG13_2P_512x16_c2_bm_bist"
  ],
  "platform": "ihp-sg13g2",
- "flow": null,
+ "flow": {
+  "config": null,
+  "sdc": [
+   "constraints/rob_top.flow.sdc"
+  ]
+ },
  "goal": null,
  "lineage": {
   "kind": "own",
