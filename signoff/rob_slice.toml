@@ -1,9 +1,13 @@
 include = "signoff/rob_slice.limits.toml"
 design = "designs/rob_slice.json"
 
+# The layout judged; -D stage=3_place takes an earlier one of the flow
+[vars]
+stage = "6_final"
+
 [files]
 synth = "build/rob_slice/synth/rob_slice.v"
-def = "build/rob_slice/flow/results/ihp-sg13g2/rob_slice/base/6_final.def"
+def = "build/rob_slice/flow/results/ihp-sg13g2/rob_slice/base/$stage.def"
 gds = "build/rob_slice/flow/results/ihp-sg13g2/rob_slice/base/6_final.gds"
 
 # Modes

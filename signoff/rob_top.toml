@@ -1,9 +1,15 @@
 include = "signoff/rob_top.limits.toml"
 design = "designs/rob_top.json"
 
+# The layout judged and the slice views it uses; -D stage=3_place takes an
+# earlier layout of the flow
+[vars]
+stage = "6_final"
+slice_views = "build/rob_slice/flow/results/ihp-sg13g2/rob_slice/base"
+
 [files]
 synth = "build/rob_top/synth/rob_top.v"
-def = "build/rob_top/flow/results/ihp-sg13g2/rob_top/base/6_final.def"
+def = "build/rob_top/flow/results/ihp-sg13g2/rob_top/base/$stage.def"
 gds = "build/rob_top/flow/results/ihp-sg13g2/rob_top/base/6_final.gds"
 
 # Modes
@@ -40,9 +46,9 @@ name = "RM_IHPSG13_2P_512x16_c2_bm_bist"
 # Hardened slice, placed four times
 [[macro]]
 name = "rob_slice"
-lef = "build/rob_slice/flow/results/ihp-sg13g2/rob_slice/base/rob_slice.lef"
-gds = "build/rob_slice/flow/results/ihp-sg13g2/rob_slice/base/6_final.gds"
-lib = { slow = "build/rob_slice/flow/results/ihp-sg13g2/rob_slice/base/rob_slice_slow.lib", typical = "build/rob_slice/flow/results/ihp-sg13g2/rob_slice/base/rob_slice_typ.lib", fast = "build/rob_slice/flow/results/ihp-sg13g2/rob_slice/base/rob_slice_fast.lib" }
+lef = "$slice_views/rob_slice.lef"
+gds = "$slice_views/6_final.gds"
+lib = { slow = "$slice_views/rob_slice_slow.lib", typical = "$slice_views/rob_slice_typ.lib", fast = "$slice_views/rob_slice_fast.lib" }
 
 # Scan
 [[inserted]]
@@ -84,3 +90,9 @@ reason = "a queued command word is written before its write pointer moves and is
 scheme = "qualified"
 from = ["u_apb_regs.select", "u_counter_cdc.holding"]
 reason = "the counter select is held on pclk for the whole request, and the held counter word on clk until the next request; each is taken behind the synchronized request or acknowledge"
+
+# Constant slice outputs
+[[crossing]]
+scheme = "static"
+from = ["u_slice*.out_status[2]", "u_slice*.out_status[3]", "u_slice*.out_status[4]", "u_slice*.out_status[5]", "u_slice*.out_status[6]", "u_slice*.out_status[7]"]
+reason = "the slice ties out_status bits 7 to 2 low, so its timing view gives them no arc to its clock and they read as unclocked"
