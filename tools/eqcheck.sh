@@ -1,10 +1,12 @@
 #!/usr/bin/env bash
-# Proves a synthesized level equal to its RTL: tools/eqcheck.sh TOP SYNTH_DIR RUN_DIR CLOCK..
+# Proves a netlist equal to its RTL: tools/eqcheck.sh TOP NETLIST REFERENCE STAGES RUN_DIR CLOCK..
 set -euo pipefail
 top=$1
-synth=$2
-run=$3
-shift 3
+netlist=$2
+reference=$3
+stages=$4
+run=$5
+shift 5
 clocks=("$@")
 wall=${EQCHECK_WALL:-3600}
 threads=${EQCHECK_THREADS:-4}
@@ -14,8 +16,10 @@ kit=$PDK_ROOT/ihp-sg13g2/libs.ref
 rm -rf "$run"
 mkdir -p "$run/in"
 run=$(realpath "$run")
-cp "$synth/reference.v" "$synth/reference.v.boxes" "$synth/$top.v" "$run/in/"
-cp -r "$synth/stages" "$run/in/stages"
+cp "$reference" "$run/in/reference.v"
+cp "$reference.boxes" "$run/in/reference.v.boxes"
+cp "$netlist" "$run/in/$top.v"
+cp -r "$stages" "$run/in/stages"
 cp "$kit/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib" \
    "$kit/sg13g2_sram/lib/RM_IHPSG13_2P_512x32_c2_bm_bist_slow_1p08V_125C.lib" \
    "$kit/sg13g2_sram/lib/RM_IHPSG13_2P_512x16_c2_bm_bist_slow_1p08V_125C.lib" "$run/in/"
@@ -49,7 +53,7 @@ clock_list=$(printf "'%s', " "${clocks[@]}")
 cd "$run"
 status=0
 eqcheck --config job.yaml > eqcheck.out 2>&1 || status=$?
-tail -n 20 eqcheck.out
+grep -h 'Verdict' eqcheck.out || tail -n 20 eqcheck.out
 if [ $status -ne 0 ]; then
   echo "eqcheck: $top not proved (exit $status), see $run/eqcheck.out" >&2
 fi
