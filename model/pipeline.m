@@ -9,7 +9,7 @@ const
   RELEASE_CYCLES: 2;
   QUEUE_LIMIT: 6;
   FAULTS: 1;
-  STALL_LIMIT: 12;
+  STALL_LIMIT: 6;
 
   -- Checking switches. Each false value gives one of the counterexamples in the
   -- protocol models document.
@@ -41,6 +41,7 @@ type
     tag: command_t;
     offset: sector_t;
     use: use_t;
+    copy: boolean;
   end;
 
   slot_state_t: enum { FREE, FILLING, HELD, RELEASING };
@@ -361,6 +362,7 @@ rule "cycle"
   lane_action_ok(0, action0) & lane_action_ok(1, action1)
   & (open = COMMANDS | (!outstanding[open] & uses[open] < use_limit(open)))
   & (!is_copy(action0) | !is_copy(action1))
+  & (!is_start(action0) | action0 != action1)
 ==>
 var
   action: array [lane_t] of action_t;
@@ -467,7 +469,9 @@ begin
     if check_before[l].valid then
       tag := check_before[l].tag;
       offset := check_before[l].offset;
-      if offset = end_of(tag) then
+
+      -- both lanes compare with the end as it stood at the start of the cycle
+      if offset = before[tag].pick + before[tag].run then
         moved[tag] := true;
         row[tag].scan := true;
         if engine_idle & !ready_before & !bypassed & row[tag].run = 0 then
@@ -529,16 +533,13 @@ begin
         count := 0;
         stop := false;
         for b: bit_t do
-          if !stop & read.word * WORD + b >= end_of(c) & read.word * WORD + b < LENGTH then
+          if !stop & read.word * WORD + b >= read.end_at_read & read.word * WORD + b < LENGTH then
             if read.bits[b] then
               count := count + 1;
             else
               stop := true;
             end;
           end;
-        end;
-        if read.word * WORD > end_of(c) then
-          count := 0;
         end;
         row[c].run := row[c].run + count;
         if count = 0 | end_of(c) = LENGTH then
@@ -637,6 +638,12 @@ begin
   for l: lane_t do
     if action[l] = 1 then
       if !accept[l] then
+        assert slot[l][filling[l]].id.copy
+          | held(slot[l][filling[l]].id.tag, slot[l][filling[l]].id.offset)
+          | delivered[slot[l][filling[l]].id.tag] > slot[l][filling[l]].id.offset
+          | !outstanding[slot[l][filling[l]].id.tag]
+          | slot[l][filling[l]].id.use != uses[slot[l][filling[l]].id.tag] - 1
+          "an original sector is dropped and no copy stands in for it";
         free_slot(l, filling[l]);
       end;
       undefine filling[l];
@@ -655,6 +662,7 @@ begin
       current[l].tag := tag;
       current[l].offset := offset;
       current[l].use := active_use[tag];
+      current[l].copy := is_copy(action[l]);
       if is_copy(action[l]) then
         faults_left := faults_left - 1;
       else
