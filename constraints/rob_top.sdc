@@ -8,6 +8,7 @@ create_clock -name clk -period $clk_period [get_ports clk]
 if {![info exists pclk_period]} { set pclk_period 20.0 }
 create_clock -name pclk -period $pclk_period [get_ports pclk]
 
+# Uncertainty
 set_clock_uncertainty -setup 0.25 [all_clocks]
 set_clock_uncertainty -hold 0.05 [all_clocks]
 
@@ -21,6 +22,7 @@ set_timing_derate -late -net_delay 1.05
 set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
 set_load 0.020 [all_outputs]
 
+# Port budgets from the registers' mean clock arrival
 source /opt/signoff/sdc.tcl
 set core [at_mean_arrival clk]
 set apb [at_mean_arrival pclk]
@@ -54,15 +56,14 @@ set_output_delay {*}$apb -max 8.0 $apb_out
 set_output_delay {*}$apb -min 0 $apb_out
 
 # Scan and test (north)
-# Chains 0 to 19 shift on clk and chain 20 on pclk.
-set core_scan_in [get_ports {scan_in[*]}]
-set core_scan_out [get_ports {scan_out[*]}]
+# Chains 0 to 19 shift on clk and chain 20, the APB chain, on pclk.
 set apb_scan_in [get_ports {scan_in[20]}]
 set apb_scan_out [get_ports {scan_out[20]}]
-set core_scan_in [delete_from_list $core_scan_in $apb_scan_in]
-set core_scan_out [delete_from_list $core_scan_out $apb_scan_out]
-set_input_delay {*}$core -max 3.4 [concat $core_scan_in [get_ports {scan_en test_mode}]]
-set_input_delay {*}$core -min 0 [concat $core_scan_in [get_ports {scan_en test_mode}]]
+set core_scan_in [delete_from_list [get_ports {scan_in[*]}] $apb_scan_in]
+set core_scan_out [delete_from_list [get_ports {scan_out[*]}] $apb_scan_out]
+set test_in [concat $core_scan_in [get_ports {scan_en test_mode}]]
+set_input_delay {*}$core -max 3.4 $test_in
+set_input_delay {*}$core -min 0 $test_in
 set_output_delay {*}$core -max 3.4 $core_scan_out
 set_output_delay {*}$core -min 0 $core_scan_out
 set_input_delay {*}$apb -max 3.4 $apb_scan_in
@@ -72,36 +73,37 @@ set_output_delay {*}$apb -min 0 $apb_scan_out
 
 # Asynchronous resets
 # rst_n and presetn are asserted at any time and released through a synchronizer in
-# each domain, or reach the flops directly in test mode. They carry no input delay,
-# and their wires are bounded like the clock crossings below.
+# each domain, or reach the flops directly in test mode, so they carry no input delay.
 set crossing_delay 8.47
-set_max_delay $crossing_delay -ignore_clock_latency -from [get_ports {rst_n presetn}]
+set resets [get_ports {rst_n presetn}]
+# Bounded to one core period like the clock crossings, so the reset tree stays short
+set_max_delay $crossing_delay -ignore_clock_latency -from $resets
 # Release is synchronized, so hold from an asynchronous pin has no meaning
-set_false_path -hold -from [get_ports {rst_n presetn}]
+set_false_path -hold -from $resets
 
 # Crossings between clk and pclk
 # Each path between the two clocks ends in a synchronizer's first stage or in a register
-# that a synchronized handshake qualifies. One core period bounds each, so the bits of a
-# Gray pointer or of a held word arrive within one cycle of each other.
+# that a synchronized handshake qualifies.
 set synchronizers [get_pins {u_cmd_fifo.g_crossing*.u_*_sync.stage1*/D u_counter_cdc.u_*_sync.stage1*/D}]
+# Gray pointers and handshake levels, bounded so that the bits of a pointer reach their synchronizers within one core cycle
 set_max_delay $crossing_delay -ignore_clock_latency -to $synchronizers
 # Unrelated edges, so hold into a first stage has no meaning
 set_false_path -hold -to $synchronizers
 
-# Queued command words, read on clk once their write pointer has crossed
 set command_words [get_cells u_cmd_fifo.g_entry*.stored*]
+# Queued command words, read on clk only after their write pointer has crossed, bounded to arrive first
 set_max_delay $crossing_delay -ignore_clock_latency -from $command_words -to [get_clocks clk]
 # The word is held while the read side can see it, so no hold check applies
 set_false_path -hold -from $command_words -to [get_clocks clk]
 
-# Counter select, held on pclk while its request crosses to clk
 set counter_select [get_cells u_apb_regs.select*]
+# Counter select, held on pclk while its request crosses to clk, bounded to arrive first
 set_max_delay $crossing_delay -ignore_clock_latency -from $counter_select -to [get_clocks clk]
 # Held for the whole request, so no hold check applies
 set_false_path -hold -from $counter_select -to [get_clocks clk]
 
-# Counter value, held on clk while its acknowledge crosses to pclk
 set counter_word [get_cells u_counter_cdc.holding*]
+# Counter value, held on clk while its acknowledge crosses to pclk, bounded to arrive first
 set_max_delay $crossing_delay -ignore_clock_latency -from $counter_word -to [get_clocks pclk]
 # Held until the next request, so no hold check applies
 set_false_path -hold -from $counter_word -to [get_clocks pclk]
