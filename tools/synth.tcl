@@ -35,8 +35,8 @@ set_design_rules -same_polarity
 # Constraints
 read_sdc -read_dir /opt/signoff $sdc
 
-# Clock gates of the RTL stay even where their enable is constant
-set gates [get_cells -hierarchical -filter "ref_name == sg13g2_slgcp_1"]
+# Clock gates of the RTL wrapper stay even where their enable is constant
+set gates [get_cells -hierarchical *u_cell]
 if {[llength $gates]} { set_dont_touch $gates }
 
 # Build
