@@ -100,6 +100,13 @@ def read_def(path):
             "shapes": [(layer,) + tuple(int(v) / design["dbu"] for v in box) for layer, *box in shapes],
         }
 
+    design["blockages"] = []
+    section = re.search(r"^BLOCKAGES \d+ ;(.*?)^END BLOCKAGES", text, re.S | re.M)
+    for entry in (section.group(1).split(";") if section else []):
+        match = re.search(r"- PLACEMENT RECT \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", entry)
+        if match:
+            design["blockages"].append(tuple(int(v) / design["dbu"] for v in match.groups()))
+
     section = re.search(r"^NETS \d+ ;(.*?)^END NETS", text, re.S | re.M).group(1)
     for entry in section.split(";"):
         match = re.search(r"- (\S+)", entry)
@@ -140,6 +147,17 @@ def pin_side(master, orient):
     if len(sides) != 1:
         return None
     return SIDE[ORIENT[orient](*sides[0])]
+
+
+def union_area(boxes):
+    xs = sorted({v for box in boxes for v in (box[0], box[2])})
+    ys = sorted({v for box in boxes for v in (box[1], box[3])})
+    area = 0.0
+    for x0, x1 in zip(xs, xs[1:]):
+        for y0, y1 in zip(ys, ys[1:]):
+            if any(b[0] <= x0 and x1 <= b[2] and b[1] <= y0 and y1 <= b[3] for b in boxes):
+                area += (x1 - x0) * (y1 - y0)
+    return area
 
 
 def overlaps(a, b):
@@ -199,10 +217,17 @@ def main():
                     for c in standard.values() if not filler.match(c["master"]))
     macro_area = sum(cells[c["master"]]["width"] * cells[c["master"]]["height"] for c in macros.values())
     core_area = (core[2] - core[0]) * (core[3] - core[1])
-    plan_utilization = 100.0 * cell_area / (core_area - macro_area)
+    clipped = [(max(b[0], core[0]), max(b[1], core[1]), min(b[2], core[2]), min(b[3], core[3]))
+               for b in design["blockages"]]
+    macro_boxes = [box_of(c, cells[c["master"]]) for c in macros.values()]
+    keepout_area = union_area(clipped + macro_boxes) - macro_area
+    free_area = core_area - macro_area - keepout_area
+    plan_utilization = 100.0 * cell_area / free_area
     signoff_utilization = 100.0 * (cell_area + macro_area) / core_area
-    print(f"standard-cell area {cell_area:.0f} um2, macro area {macro_area:.0f} um2, core {core_area:.0f} um2")
-    print(f"utilization (cells over core less macros) {plan_utilization:.1f}%, "
+    print(f"standard-cell area {cell_area:.0f} um2, macro area {macro_area:.0f} um2, "
+          f"keep-outs {keepout_area:.0f} um2 in {len(clipped)} blockages, core {core_area:.0f} um2")
+    print(f"utilization (cells over core less macros) {100.0 * cell_area / (core_area - macro_area):.1f}%")
+    print(f"utilization (cells over free core, less macros and keep-outs) {plan_utilization:.1f}%, "
           f"band {args.band[0]:g} to {args.band[1]:g}%")
     print(f"utilization (cells and macros over core, as sign-off counts) {signoff_utilization:.1f}%")
     if not args.band[0] <= plan_utilization <= args.band[1]:

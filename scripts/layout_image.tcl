@@ -7,9 +7,13 @@ read_lef $sram/RM_IHPSG13_2P_512x32_c2_bm_bist.lef
 read_lef $sram/RM_IHPSG13_2P_512x16_c2_bm_bist.lef
 read_def $::env(IMAGE_DEF)
 
-gui::set_display_controls "*" visible false
-gui::set_display_controls "Layers/*" visible true
-gui::set_display_controls "Instances/*" visible true
-gui::set_display_controls "Pins/*" visible true
-gui::set_display_controls "Blockages/*" visible true
-save_image -resolution $::env(IMAGE_RESOLUTION) $::env(IMAGE_FILE)
+# Cells, macros and pins, without the supply grid
+set options {}
+foreach {control visible} {
+  Nets/Power false Nets/Ground false
+  Layers/Metal1 false Layers/Metal2 false Layers/Metal4 false Layers/Metal5 false
+  Layers/Via1 false Layers/Via2 false Layers/Via3 false Layers/Via4 false Layers/TopVia1 false
+} {
+  lappend options -display_option [list $control $visible]
+}
+save_image -resolution $::env(IMAGE_RESOLUTION) {*}$options $::env(IMAGE_FILE)
