@@ -33,7 +33,7 @@ $(SLICE_RESULTS)/1_2_yosys.sdc: $(SLICE_SDC)
 	cp $< $@
 	rm -f $(SLICE_RESULTS)/1_synth.odb $(SLICE_RESULTS)/1_synth.sdc
 
-.PHONY: floorplan-slice place-slice check-floorplan-slice clean-slice
+.PHONY: floorplan-slice place-slice check-floorplan-slice check-floorplan-slice-fails report-place-slice run-slice image-place-slice clean-slice
 floorplan-slice: $(SLICE_RESULTS)/1_2_yosys.v $(SLICE_RESULTS)/1_2_yosys.sdc ## slice floorplan, macros, pins and power grid
 	$(SLICE_MAKE) floorplan
 	$(call SLICE_SAVE_DEF,2_floorplan)
@@ -42,10 +42,18 @@ place-slice: floorplan-slice ## slice global and detailed placement with scan ch
 	$(SLICE_MAKE) place
 	$(call SLICE_SAVE_DEF,3_place)
 
+SLICE_CHECK = python3 scripts/check_floorplan.py --config flow/rob_slice/config.mk \
+  --lef $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef \
+  --lef $(SRAM_LEF)/RM_IHPSG13_2P_512x32_c2_bm_bist.lef --lef $(SRAM_LEF)/RM_IHPSG13_2P_512x16_c2_bm_bist.lef
+
 check-floorplan-slice: ## hold the placed slice to its floorplan and scan targets
-	python3 scripts/check_floorplan.py --def $(SLICE_RESULTS)/3_place.def --config flow/rob_slice/config.mk \
-	  --lef $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef \
-	  --lef $(SRAM_LEF)/RM_IHPSG13_2P_512x32_c2_bm_bist.lef --lef $(SRAM_LEF)/RM_IHPSG13_2P_512x16_c2_bm_bist.lef
+	$(SLICE_CHECK) --def $(SLICE_RESULTS)/3_place.def
+
+# With the utilization band opened, only the flipped macro can fail the check.
+check-floorplan-slice-fails: ## the floorplan check must reject the placed slice with one macro flipped
+	python3 tests/cases/flip_macro.py $(SLICE_RESULTS)/3_place.def $(SLICE_RESULTS)/3_place_flipped.def
+	! $(SLICE_CHECK) --band 0 100 --def $(SLICE_RESULTS)/3_place_flipped.def > $(SLICE_RESULTS)/3_place_flipped.check
+	grep "^FAIL: .*stands N" $(SLICE_RESULTS)/3_place_flipped.check
 
 clean-slice:
 	rm -rf $(SLICE_WORK)
@@ -55,3 +63,8 @@ report-place-slice: ## placed slice timing at both corners
 
 run-slice: ## any script in the slice flow's settings, as RUN_SCRIPT=path
 	$(SLICE_MAKE) run RUN_SCRIPT=$(abspath $(RUN_SCRIPT)) RUN_LOG_NAME_STEM=$(basename $(notdir $(RUN_SCRIPT)))
+
+image-place-slice: ## picture of the placed slice for the documents
+	env QT_QPA_PLATFORM=offscreen FLOW_HOME=$(FLOW_HOME) IMAGE_DEF=$(SLICE_RESULTS)/3_place.def \
+	  IMAGE_FILE=doc/images/rob_slice_placed.png IMAGE_RESOLUTION=1.6 \
+	  timeout 300 openroad -no_init -exit scripts/layout_image.tcl > $(SLICE_RESULTS)/3_place_image.log
