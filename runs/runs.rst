@@ -1,0 +1,49 @@
+Runs
+====
+
+Slice runs go through ``make place-slice`` at 8 threads unless noted. Setup and
+hold are at placement, with ideal clocks, placement parasitics, 5% derates and
+the constraints' uncertainty (slow corner for setup, the worse of both corners
+for hold). Overflow is the number of congested global-routing cells from
+``flow/scripts/place_congestion.tcl`` on the placed database. Area is the
+standard-cell area and its share of the free core (core less macros and
+keep-outs).
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - hold (ns)
+     - overflow
+     - DRC
+     - area
+   * - slice_place_first
+     - detailed placement
+     - +0.30
+     - 0
+     - -0.66
+     - 399
+     - not routed
+     - 517,799 um2, 79.5%
+   * - slice_place_tall
+     - detailed placement
+     - -0.51
+     - -7.30
+     - -0.64
+     - 3
+     - not routed
+     - 517,835 um2, 47.6%
+   * - slice_place_plan
+     - detailed placement
+     - +0.26
+     - 0
+     - -0.64
+     - 322
+     - not routed
+     - 510,677 um2, 78.4%
+
+Records: ``rob_slice_place_plan.rst`` (the first and last rows) and
+``rob_slice_place_tall.rst``.
