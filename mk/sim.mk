@@ -23,7 +23,7 @@ define run_bench
 	@mkdir -p $(2); failed=0; \
 	$(BENCH_KEY) plusargs | tr ' ' '\n' | grep -v '^$$' | sed 's/^+test=//' | while read -r name; do \
 	  start=$$(date +%s.%N); \
-	  $(1)/Vrob_tb +test=$$name +verilator+rand+reset+2 +period_ns=$(SIM_PERIOD_NS) > $(2)/$$name.log 2>&1; \
+	  $(1)/Vrob_tb +test=$$name +verilator+rand+reset+2 +verilator+quiet +period_ns=$(SIM_PERIOD_NS) > $(2)/$$name.log 2>&1; \
 	  end=$$(date +%s.%N); \
 	  verdict=$$(tail -1 $(2)/$$name.log); \
 	  printf '%-14s %6.1f s  %s\n' $$name $$(echo "$$end - $$start" | bc) "$$verdict"; \

@@ -115,7 +115,7 @@ module rob_tb;
   end
 
   function automatic void fail(string message);
-    model.report($sformatf("%0t: %s", $time, message));
+    model.report($sformatf("%0.1f ns: %s", $realtime, message));
   endfunction
 
   function automatic int tag_of(int index, int slice);
@@ -461,6 +461,7 @@ module rob_tb;
     repeat (count) @(posedge clk);
   endtask
 
+  // A block that stops moving ends the run, because later steps would only report what follows from it
   task automatic wait_idle(int limit = 30000);
     int quiet;
     longint start;
@@ -472,7 +473,7 @@ module rob_tb;
       else quiet = 0;
       if (cycle - start > limit) begin
         fail($sformatf("block not idle after %0d cycles: %s", limit, model.pending_summary(channels_active())));
-        return;
+        end_run();
       end
     end
   endtask
@@ -484,7 +485,7 @@ module rob_tb;
       @(posedge clk);
       if (cycle - start > limit) begin
         fail($sformatf("tag %h did not complete: %s", tag, model.pending_summary(channels_active())));
-        return;
+        end_run();
       end
     end
   endtask
@@ -496,7 +497,7 @@ module rob_tb;
       @(posedge clk);
       if (cycle - start > limit) begin
         fail($sformatf("tag %h offset %0d copy %0d never finished on its channel", copy.tag, copy.offset, copy.copy));
-        return;
+        end_run();
       end
     end
   endtask
@@ -1093,6 +1094,34 @@ module rob_tb;
       wait_idle();
     end
 
+    // The run's word read while one lane lands sectors in it on consecutive cycles
+    for (int delay = -30; delay <= 90; delay += 30) begin
+      for (int lane = 0; lane < 2; lane++) begin
+        int tag;
+        sector_copy first[$];
+        sector_copy copy;
+        longint start;
+        tag = tag_of(index, (delay + 30) / 30 % SLICES);
+        index++;
+        open_settled(tag, 15);
+        for (int o = 0; o < 8; o++) begin
+          copy = make_copy(tag, o, 0, o);
+          send(copy);
+          first.push_back(copy);
+        end
+        foreach (first[i]) wait_arrival(first[i]);
+        start = cycle + 120;
+        for (int o = 9; o < 15; o += 2) begin
+          copy = make_copy(tag, o, 0, 2 * ((o - 9) / 2 + 1) + lane, start);
+          send(copy);
+        end
+        for (int o = 8; o < 15; o += 2) begin
+          send(make_copy(tag, o, 0, 2 * ((o - 8) / 2) + 1 - lane, start + 64 + delay));
+        end
+        wait_idle();
+      end
+    end
+
     check_credits();
     check_counters();
   endtask
@@ -1417,25 +1446,26 @@ module rob_tb;
     ready_random = new(longint'(seed) + 2);
     bus_random = new(longint'(seed) + 3);
     model = new(traffic_random, command_rows);
+    model.verbose = verbose;
     $display("rob_tb: test %s seed %0d clock %0.3f ns, COMMANDS %0d", test_name, seed, period_ns, command_rows);
     check_own_crc();
     if (!(test_name inside {"workload", "latency", "errors", "backpressure", "races", "reset_core", "reset_apb", "reset_both", "apb"})) begin
       fail($sformatf("no test named %s", test_name));
-      $finish;
+      $finish(0);
     end
     bench_ready = 1'b1;
 
     time_limit_ns = 3_000_000;
     #(time_limit_ns * 1.0);
     fail($sformatf("watchdog: run still going after %0d ns; %s", time_limit_ns, model.pending_summary(channels_active())));
-    $finish;
+    $finish(0);
   end
 
   task automatic end_run();
     if (model.backend.credit_errors != 0) fail("the back-end was given more credits than a pool has slots");
     if (model.failures == 0) $display("BENCH PASS");
     else $display("BENCH FAIL %0d errors", model.failures);
-    $finish;
+    $finish(0);
   endtask
 
   initial begin

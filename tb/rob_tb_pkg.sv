@@ -411,9 +411,10 @@ package rob_tb_pkg;
       end
     endfunction
 
-    function bit releasable(longint now);
-      if (!open || final_seen || next_offset >= length) return 0;
-      return arrival[next_offset] >= 0 && arrival[next_offset] + LATENCY_LIMIT <= now;
+    // Cycle from which the next sector could leave, -1 while it cannot
+    function longint ready_cycle();
+      if (!open || final_seen || next_offset >= length) return -1;
+      return arrival[next_offset];
     endfunction
   endclass
 
@@ -444,6 +445,7 @@ package rob_tb_pkg;
   class bench_model;
     int command_rows;
     int failures;
+    bit verbose;
     longint now;
     random_source random;
     flash_backend backend;
@@ -463,6 +465,7 @@ package rob_tb_pkg;
     int host_offset;
     bit host_data_bad;
 
+    longint slice_last_end[SLICES];
     int merge_waits[SLICES];
     int merge_wait_max;
     bit merge_wait_reported;
@@ -479,6 +482,7 @@ package rob_tb_pkg;
       backend = new(random);
       for (int tag = 0; tag < TAGS; tag++) commands[tag] = new(tag);
       failures = 0;
+      verbose = 0;
       now = 0;
       generation_count = 0;
       host_beat = 0;
@@ -494,6 +498,7 @@ package rob_tb_pkg;
       window_cycles = 0;
       window_bubbles = 0;
       for (int s = 0; s < SLICES; s++) begin
+        slice_last_end[s] = 0;
         merge_waits[s] = 0;
       end
       core_reset();
@@ -504,7 +509,7 @@ package rob_tb_pkg;
       $display("BENCH FAIL cycle %0d: %s", now, message);
       if (failures >= 25) begin
         $display("BENCH FAIL stopping after %0d errors", failures);
-        $finish;
+        $finish(0);
       end
     endfunction
 
@@ -643,29 +648,32 @@ package rob_tb_pkg;
       backend.plans.push_back(plan);
     endfunction
 
-    // Host port
-    function bit slice_has_releasable(int slice, longint now);
+    // Host port. A slice has a sector waiting when one was ready LATENCY_LIMIT cycles before the end
+    // of the slice's own last sector, so it should follow without a gap, or when one has been ready
+    // for a whole sector time. A sector whose run completed while other sectors poured into its
+    // slice may take longer than LATENCY_LIMIT to start, which the specification leaves open.
+    function bit slice_waiting(int slice, longint now);
       for (int index = 0; index < TAGS / SLICES; index++) begin
-        if (commands[index * SLICES + slice].releasable(now)) return 1;
+        longint ready;
+        ready = commands[index * SLICES + slice].ready_cycle();
+        if (ready < 0) continue;
+        if (ready + LATENCY_LIMIT <= slice_last_end[slice] + 1 || ready + BEATS <= now) return 1;
       end
       return 0;
     endfunction
 
-    function bit any_releasable(longint now);
-      for (int tag = 0; tag < TAGS; tag++) begin
-        if (commands[tag].releasable(now)) return 1;
+    function bit any_waiting(longint now);
+      for (int s = 0; s < SLICES; s++) begin
+        if (slice_waiting(s, now)) return 1;
       end
       return 0;
     endfunction
 
-    // A slice counts as waiting from the later of two moments: the end of its own last sector on the
-    // host port, and LATENCY_LIMIT cycles after a sector of it became releasable (every lower offset
-    // of its command had arrived). Each first beat of another slice in that time is one grant it
-    // waited through.
+    // Every first beat of another slice while a slice waits is one grant that it waited through
     function void count_grant(int slice, longint now);
       for (int s = 0; s < SLICES; s++) begin
         if (s == slice) continue;
-        if (slice_has_releasable(s, now - 1)) begin
+        if (slice_waiting(s, now - 1)) begin
           merge_waits[s]++;
           if (merge_waits[s] > MERGE_WAIT_LIMIT && !merge_wait_reported) begin
             merge_wait_reported = 1;
@@ -690,15 +698,16 @@ package rob_tb_pkg;
       commands[expected[7:0]].close();
     endfunction
 
-    // Cycles in which the block had nothing it could send yet do not count, so the figure
-    // measures the block and not the gaps in our own traffic.
+    // Cycles in which no slice had a sector waiting do not count, so the figure measures the block
+    // and not the gaps in our own traffic.
     function void count_cycle(bit valid, bit ready, longint now);
       if (!window_open || !ready) return;
       if (valid) begin
         window_cycles++;
-      end else if (host_beat != 0 || any_releasable(now)) begin
+      end else if (host_beat != 0 || any_waiting(now)) begin
         window_cycles++;
         window_bubbles++;
+        if (verbose) $display("cycle %0d: host port idle with a sector ready (beat %0d)", now, host_beat);
       end
     endfunction
 
@@ -741,6 +750,7 @@ package rob_tb_pkg;
 
       if (host_beat == BEATS - 1) begin
         sectors_seen++;
+        slice_last_end[host_tag % SLICES] = now;
         if (host_record != null) begin
           bit crc_error;
           bit frame_error;
