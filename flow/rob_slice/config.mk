@@ -28,9 +28,10 @@ export ADDITIONAL_GDS = $(SRAM_DIR)/gds/$(SRAM_BANK).gds \
                         $(SRAM_DIR)/gds/$(SRAM_SCOREBOARD).gds
 
 # Floorplan
-# The two bank rows are 685.49 um macros side by side (1,370.98 um), which with a
-# 15 um margin each side sets the width. The height holds two rows of 219.77 um and
-# 558 um of logic between them. Core: 2,895 sites of 0.48 um by 264 rows of 3.78 um.
+# A bank row is two 685.49 um macros, 1,370.98 um, and with an 18.6 um gap between
+# them and a 15 um margin each side the slice is 1,420 um wide. The height holds two
+# rows of 219.77 um and 558 um of logic between them. The core is 2,895 sites of
+# 0.48 um by 264 rows of 3.78 um.
 export DIE_AREA = 0 0 1420 1030
 export CORE_AREA = 15.36 15.12 1404.96 1013.04
 export MAKE_TRACKS = $(SLICE_SCRIPTS)/tracks.tcl
@@ -53,8 +54,14 @@ export PDN_TCL = $(SLICE_SCRIPTS)/pdn.tcl
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(SLICE_SCRIPTS)/scan_stitch.tcl
 export SLICE_SCAN_CHAINS = 4
 export SLICE_SCAN_SYNC_FIRST = *stage1*
+
+# The netlist fills 78% of the free core at placement, so the density target sits
+# above that. At the planned 53% it would be 0.62.
 export PLACE_DENSITY = 0.80
 export TNS_END_PERCENT = 100
+
+# The SRAM inputs need up to 1 ns of hold at the slow corner, so hold repair aims
+# 0.1 ns past zero.
 export HOLD_SLACK_MARGIN = 0.1
 
 # Routing
