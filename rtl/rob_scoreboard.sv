@@ -29,9 +29,9 @@ module rob_scoreboard
 
   logic [7:0]       clear_count;
   logic [1:0]       drain_valid;
-  logic [1:0]       drain_clear;
   logic [1:0][8:0]  drain_word;
-  logic [1:0][15:0] drain_bits;
+  logic [1:0][15:0] drain_set;
+  logic [1:0][15:0] drain_clear;
   logic             a_enable;
   logic [8:0]       a_addr;
   logic [15:0]      a_wdata;
@@ -68,23 +68,23 @@ module rob_scoreboard
     .drain_enable(ready),
     .second_enable(!read_valid),
     .drain_valid(drain_valid),
-    .drain_clear(drain_clear),
     .drain_word(drain_word),
-    .drain_bits(drain_bits)
+    .drain_set(drain_set),
+    .drain_clear(drain_clear)
   );
 
   // Port A writes
   assign a_enable = !ready || drain_valid[0];
   assign a_addr = ready ? drain_word[0] : {clear_count, 1'b0};
-  assign a_wdata = ready && !drain_clear[0] ? 16'hFFFF : 16'h0000;
-  assign a_wmask = ready ? drain_bits[0] : 16'hFFFF;
+  assign a_wdata = ready ? drain_set[0] : 16'h0000;
+  assign a_wmask = ready ? drain_set[0] | drain_clear[0] : 16'hFFFF;
 
   // Port B reads for the scanner, else writes
   assign b_enable = !ready || read_valid || drain_valid[1];
   assign b_write = !ready || !read_valid;
   assign b_addr = !ready ? {clear_count, 1'b1} : read_valid ? read_word : drain_word[1];
-  assign b_wdata = ready && !drain_clear[1] ? 16'hFFFF : 16'h0000;
-  assign b_wmask = ready ? drain_bits[1] : 16'hFFFF;
+  assign b_wdata = ready ? drain_set[1] : 16'h0000;
+  assign b_wmask = ready ? drain_set[1] | drain_clear[1] : 16'hFFFF;
 
   rob_sram_512x16 u_sram (
     .clk(clk),
@@ -105,7 +105,7 @@ module rob_scoreboard
   // Sets written at the next edge send the scanner back to their row
   always_comb begin
     for (int p = 0; p < 2; p++) begin
-      set_written[p] = drain_valid[p] && !drain_clear[p];
+      set_written[p] = drain_valid[p] && drain_set[p] != '0;
       set_row[p] = drain_word[p][8:3];
     end
   end
