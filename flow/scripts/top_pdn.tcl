@@ -8,12 +8,27 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 
 # Top's own cells
 # TopMetal1 straps feed the rails in the bands, the spine and the channels; they
-# stop at the slices, whose supply pins are on the same layer. Their pitch is wider
-# than the cells need, because each strap's via stack takes five Metal2 and Metal4
-# tracks from the spine's buses.
+# stop at the slices, whose supply pins are on the same layer. Each strap's via
+# stack down to the rails takes about a third of the Metal2 to Metal5 tracks of
+# the gcells that it crosses, so the spine gets only two pairs, placed 75 um in
+# from its edges: there they keep clear of the spine's edges, where the feeds of
+# the crossbar turn in from the south band.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set core [$block getCoreArea]
+set spine_west [$core xMin]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "rob_slice"} { continue }
+  set box [$inst getBBox]
+  if {[$box xMax] < ([$core xMin] + [$core xMax]) / 2} {
+    set spine_west [expr {max($spine_west, [$box xMax])}]
+  }
+}
+set strap_pitch 200.0
+set strap_offset [expr {fmod(($spine_west - [$core xMin]) / double($dbu) + 75.0, $strap_pitch)}]
 define_pdn_grid -name top -voltage_domains CORE -pins TopMetal2
 add_pdn_stripe -grid top -layer Metal1 -width 0.44 -followpins
-add_pdn_stripe -grid top -layer TopMetal1 -width 2.2 -pitch 100.0 -spacing 47.8 -offset 25.0
+add_pdn_stripe -grid top -layer TopMetal1 -width 2.2 -pitch $strap_pitch -spacing 47.8 -offset $strap_offset
 add_pdn_stripe -grid top -layer TopMetal2 -width 6.0 -pitch 60.0 -spacing 24.0 -offset 12.0 -extend_to_boundary
 add_pdn_connect -grid top -layers {Metal1 TopMetal1}
 add_pdn_connect -grid top -layers {TopMetal1 TopMetal2}

@@ -1,8 +1,9 @@
 # Spine congestion after global routing
 
-# Counts the route guides that cross three lines across the spine, on each
-# vertical layer, against the tracks that the spine has there: beside the south
-# slices under their ports, level with the channel, and beside the north slices.
+# Counts the route guides that cross four lines across the spine, on each
+# vertical layer, against the tracks that the spine has there: at its foot, where
+# the south band ends, beside the south slices under their ports, level with the
+# channel, and beside the north slices.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set die [$block getDieArea]
@@ -22,10 +23,24 @@ foreach inst [$block getInsts] {
   if {$south eq {} || [$box yMin] < [lindex $south 0]} { set south [list [$box yMin] [$box yMax]] }
   if {$north eq {} || [$box yMin] > [lindex $north 0]} { set north [list [$box yMin] [$box yMax]] }
 }
-set cuts [list \
+
+# The lines lie on gcell edges, so that a guide that only drops a via in the gcell
+# of a line does not count as crossing it. The smallest guide gives the gcell.
+set gcell [expr {[$die yMax] - [$die yMin]}]
+foreach net [$block getNets] {
+  foreach guide [$net getGuides] {
+    set box [$guide getBox]
+    set gcell [expr {min($gcell, [$box yMax] - [$box yMin])}]
+  }
+}
+set cuts {}
+foreach {name y} [list \
+  foot [lindex $south 0] \
   beside_south [expr {[lindex $south 0] + 100 * $dbu}] \
   channel [expr {([lindex $south 1] + [lindex $north 0]) / 2}] \
-  beside_north [expr {[lindex $north 0] + 100 * $dbu}]]
+  beside_north [expr {[lindex $north 0] + 100 * $dbu}]] {
+  lappend cuts $name [expr {$y / $gcell * $gcell}]
+}
 
 set layers {Metal2 Metal4}
 foreach layer $layers {
