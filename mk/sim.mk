@@ -25,7 +25,7 @@ define run_bench
 	  start=$$(date +%s.%N); \
 	  $(1)/Vrob_tb +test=$$name +verilator+rand+reset+2 +verilator+quiet +period_ns=$(SIM_PERIOD_NS) > $(2)/$$name.log 2>&1; \
 	  end=$$(date +%s.%N); \
-	  verdict=$$(tail -1 $(2)/$$name.log); \
+	  verdict=$$(grep -v '^- ' $(2)/$$name.log | tail -1); \
 	  printf '%-14s %6.1f s  %s\n' $$name $$(echo "$$end - $$start" | bc) "$$verdict"; \
 	done | tee $(2)/summary.txt; \
 	! grep -qv 'BENCH PASS$$' $(2)/summary.txt

@@ -190,9 +190,7 @@ module rob_tb;
       if (channel_copy[c] == null) begin
         copy = model.backend.pick(c, cycle);
         if (copy != null) begin
-          copy.sent_channel = c;
           copy.first_cycle = cycle;
-          model.commands[copy.tag].sent++;
           channel_copy[c] = copy;
           channel_beat[c] = 0;
           channel_pause[c] = copy.pause_cycles;
@@ -325,6 +323,8 @@ module rob_tb;
   // APB master: one engine serves the queued requests, back to back when they wait
   apb_request apb_queue[$];
   apb_request apb_current = null;
+  int apb_gap = 0;
+  int apb_idle = 0;
   int apb_phase = 0;
   int apb_allowed = 0;
   event apb_setup_event;
@@ -368,9 +368,6 @@ module rob_tb;
     if (is_counter(apb_current.address) && !apb_current.write) apb_allowed += 10;
     ->apb_setup_event;
   endfunction
-
-  int apb_gap = 0;
-  int apb_idle = 0;
 
   always @(posedge pclk) begin : apb_engine
     if (!presetn && apb_pready !== 1'b0) fail("apb_pready high while presetn is low");
@@ -703,6 +700,9 @@ module rob_tb;
     $display("FIGURE release_latency_cycles %0d", worst);
   endtask
 
+  // Last host beat after the last channel beat of a lone sector, measured by each run that needs it
+  int release_span = -1;
+
   // Error cases
   task automatic run_errors();
     int tag;
@@ -910,8 +910,6 @@ module rob_tb;
   endtask
 
   // Races around a release, a head advance and the scanner
-  int release_span = -1;
-
   task automatic calibrate_release(int tag);
     sector_copy copy;
     open_settled(tag, 1);
@@ -1269,12 +1267,13 @@ module rob_tb;
     reset_in_traffic(core, apb);
     reset_in_traffic(core, apb);
 
+    // Reset asserted in each core cycle of a command open and of a counter read, from the setup phase on
     index = 0;
-    for (int step = 0; step < 16; step++) begin
+    for (int step = 0; step < 24; step++) begin
       open_crossing(core, apb, step, index);
       index += 2;
     end
-    for (int step = 0; step < 16; step++) begin
+    for (int step = 0; step < 24; step++) begin
       read_crossing(core, apb, step);
     end
 

@@ -158,10 +158,8 @@ package rob_tb_pkg;
     int gap_percent;
     int pause_beat;
     int pause_cycles;
-    bit head;
     bit expect_drop;
 
-    int sent_channel;
     longint first_cycle;
     longint arrival_cycle;
 
@@ -177,9 +175,7 @@ package rob_tb_pkg;
       gap_percent = 0;
       pause_beat = -1;
       pause_cycles = 0;
-      head = 0;
       expect_drop = 0;
-      sent_channel = -1;
       first_cycle = -1;
       arrival_cycle = -1;
     endfunction
@@ -338,7 +334,6 @@ package rob_tb_pkg;
       plan = owners[choice];
       offset = offsets[choice];
       copy = new(plan.tag, offset, plan.generation, 0);
-      copy.head = offset == plan.lowest_unsent;
       copy.gap_percent = plan.gap_percent;
       plan.mark_sent(offset);
       credits[pool_of(plan.tag, channel)]--;
@@ -377,7 +372,6 @@ package rob_tb_pkg;
     longint first_beat[MAX_LENGTH];
     bit crc_failed;
     bit frame_failed;
-    int sent;
 
     function new(int tag);
       this.tag = tag;
@@ -401,7 +395,6 @@ package rob_tb_pkg;
       next_offset = 0;
       crc_failed = 0;
       frame_failed = 0;
-      sent = 0;
       for (int o = 0; o < MAX_LENGTH; o++) begin
         winner[o] = 0;
         winner_crc[o] = 0;
