@@ -63,6 +63,12 @@ which hold repair after the clock tree is expected to mend.
      - 78.4%
      - 322
 
+A third run, on the RTL after the scoreboard write queue was reworked (28,508
+cells, 4,117 registers), came to 81.1% and a WNS of +0.02 ns on the same CRC
+path, with 274 congested cells. A run of the same netlist whose TopMetal1 straps
+differed only in which net came first gave +0.24 ns, so placement alone varies by
+about 0.2 ns here.
+
 Not checked: the clock tree, timing repair, routing and DRC, which come after
 this stage. The outline stays at the plan's size until the plan is revised
 (see ``rob_slice_place_tall.rst``).

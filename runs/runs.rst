@@ -44,6 +44,14 @@ keep-outs).
      - 322
      - not routed
      - 510,677 um2, 78.4%
+   * - slice_place_latest
+     - detailed placement
+     - +0.02
+     - 0
+     - -0.65
+     - 274
+     - not routed
+     - 528,208 um2, 81.1%
 
 Records: ``rob_slice_place_plan.rst`` (the first and last rows) and
 ``rob_slice_place_tall.rst``.
