@@ -537,6 +537,7 @@ module rob_tb;
   endtask
 
   task automatic pulse_resets(bit core, bit apb, real length_ns = RESET_NS);
+    if (verbose) $display("%0.1f ns cycle %0d: reset asserted (core %b, APB %b)", $realtime, cycle, core, apb);
     if (core) rst_n = 1'b0;
     if (apb) presetn = 1'b0;
     #(length_ns);
@@ -545,6 +546,7 @@ module rob_tb;
       rst_n = 1'b1;
       core_release_cycle = cycle;
     end
+    if (verbose) $display("%0.1f ns cycle %0d: reset released", $realtime, cycle);
   endtask
 
   task automatic power_on();
