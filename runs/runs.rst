@@ -52,6 +52,16 @@ keep-outs).
      - 274
      - not routed
      - 528,208 um2, 81.1%
+   * - top_groute
+     - global route (top)
+     - -0.29
+     - -3.92
+     - +0.01
+     - 11 tracks on 9 edges
+     - not routed
+     - 367,915 um2, 19.1%
 
 Records: ``rob_slice_place_plan.rst`` (the first and last rows) and
-``rob_slice_place_tall.rst``.
+``rob_slice_place_tall.rst``. The row top_groute, the top through global
+routing on a slice abstract from the slice's placed database, is recorded in
+``top_floorplan.rst``; its WNS and TNS are those of ``clk`` at placement.
