@@ -156,8 +156,9 @@ set band_reach [expr {300 * $dbu}]
 lassign [pin_span ch_*] west east
 set band_west [expr {max([$core xMin], $west - $band_reach)}]
 set band_east [expr {min([$core xMax], $east + $band_reach)}]
-set foot_west [expr {min($south_west, $spine_west - $halo)}]
-set foot_east [expr {max($south_east, $spine_east + $halo)}]
+set foot_margin [expr {round($::env(TOP_FOOT_MARGIN) * $dbu)}]
+set foot_west [expr {min($south_west, $spine_west - $halo - $foot_margin)}]
+set foot_east [expr {max($south_east, $spine_east + $halo + $foot_margin)}]
 set channel_registers [find_registers u_channel_reg.*]
 fence channel_registers [concat $channel_registers [fan_in_logic $channel_registers]] [list \
   [list $band_west $band_bottom $foot_west $south_top] \

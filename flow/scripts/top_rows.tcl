@@ -6,9 +6,10 @@ set core [$block getCoreArea]
 
 # Foot of the spine
 # Every lane, the passthrough and the channel feeds turn north between the
-# passthrough registers and the south slices, under the spine. The rows there are
-# taken out, so that no cells, rails or supply via stacks take the Metal2 to
-# Metal5 tracks that the turning wires need.
+# passthrough registers and the south slices, under the spine and a little to
+# either side, where the band's wires turn in. The rows there are taken out, so
+# that no cells, rails or supply via stacks take the Metal2 to Metal5 tracks that
+# the turning wires need.
 set spine_west [$core xMin]
 set spine_east [$core xMax]
 set south_bottom [$core yMax]
@@ -22,8 +23,8 @@ foreach inst [$block getInsts] {
   }
   set south_bottom [expr {min($south_bottom, [$box yMin])}]
 }
-set foot_west $spine_west
-set foot_east $spine_east
+set foot_west [expr {$spine_west - round($::env(TOP_FOOT_MARGIN) * $dbu)}]
+set foot_east [expr {$spine_east + round($::env(TOP_FOOT_MARGIN) * $dbu)}]
 foreach bterm [$block getBTerms] {
   if {![string match pt_out* [$bterm getName]]} { continue }
   set box [$bterm getBBox]
