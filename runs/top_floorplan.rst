@@ -2,8 +2,8 @@ Top floorplan and global route
 ==============================
 
 The top was taken through floorplan, placement, clock tree and global routing
-with ``make groute-top`` at 4 threads, on the synthesized top netlist (18,067
-cells, 4,397 registers, slices as black boxes) and the flow constraints. The
+with ``make groute-top`` at 4 threads, on the synthesized top netlist (18,061
+cells, 4,398 registers, slices as black boxes) and the flow constraints. The
 slices are represented by an abstract written from the slice's own placed
 database (1,420 x 1,030 um, 319 signal pins on Metal3 along its east edge from
 y 245.6 to 782.4 um, Metal1 to Metal5 and TopMetal1 obstructed over the whole
@@ -11,9 +11,9 @@ outline, TopMetal1 supply straps as pins). The slice flow does not write an
 abstract yet, so all figures below are estimates on that stand-in, and paths
 into and out of the slices are untimed (no slice timing view).
 
-The last run ends global routing with 11 tracks of overflow on 9 gcell edges,
-one or two tracks over each, eight of them at the foot of the spine and its
-corners. The spine itself
+The last run ends global routing with 7 tracks of overflow on 7 gcell edges,
+one track over each, all at the foot of the spine and the west edge of its
+cleared area. The spine itself
 stays within its tracks.
 
 Floorplan
@@ -119,8 +119,8 @@ passthrough and the channel feeds all turn north. The router's report showed
 because of the via stacks down to the rails, and two straps stood right on the
 spine's edges, where the band's wires turn in. The straps were moved to a
 200 um pitch, two pairs in the spine 75 um in from its edges, and the rows
-under the spine's foot were taken out, so that no cells, rails or via stacks
-stand there.
+under the spine's foot, and 30 um to either side of it, were taken out, so that
+no cells, rails or via stacks stand there.
 
 .. list-table::
    :header-rows: 1
@@ -154,8 +154,11 @@ stand there.
      - TopMetal1 straps off the spine's edges, two pairs in the spine
      - 11
    * - no rows at the foot
-     - rows taken out under the foot (final)
+     - rows taken out under the foot
      - 8 and 11 in two runs
+   * - wider foot
+     - the cleared foot 30 um wider on each side (final)
+     - 7
 
 Final figures
 -------------
@@ -163,13 +166,13 @@ Final figures
 From the router::
 
     Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Congestion
-    Metal2          502919        149699           29.77%             0 /  1 /  1
-    Metal3          477315         97469           20.42%             1 /  0 /  5
-    Metal4          502919        182822           36.35%             0 /  1 /  4
-    Metal5          594678        115995           19.51%             1 /  0 /  1
-    Total          2077831        545985           26.28%             2 /  2 / 11
-    [INFO GRT-9011] Tightest area (1468.8, 835.2) (1497.6, 864.0) um: 114% of
-    what detailed routing can fill; 1.8% of the die is above 100%.
+    Metal2          502919        149715           29.77%             0 /  1 /  2
+    Metal3          477315         96145           20.14%             1 /  0 /  3
+    Metal4          502919        182647           36.32%             0 /  1 /  2
+    Metal5          594678        117517           19.76%             0 /  0 /  0
+    Total          2077831        546024           26.28%             1 /  2 /  7
+    [INFO GRT-9011] Tightest area (1785.6, 201.6) (1814.4, 230.4) um: 113% of
+    what detailed routing can fill; 2.0% of the die is above 100%.
 
 The spine report (``reports/.../5_1_spine.rpt``) counts the routes that cross a
 line across the spine on each layer, against the spine's tracks before the
@@ -184,45 +187,46 @@ router's 15% margin on Metal2 and Metal4:
      - Metal4
    * - foot (upper edge of the south band)
      - 208.8
-     - 588 of 831 (70.8%)
-     - 604 of 831 (72.7%)
+     - 549 of 831 (66.1%)
+     - 579 of 831 (69.7%)
    * - beside the south slices, under their ports
      - 309.6
-     - 471 of 831 (56.7%)
-     - 526 of 831 (63.3%)
+     - 476 of 831 (57.3%)
+     - 531 of 831 (63.9%)
    * - level with the channel
      - 1,267.2
-     - 403 of 831 (48.5%)
-     - 482 of 831 (58.0%)
+     - 396 of 831 (47.7%)
+     - 480 of 831 (57.8%)
    * - beside the north slices
      - 1,404.0
-     - 416 of 831 (50.1%)
-     - 525 of 831 (63.2%)
+     - 411 of 831 (49.5%)
+     - 506 of 831 (60.9%)
 
-Beside the south slices the spine carries 997 wires on its 1,662 vertical
-tracks (60%). The plan's estimate of 56% counted the 930 bits of the lanes and
+Beside the south slices the spine carries 1,007 wires on its 1,662 vertical
+tracks (61%). The plan's estimate of 56% counted the 930 bits of the lanes and
 the passthrough before repeaters, the clock and the supply vias.
 
 Placed timing
 -------------
 
 At the slow corner after detailed placement, with ideal clocks and placement
-parasitics, ``clk`` has a setup WNS of -0.29 ns (-0.21 ns in the run before)
-and ``pclk`` meets with 8.1 ns to spare. Hold meets at placement (+0.01 ns).
-The worst ``clk`` paths run from ``u_crossbar.free_count`` through the grant
-of a lane to the pop of a channel register, and then through a chain of eight
-buffers that spreads the pop over the 96 enables of that channel's skid
-buffer, from the crossbar above the spine's foot to the channel registers in
-the band. Recovery misses by 1.77 ns on a path from ``test_mode`` through the
-reset bypass multiplexer and a 30-buffer chain to the channel registers. The
-flow constraints leave ``test_mode`` free, so this path is constant in the
+parasitics, ``clk`` has a setup WNS of -0.13 ns and a TNS of -0.37 ns over 5
+endpoints (-0.21 and -0.29 ns in the two runs before), and ``pclk`` meets with
+7.9 ns to spare. Hold meets at placement (+0.01 ns). The worst ``clk`` paths
+run from ``u_crossbar.free_count`` through the grant of a lane to the pop of a
+channel register, and then through a chain of buffers that spreads the pop over
+the 96 enables of that channel's skid buffer, from the crossbar above the
+spine's foot to the channel registers in the band. Recovery misses by 1.19 ns
+(1.77 ns in the run before) on a path from ``test_mode`` through the reset
+bypass multiplexer and a chain of about 30 buffers to the channel registers.
+The flow constraints leave ``test_mode`` free, so this path is constant in the
 functional mode, but the real core reset takes the same tree down to the band.
 
 Run times
 ---------
 
-On 4 threads a whole ``make groute-top`` takes about 1.5 minutes: placement
-13 s, clock tree 16 s and global routing with its repairs 19 s. From a clean
+On 4 threads a whole ``make groute-top`` takes about 2 minutes: placement
+24 s, clock tree 14 s and global routing with its repairs 23 s. From a clean
 checkout with an empty home folder, ``make place-top`` ran in 1 min 25 s,
 synthesis of the top included.
 
@@ -231,12 +235,13 @@ Not done or not checked
 
 - The slice abstract comes from the slice's placed database, not from a routed
   slice, and no slice timing view exists, so the slices stay black boxes.
-- The 11 tracks of overflow at the spine's foot are not cleared. Detailed
+- The 7 tracks of overflow at the spine's foot are not cleared. Detailed
   routing was not run.
 - The recovery path into the channel registers is not repaired, and the clock
   tree was not balanced against the slices' insertion delay.
 - No antenna cells are placed beside the slices' inputs yet.
 - Static IR drop of the top grid was not analysed.
 - The picture ``doc/images/rob_top_groute.png`` shows the cells and regions at
-  global routing; the router's congestion map cannot be drawn from its
-  database.
+  global routing, drawn by OpenROAD from the stage DEF with
+  ``flow/scripts/top_image.tcl``. The router's congestion map cannot be drawn
+  from its database, so the picture has none.
