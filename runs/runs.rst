@@ -54,12 +54,12 @@ keep-outs).
      - 528,208 um2, 81.1%
    * - top_groute
      - global route (top)
-     - -0.29
-     - -3.92
+     - -0.13
+     - -0.37
      - +0.01
-     - 11 tracks on 9 edges
+     - 7 tracks on 7 edges
      - not routed
-     - 367,915 um2, 19.1%
+     - 368,173 um2, 19.1%
 
 Records: ``rob_slice_place_plan.rst`` (the first and last rows) and
 ``rob_slice_place_tall.rst``. The row top_groute, the top through global
