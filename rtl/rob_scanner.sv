@@ -42,10 +42,10 @@ module rob_scanner
   logic [5:0]          data_row;
   logic [7:0]          data_end;
   logic                data_collided;
-  logic [15:0]         shifted;
-  logic [4:0]          ones;
+  logic [15:0]         zeros;
+  logic [3:0]          first_zero;
+  logic                word_full;
   logic [7:0]          new_end;
-  logic                word_end;
 
   rob_row_select #(
     .ROWS(COMMANDS),
@@ -93,15 +93,15 @@ module rob_scanner
 
   assign read_word = {read_row, read_end[6:4]};
 
-  // Set bits from the end upward
+  // First clear bit at or above the end
   always_comb begin
-    shifted = read_data >> data_end[3:0];
-    ones = 5'd16 - 5'(data_end[3:0]);
+    zeros = ~read_data & (16'hFFFF << data_end[3:0]);
+    first_zero = '0;
     for (int i = 15; i >= 0; i--) begin
-      if (!shifted[i] && 5'(i) < ones) ones = 5'(i);
+      if (zeros[i]) first_zero = 4'(i);
     end
-    new_end = data_end + 8'(ones);
-    word_end = new_end[3:0] == 4'd0 && ones != 5'd0;
+    word_full = zeros == '0;
+    new_end = word_full ? {data_end[7:4] + 4'd1, 4'd0} : {data_end[7:4], first_zero};
   end
 
   // Result
@@ -112,8 +112,8 @@ module rob_scanner
       result_again <= 1'b0;
     end else begin
       result_valid <= data_valid;
-      result_extend <= !data_collided && !data_end[7] && ones != 5'd0;
-      result_again <= data_collided || (!data_end[7] && word_end && !new_end[7]);
+      result_extend <= !data_collided && !data_end[7] && read_data[data_end[3:0]];
+      result_again <= data_collided || (!data_end[7] && word_full && data_end[6:4] != 3'd7);
     end
   end
 

@@ -45,6 +45,8 @@ module rob_write_queue
   logic [2:0][DEPTH-1:0]   request_allocate;
   logic [2:0]              request_lost;
   logic [DEPTH-1:0]        free;
+  logic [2:0][DEPTH-1:0]   free_order;
+  logic [2:0]              request_new;
   logic [DEPTH-1:0]        written;
   logic                    sets_share;
   logic                    clear_with_first;
@@ -105,20 +107,36 @@ module rob_write_queue
     request_clear[2] = 16'd1 << clear_bit;
   end
 
-  // Merge into a waiting entry, else allocate the lowest free one
+  // Merge into a waiting entry, else take a free one. The three lowest free
+  // entries come from the valid bits alone, so the choice does not wait for the
+  // matches of the earlier requests.
   always_comb begin
     free = ~valid;
+    for (int k = 0; k < 3; k++) begin
+      free_order[k] = '0;
+      for (int e = DEPTH - 1; e >= 0; e--) begin
+        if (free[e]) free_order[k] = DEPTH'(1) << e;
+      end
+      free = free & ~free_order[k];
+    end
     for (int r = 0; r < 3; r++) begin
       for (int e = 0; e < DEPTH; e++) begin
         request_match[r][e] = request_valid[r] && waiting[e] && word[e] == request_word[r];
       end
-      request_allocate[r] = '0;
-      for (int e = DEPTH - 1; e >= 0; e--) begin
-        if (free[e]) request_allocate[r] = DEPTH'(1) << e;
-      end
-      if (!request_valid[r] || |request_match[r]) request_allocate[r] = '0;
-      request_lost[r] = request_valid[r] && !(|request_match[r]) && !(|request_allocate[r]);
-      free = free & ~request_allocate[r];
+      request_new[r] = request_valid[r] && !(|request_match[r]);
+    end
+    request_allocate[0] = request_new[0] ? free_order[0] : '0;
+    request_allocate[1] = request_new[1] ? (request_new[0] ? free_order[1] : free_order[0]) : '0;
+    request_allocate[2] = '0;
+    if (request_new[2]) begin
+      case ({request_new[1], request_new[0]})
+        2'b00: request_allocate[2] = free_order[0];
+        2'b11: request_allocate[2] = free_order[2];
+        default: request_allocate[2] = free_order[1];
+      endcase
+    end
+    for (int r = 0; r < 3; r++) begin
+      request_lost[r] = request_new[r] && !(|request_allocate[r]);
     end
     written = request_match[0] | request_match[1] | request_match[2] | request_allocate[0] | request_allocate[1] | request_allocate[2];
   end
