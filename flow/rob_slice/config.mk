@@ -64,6 +64,32 @@ export TNS_END_PERCENT = 100
 # 0.1 ns past zero.
 export HOLD_SLACK_MARGIN = 0.1
 
+# Clock tree
+# The kit's fanout limit of 8 holds on clock nets too, so leaf clusters take at
+# most 8 sinks. The root wire from the east-edge clock pin is buffered every 160 um.
+export CTS_CLUSTER_SIZE = 8
+export CTS_BUF_DISTANCE = 160
+export SLICE_CTS_MAX_SKEW = 0.2
+
+# Timing repair waits until the port budgets have been read again against the
+# built tree, so the tree step's own repair is off and the hook does it.
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(SLICE_SCRIPTS)/slice_cts.tcl
+export SLICE_CONSTRAINTS = $(SDC_FILE)
+
 # Routing
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
+export PRE_GLOBAL_ROUTE_TCL = $(SLICE_SCRIPTS)/slice_groute.tcl
+
+# Antennas
+# The stock repair after global routing has no margin, so it is off and the hook
+# repairs with diodes to 30% under the limit. Detailed routing cures the rest.
+export SKIP_ANTENNA_REPAIR = 1
+export POST_GLOBAL_ROUTE_TCL = $(SLICE_SCRIPTS)/slice_antenna.tcl
+export SLICE_ANTENNA_DIODE = sg13g2_antennanp
+export SLICE_ANTENNA_MARGIN = 30
+
+# Fill
+# Plain fill cells only, because the decap cells break rule M1.b.
+export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2

@@ -1,0 +1,7 @@
+# Antenna diodes on the global routes
+repair_antennas $::env(SLICE_ANTENNA_DIODE) -iterations 5 -ratio_margin $::env(SLICE_ANTENNA_MARGIN)
+check_placement -verbose
+check_antennas -report_file $::env(REPORTS_DIR)/grt_antennas.log
+
+# Guides again, now with the diodes' wires
+write_guides $::env(RESULTS_DIR)/route.guide
