@@ -1,5 +1,5 @@
 `ifndef ROB_COMMANDS
-`define ROB_COMMANDS 64
+`define ROB_COMMANDS 32
 `endif
 
 package rob_pkg;
