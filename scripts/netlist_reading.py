@@ -1,0 +1,183 @@
+"""Readers for gate-level Verilog netlists and the cell functions of a Liberty file."""
+
+import re
+
+
+class InputError(Exception):
+    pass
+
+
+def read_text(path):
+    try:
+        with open(path) as handle:
+            return handle.read()
+    except OSError as error:
+        raise InputError(f"missing input {path} ({error.strerror})")
+
+
+# Liberty
+# A cell is a flop when it has an ff group, a buffer or inverter when its one
+# output is its one input or the inverse of it.
+def read_liberty_cells(paths):
+    cells = {}
+    for path in paths:
+        text = read_text(path)
+        for chunk in re.split(r"\n\s*cell\s*\(", text)[1:]:
+            name = re.match(r'\s*"?([\w$]+)"?\s*\)', chunk).group(1)
+            pins = {}
+            for piece in re.split(r"\bpin\s*\(", chunk)[1:]:
+                pin = re.match(r'\s*"?(\w+)"?\s*\)', piece).group(1)
+                direction = re.search(r'\bdirection\s*:\s*"?(\w+)"?', piece)
+                function = re.search(r'\bfunction\s*:\s*"([^"]*)"', piece)
+                pins.setdefault(pin, {
+                    "direction": direction.group(1) if direction else "input",
+                    "function": function.group(1).replace(" ", "") if function else None,
+                })
+            flop = re.search(r"\bff\s*\(\s*\"?(\w+)\"?\s*,\s*\"?(\w+)\"?\s*\)\s*\{(.*?)\}", chunk, re.S)
+            inputs = [pin for pin, data in pins.items() if data["direction"] == "input"]
+            outputs = [pin for pin, data in pins.items() if data["direction"] == "output"]
+            kind = "logic"
+            if flop:
+                kind = "flop"
+            elif "clock_gating_integrated_cell" in chunk:
+                kind = "clock_gate"
+            elif len(inputs) == 1 and len(outputs) == 1:
+                function = pins[outputs[0]]["function"]
+                if function == inputs[0]:
+                    kind = "buffer"
+                elif function in (f"!{inputs[0]}", f"{inputs[0]}'"):
+                    kind = "inverter"
+            cell = {"kind": kind, "pins": pins, "inputs": inputs, "outputs": outputs}
+            if flop:
+                state, inverse, body = flop.groups()
+                clock = re.search(r'clocked_on\s*:\s*"([^"]*)"', body)
+                cell["clock"] = clock.group(1).strip() if clock else None
+                cell["inverted_outputs"] = [pin for pin in outputs if pins[pin]["function"] == inverse]
+            cells[name] = cell
+    return cells
+
+
+# Verilog
+TOKEN = re.compile(r"\\\S+|[A-Za-z_][\w$]*|\d+'[bBhHdDoO][0-9a-fA-FxXzZ_]+|\d+|\S")
+
+
+def net_name(tokens, index):
+    # A plain identifier may carry a bit select; an escaped one holds its own brackets.
+    name = tokens[index]
+    index += 1
+    if name.startswith("\\"):
+        name = name[1:]
+    elif index + 2 < len(tokens) and tokens[index] == "[" and tokens[index + 2] == "]":
+        name = f"{name}[{tokens[index + 1]}]"
+        index += 3
+    return name, index
+
+
+def read_netlist(paths, top):
+    modules = {}
+    for path in paths:
+        text = read_text(path)
+        text = re.sub(r"/\*.*?\*/", " ", text, flags=re.S)
+        text = re.sub(r"//[^\n]*", " ", text)
+        for match in re.finditer(r"\bmodule\s+(\\\S+|\w+)(.*?)\bendmodule\b", text, re.S):
+            modules[match.group(1).lstrip("\\")] = parse_module(match.group(2))
+    if top not in modules:
+        raise InputError(f"no module {top} in {', '.join(paths)}")
+    return modules
+
+
+def parse_module(body):
+    tokens = TOKEN.findall(body)
+    ports = {}
+    instances = {}
+    assigns = []
+    statements = []
+    current = []
+    for token in tokens:
+        current.append(token)
+        if token == ";":
+            statements.append(current)
+            current = []
+
+    for statement in statements:
+        head = statement[0]
+        if head in ("input", "output", "inout"):
+            width = None
+            rest = statement[1:-1]
+            if rest and rest[0] in ("wire", "reg", "logic"):
+                rest = rest[1:]
+            if rest and rest[0] == "[":
+                width = (int(rest[1]), int(rest[3]))
+                rest = rest[5:]
+            for name in rest:
+                if name == ",":
+                    continue
+                name = name.lstrip("\\")
+                if width:
+                    low, high = min(width), max(width)
+                    for bit in range(low, high + 1):
+                        ports[f"{name}[{bit}]"] = head
+                else:
+                    ports[name] = head
+        elif head == "assign":
+            left, index = net_name(statement, 1)
+            right, _ = net_name(statement, index + 1)
+            assigns.append((left, right))
+        elif head in ("wire", "reg", "supply0", "supply1", "tri"):
+            continue
+        elif len(statement) > 3 and statement[2] == "(" or (len(statement) > 3 and statement[1] == "#"):
+            cell = head
+            name = statement[1].lstrip("\\")
+            connections = {}
+            index = 3
+            while index < len(statement):
+                if statement[index] == "." and index + 2 < len(statement):
+                    pin = statement[index + 1]
+                    index += 3
+                    if statement[index] == ")":
+                        connections[pin] = None
+                    else:
+                        connections[pin], index = net_name(statement, index)
+                index += 1
+            instances[name] = {"cell": cell, "pins": connections}
+    return {"ports": ports, "instances": instances, "assigns": assigns}
+
+
+class Connectivity:
+    """Drivers and loads of each net, with assign statements folded into one net."""
+
+    def __init__(self, module, cells):
+        self.module = module
+        self.cells = cells
+        self.alias = {}
+        for left, right in module["assigns"]:
+            self.alias[self.find(left)] = self.find(right)
+        self.drivers = {}
+        self.loads = {}
+        for name, instance in module["instances"].items():
+            cell = cells.get(instance["cell"])
+            for pin, net in instance["pins"].items():
+                if net is None:
+                    continue
+                net = self.find(net)
+                output = cell is not None and pin in cell["outputs"]
+                if output:
+                    self.drivers[net] = (name, pin)
+                else:
+                    self.loads.setdefault(net, []).append((name, pin))
+
+    def find(self, net):
+        while net in self.alias:
+            net = self.alias[net]
+        return net
+
+    def net_of(self, instance, pin):
+        net = self.module["instances"][instance]["pins"].get(pin)
+        return None if net is None else self.find(net)
+
+    def port_of(self, net):
+        # An input port whose net was folded into another name by an assign
+        for port, direction in self.module["ports"].items():
+            if direction == "input" and self.find(port) == net:
+                return port
+        return None
