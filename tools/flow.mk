@@ -34,7 +34,7 @@ $(SLICE_RESULTS)/1_2_yosys.sdc: $(SLICE_SDC)
 	rm -f $(SLICE_RESULTS)/1_synth.odb $(SLICE_RESULTS)/1_synth.sdc
 
 .PHONY: floorplan-slice place-slice check-floorplan-slice check-floorplan-slice-fails report-place-slice run-slice image-place-slice clean-slice
-.PHONY: cts-slice groute-slice route-slice gds-slice views-slice image-route-slice
+.PHONY: cts-slice groute-slice route-slice gds-slice views-slice image-route-slice report-route-slice
 floorplan-slice: $(SLICE_RESULTS)/1_2_yosys.v $(SLICE_RESULTS)/1_2_yosys.sdc ## slice floorplan, macros, pins and power grid
 	$(SLICE_MAKE) floorplan
 	$(call SLICE_SAVE_DEF,2_floorplan)
@@ -74,18 +74,19 @@ image-place-slice: ## picture of the placed slice for the documents
 # cluster size and buffer distance, so these are repeated from the slice settings.
 SLICE_CTS_ARGS = CTS_ARGS='-sink_clustering_enable -repair_clock_nets -sink_clustering_size $$(CTS_CLUSTER_SIZE) -distance_between_buffers $$(CTS_BUF_DISTANCE) -max_skew $$(SLICE_CTS_MAX_SKEW)'
 SLICE_MAKE_LATE = $(SLICE_MAKE) $(SLICE_CTS_ARGS)
+SLICE_SAVE_NEW_DEF = test $(SLICE_RESULTS)/$(1).def -nt $(SLICE_RESULTS)/$(1).odb || { $(call SLICE_SAVE_DEF,$(1)); }
 
 cts-slice: place-slice ## slice clock tree, then setup and hold repair against the tree
 	$(SLICE_MAKE_LATE) cts
-	$(call SLICE_SAVE_DEF,4_cts)
+	$(call SLICE_SAVE_NEW_DEF,4_cts)
 
 groute-slice: cts-slice ## slice global route with timing repair and antenna diodes
 	$(SLICE_MAKE_LATE) grt
-	$(call SLICE_SAVE_DEF,5_1_grt)
+	$(call SLICE_SAVE_NEW_DEF,5_1_grt)
 
 route-slice: groute-slice ## slice detailed route and fill cells
 	$(SLICE_MAKE_LATE) route
-	$(call SLICE_SAVE_DEF,5_route)
+	$(call SLICE_SAVE_NEW_DEF,5_route)
 
 gds-slice: route-slice ## slice final DEF, extraction and merged GDS
 	$(SLICE_MAKE_LATE) finish
@@ -101,6 +102,13 @@ views-slice: gds-slice ## slice LEF abstract and Liberty views at the slow, typi
 	$(SLICE_VIEW) CORNERS=typ RUN_LOG_NAME_STEM=7_views_typ SLICE_VIEW_LEF=$(SLICE_RESULTS)/rob_slice.lef > /dev/null
 	$(SLICE_VIEW) CORNERS=fast RUN_LOG_NAME_STEM=7_views_fast > /dev/null
 	ls -l $(SLICE_RESULTS)/rob_slice.lef $(SLICE_RESULTS)/rob_slice_slow.lib $(SLICE_RESULTS)/rob_slice_typ.lib $(SLICE_RESULTS)/rob_slice_fast.lib
+
+report-route-slice: ## routed slice timing at each corner on extracted wires, a session for each
+	for corner in slow fast; do \
+	  $(SLICE_MAKE_LATE) run RUN_SCRIPT=$(abspath flow/scripts/slice_route_timing.tcl) CORNERS=$$corner \
+	    RUN_LOG_NAME_STEM=6_route_timing_$$corner > /dev/null || exit 1; \
+	  grep -E '^(Corner|tns|wns|worst slack)' $(SLICE_WORK)/logs/ihp-sg13g2/rob_slice/base/6_route_timing_$$corner.log; \
+	done
 
 image-route-slice: ## picture of the routed slice for the documents
 	env QT_QPA_PLATFORM=offscreen FLOW_HOME=$(FLOW_HOME) IMAGE_DEF=$(SLICE_RESULTS)/6_final.def \
