@@ -64,3 +64,76 @@ owncheck-fails: ## every own check rejects a generated bad input
 	@$(call expect_fail,python3 scripts/check_ir_sum.py rob_slice=tests/cases/ir_sum/slice_pass.json rob_top=tests/cases/ir_sum/top_fail.json,ir_sum_over)
 	@$(call expect_fail,python3 scripts/check_ir_sum.py rob_slice=tests/cases/ir_sum/slice_rails.json rob_top=tests/cases/ir_sum/top_fail.json,ir_sum_rail_over)
 	@$(call expect_fail,python3 scripts/check_ir_sum.py rob_slice=tests/cases/ir_sum/slice_pass.json rob_top=tests/cases/ir_sum/top_no_figure.json,ir_sum_no_figure)
+
+# Scan shift
+# The netlist is written from the layout, and cell models come from the kit's
+# Liberty at run time. The clock gate has no function there, so its model is our own.
+OWNCHECK_THREADS ?= 3
+SCAN_DIR := $(OWNCHECK_DIR)/scan
+SCAN_SLICE_DEF ?= $(SLICE_LAYOUT_DEF)
+SCAN_TOP_DEF ?= $(TOP_LAYOUT_DEF)
+SCAN_SLICE_LEF ?= $(TOP_SLICE_LEF)
+SCAN_LIBERTY := --liberty $(OWN_CELL_LIB) \
+  --liberty $(OWN_KIT)/sg13g2_sram/lib/RM_IHPSG13_2P_512x32_c2_bm_bist_slow_1p08V_125C.lib \
+  --liberty $(OWN_KIT)/sg13g2_sram/lib/RM_IHPSG13_2P_512x16_c2_bm_bist_slow_1p08V_125C.lib
+SCAN_SRAM := $(OWN_KIT)/sg13g2_sram/verilog
+SCAN_MODELS := $(SCAN_DIR)/cells.v tb/sg13g2_slgcp_1.sv \
+  $(SCAN_SRAM)/RM_IHPSG13_2P_512x32_c2_bm_bist.v $(SCAN_SRAM)/RM_IHPSG13_2P_512x16_c2_bm_bist.v \
+  $(SCAN_SRAM)/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v
+SCAN_VERILATOR = verilator --binary --timing -DFUNCTIONAL --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
+  --x-assign unique --x-initial unique -j $(OWNCHECK_THREADS) --top-module scan_shift_tb
+
+.PHONY: scan-shift-slice scan-shift-slice-fails scan-shift-top
+
+$(SCAN_DIR)/cells.v:
+	@mkdir -p $(@D)
+	yosys -q -p "read_liberty -ignore_miss_func $(OWN_KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib; write_verilog -noattr $@"
+
+# Netlist of a layout: $(1) DEF, $(2) netlist, $(3) LEFs of hardened blocks
+def_netlist = @mkdir -p $(dir $(2)); test -f $(1) || { echo "missing input $(1)"; exit 1; }; \
+  PDK_ROOT=$${PDK_ROOT:-/opt/pdk} FLOW_HOME=$(FLOW_HOME) DEF=$(1) NETLIST=$(2) BLOCK_LEFS="$(3)" \
+  openroad -no_init -exit -threads $(OWNCHECK_THREADS) scripts/def_netlist.tcl > $(2).log 2>&1 \
+  || { tail -n 5 $(2).log; echo "no netlist from $(1)"; exit 1; }
+
+# Trace, bench, build and shift: $(1) folder, $(2) netlists, $(3) top, $(4) chains, $(5) bench options.
+# The trace's verdict is kept, so that a broken chain is also shown shifting.
+define scan_shift
+	@python3 scripts/scan_chains.py $(addprefix --netlist ,$(2)) $(SCAN_LIBERTY) --top $(3) --chains $(4) \
+	  --lengths $(1)/lengths.json > $(1)/chains.log; echo $$? > $(1)/chains.status; tail -n 1 $(1)/chains.log
+	@python3 scripts/scan_bench.py $(addprefix --netlist ,$(2)) --top $(3) --chains $(4) --lengths $(1)/lengths.json \
+	  $(5) --output $(1)/scan_shift_tb.sv
+	@$(SCAN_VERILATOR) --Mdir $(1)/obj $(SCAN_MODELS) $(2) $(1)/scan_shift_tb.sv > $(1)/build.log 2>&1 \
+	  || { tail -n 20 $(1)/build.log; echo "scan shift: FAIL, the bench did not build"; exit 1; }
+	@$(1)/obj/Vscan_shift_tb +verilator+rand+reset+2 +verilator+seed+1 > $(1)/run.log 2>&1; \
+	grep -E '^chain|^FIGURE' $(1)/run.log; \
+	if grep -q '^SCAN PASS' $(1)/run.log && [ "$$(cat $(1)/chains.status)" = 0 ]; then echo "scan shift $(3): PASS"; \
+	else echo "scan shift $(3): FAIL, logs in $(1)"; exit 1; fi
+endef
+
+scan-shift-slice: $(SCAN_DIR)/cells.v ## shift 0101, 0011 and a walking one through each chain of the slice's latest layout
+	@echo "rob_slice: $(SCAN_SLICE_DEF)"
+	$(call def_netlist,$(SCAN_SLICE_DEF),$(SCAN_DIR)/slice/rob_slice.v)
+	$(call scan_shift,$(SCAN_DIR)/slice,$(SCAN_DIR)/slice/rob_slice.v,rob_slice,4)
+
+scan-shift-slice-fails: $(SCAN_DIR)/cells.v ## the scan shift rejects the slice with one flop's scan input cut
+	$(call def_netlist,$(SCAN_SLICE_DEF),$(SCAN_DIR)/slice/rob_slice.v)
+	@mkdir -p $(SCAN_DIR)/cut
+	@python3 tests/cases/cut_scan_input.py $(SCAN_DIR)/slice/rob_slice.v $(SCAN_DIR)/cut/rob_slice.v 1500
+	@if $(MAKE) --no-print-directory scan-shift-run SCAN_RUN_DIR=$(SCAN_DIR)/cut \
+	  SCAN_RUN_NETLISTS=$(SCAN_DIR)/cut/rob_slice.v SCAN_RUN_TOP=rob_slice SCAN_RUN_CHAINS=4; then \
+	  echo "scan shift: passed a slice with a cut chain"; exit 1; fi
+	@grep -q broken $(SCAN_DIR)/cut/chains.log && grep -q '^SCAN FAIL' $(SCAN_DIR)/cut/run.log \
+	  && echo "scan-shift-slice-fails: trace and shift both rejected the cut chain"
+
+.PHONY: scan-shift-run
+scan-shift-run:
+	$(call scan_shift,$(SCAN_RUN_DIR),$(SCAN_RUN_NETLISTS),$(SCAN_RUN_TOP),$(SCAN_RUN_CHAINS),$(SCAN_RUN_OPTIONS))
+
+# The top's chains run through the slices, so both netlists are read, and pclk
+# shifts with clk.
+scan-shift-top: $(SCAN_DIR)/cells.v ## shift through the 21 chains of the top and its slices
+	@echo "rob_top: $(SCAN_TOP_DEF) with rob_slice: $(SCAN_SLICE_DEF)"
+	@test -f $(SCAN_SLICE_LEF) || { echo "scan shift rob_top: FAIL, missing input $(SCAN_SLICE_LEF)"; exit 1; }
+	$(call def_netlist,$(SCAN_SLICE_DEF),$(SCAN_DIR)/slice/rob_slice.v)
+	$(call def_netlist,$(SCAN_TOP_DEF),$(SCAN_DIR)/top/rob_top.v,$(abspath $(SCAN_SLICE_LEF)))
+	$(call scan_shift,$(SCAN_DIR)/top,$(SCAN_DIR)/top/rob_top.v $(SCAN_DIR)/slice/rob_slice.v,rob_top,21,--clock clk --clock pclk --reset rst_n --reset presetn)

@@ -26,7 +26,7 @@ def read_liberty_cells(paths):
             name = re.match(r'\s*"?([\w$]+)"?\s*\)', chunk).group(1)
             pins = {}
             for piece in re.split(r"\bpin\s*\(", chunk)[1:]:
-                pin = re.match(r'\s*"?(\w+)"?\s*\)', piece).group(1)
+                pin = re.match(r'\s*"?([^\s")]+)"?\s*\)', piece).group(1)
                 direction = re.search(r'\bdirection\s*:\s*"?(\w+)"?', piece)
                 function = re.search(r'\bfunction\s*:\s*"([^"]*)"', piece)
                 pins.setdefault(pin, {
@@ -42,7 +42,7 @@ def read_liberty_cells(paths):
             elif "clock_gating_integrated_cell" in chunk:
                 kind = "clock_gate"
             elif len(inputs) == 1 and len(outputs) == 1:
-                function = pins[outputs[0]]["function"]
+                function = (pins[outputs[0]]["function"] or "").replace("(", "").replace(")", "")
                 if function == inputs[0]:
                     kind = "buffer"
                 elif function in (f"!{inputs[0]}", f"{inputs[0]}'"):
@@ -136,6 +136,18 @@ def parse_module(body):
                     index += 3
                     if statement[index] == ")":
                         connections[pin] = None
+                    elif statement[index] == "{":
+                        # A concatenation lists the bits of a bus port from the top bit down.
+                        bits = []
+                        index += 1
+                        while statement[index] != "}":
+                            if statement[index] != ",":
+                                name, index = net_name(statement, index)
+                                bits.append(name)
+                            else:
+                                index += 1
+                        for bit, name in enumerate(reversed(bits)):
+                            connections[f"{pin}[{bit}]"] = name
                     else:
                         connections[pin], index = net_name(statement, index)
                 index += 1
@@ -146,9 +158,10 @@ def parse_module(body):
 class Connectivity:
     """Drivers and loads of each net, with assign statements folded into one net."""
 
-    def __init__(self, module, cells):
+    def __init__(self, module, cells, modules=None):
         self.module = module
         self.cells = cells
+        modules = modules or {}
         self.alias = {}
         for left, right in module["assigns"]:
             self.alias[self.find(left)] = self.find(right)
@@ -156,11 +169,15 @@ class Connectivity:
         self.loads = {}
         for name, instance in module["instances"].items():
             cell = cells.get(instance["cell"])
+            child = modules.get(instance["cell"])
             for pin, net in instance["pins"].items():
                 if net is None:
                     continue
                 net = self.find(net)
-                output = cell is not None and pin in cell["outputs"]
+                if child is not None:
+                    output = child["ports"].get(pin) == "output"
+                else:
+                    output = cell is not None and pin in cell["outputs"]
                 if output:
                     self.drivers[net] = (name, pin)
                 else:
