@@ -60,8 +60,38 @@ keep-outs).
      - 7 tracks on 7 edges
      - not routed
      - 368,173 um2, 19.1%
+   * - slice_route_64_first
+     - global route
+     - +0.77
+     - 0
+     - +0.10
+     - 1,111
+     - not routed
+     - 535,050 um2, 82.2%
+   * - slice_route_64
+     - detailed route
+     - +0.78
+     - 0
+     - +0.10
+     - 4
+     - 0
+     - 535,459 um2, 82.2%
+   * - slice_route_32
+     - GDS and views
+     - +0.90
+     - 0
+     - +0.05
+     - 1
+     - 0
+     - 400,146 um2, 61.5%
 
-Records: ``rob_slice_place_plan.rst`` (the first and last rows) and
-``rob_slice_place_tall.rst``. The row top_groute, the top through global
-routing on a slice abstract from the slice's placed database, is recorded in
-``top_floorplan.rst``; its WNS and TNS are those of ``clk`` at placement.
+From ``slice_route_64_first`` on, runs go through ``make views-slice`` or as far
+as the stage given. Their setup and hold are at global route after repair
+(``slice_route_64*``) or from sign-off's slack check on the routed DEF
+(``slice_route_32``: setup at the slow corner, hold at the fast one). Overflow is
+then the flow's own global route after the clock tree, and DRC the router's count.
+
+Records: ``rob_slice_place_plan.rst`` (the first and last rows of placement),
+``rob_slice_place_tall.rst`` and ``rob_slice_route.rst`` (the routed rows). The
+row top_groute, the top through global routing on a slice abstract from the
+slice's placed database, is recorded in ``top_floorplan.rst``; its WNS and TNS are those of ``clk`` at placement.

@@ -23,5 +23,25 @@ report_checks -path_delay min -group_path_count 5 -format end
 report_checks -path_delay max -group_path_count 2 -endpoint_path_count 1 \
   -fields {fanout cap slew} -digits 3
 report_clock_skew
+report_clock_latency
+
+# Clock tree cells
+set block [ord::get_db_block]
+set count 0
+set area 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {![$master isCoreAutoPlaceable] || [$master isSequential]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "CLOCK"} {
+      incr count
+      set area [expr {$area + [$master getWidth] * [$master getHeight] / 1e6}]
+      break
+    }
+  }
+}
+utl::info FLW 151 [format "Clock tree: %d cells, %.0f um2" $count $area]
 report_check_types -max_slew -max_capacitance -max_fanout -violators
 report_design_area
