@@ -94,4 +94,5 @@ then the flow's own global route after the clock tree, and DRC the router's coun
 Records: ``rob_slice_place_plan.rst`` (the first and last rows of placement),
 ``rob_slice_place_tall.rst`` and ``rob_slice_route.rst`` (the routed rows). The
 row top_groute, the top through global routing on a slice abstract from the
-slice's placed database, is recorded in ``top_floorplan.rst``; its WNS and TNS are those of ``clk`` at placement.
+slice's placed database, is recorded in ``top_floorplan.rst``; its WNS and TNS
+are those of ``clk`` at placement.
