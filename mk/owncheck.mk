@@ -52,7 +52,7 @@ check-ir-sum: ## static IR drop of slice and top added within 3% on each rail
 expect_fail = if $(1) > $(OWNCHECK_DIR)/$(2).log 2>&1; then echo "$(2): passed a bad input"; cat $(OWNCHECK_DIR)/$(2).log; exit 1; \
   else echo "$(2): rejected as it should be"; tail -n 1 $(OWNCHECK_DIR)/$(2).log; fi
 
-owncheck-fails: ## every own check rejects a generated bad input
+owncheck-fails: xcheck-top-fails scan-shift-slice-fails ## every own check rejects a generated bad input
 	@mkdir -p $(OWNCHECK_DIR)
 	@python3 tests/cases/hold_heavy_def.py $(SLICE_LAYOUT_DEF) $(OWNCHECK_DIR)/hold_heavy.def
 	@$(call expect_fail,$(HOLD_CHECK) --def $(OWNCHECK_DIR)/hold_heavy.def,hold_heavy)
@@ -137,3 +137,52 @@ scan-shift-top: $(SCAN_DIR)/cells.v ## shift through the 21 chains of the top an
 	$(call def_netlist,$(SCAN_SLICE_DEF),$(SCAN_DIR)/slice/rob_slice.v)
 	$(call def_netlist,$(SCAN_TOP_DEF),$(SCAN_DIR)/top/rob_top.v,$(abspath $(SCAN_SLICE_LEF)))
 	$(call scan_shift,$(SCAN_DIR)/top,$(SCAN_DIR)/top/rob_top.v $(SCAN_DIR)/slice/rob_slice.v,rob_top,21,--clock clk --clock pclk --reset rst_n --reset presetn)
+
+# Flat timing across the hierarchy
+# Each level's routed netlist and extracted parasitics from its sign-off run, one
+# session a mode and corner. The slice's parasitics are read once for each instance.
+FLAT_DIR := $(OWNCHECK_DIR)/flat
+FLAT_SLICE_RUN ?= $(BUILD)/signoff/rob_slice
+FLAT_TOP_RUN ?= $(BUILD)/signoff/rob_top
+FLAT_MODES := func shift
+FLAT_CORNERS := slow fast
+flat_corner_name = $(if $(filter slow,$(1)),slow_1p08V_125C,fast_1p32V_m40C)
+FLAT_INPUTS = $(FLAT_SLICE_RUN)/layout/final.v $(FLAT_TOP_RUN)/layout/final.v \
+  $(foreach corner,$(FLAT_CORNERS),$(FLAT_SLICE_RUN)/parasitics/$(call flat_corner_name,$(corner)).spef \
+  $(FLAT_TOP_RUN)/parasitics/$(call flat_corner_name,$(corner)).spef)
+
+.PHONY: flat-timing
+flat-timing: ## setup and hold of the top and its slices timed flat, both modes, slow and fast
+	@missing=0; for file in $(FLAT_INPUTS); do \
+	  if [ ! -f $$file ]; then echo "missing input $$file"; missing=1; fi; done; \
+	if [ $$missing -ne 0 ]; then echo "flat timing: FAIL, both levels must be routed and extracted"; exit 1; fi
+	@mkdir -p $(FLAT_DIR); failed=0; \
+	for mode in $(FLAT_MODES); do for corner in $(FLAT_CORNERS); do \
+	  case $$corner in slow) name=slow_1p08V_125C ;; *) name=fast_1p32V_m40C ;; esac; \
+	  PDK_ROOT=$${PDK_ROOT:-/opt/pdk} FLAT_MODE=$$mode FLAT_CORNER=$$corner FLAT_SDC=constraints/rob_top.$$mode.sdc \
+	  FLAT_SLICE_NETLIST=$(FLAT_SLICE_RUN)/layout/final.v FLAT_TOP_NETLIST=$(FLAT_TOP_RUN)/layout/final.v \
+	  FLAT_SLICE_SPEF=$(FLAT_SLICE_RUN)/parasitics/$$name.spef FLAT_TOP_SPEF=$(FLAT_TOP_RUN)/parasitics/$$name.spef \
+	  sta -no_init -no_splash -threads $(OWNCHECK_THREADS) -exit scripts/flat_timing.tcl > $(FLAT_DIR)/$$mode.$$corner.log 2>&1; \
+	  status=$$?; \
+	  grep '^flat timing' $(FLAT_DIR)/$$mode.$$corner.log || { tail -n 5 $(FLAT_DIR)/$$mode.$$corner.log; \
+	    echo "flat timing $$mode $$corner: FAIL, no result (exit $$status)"; }; \
+	  [ $$status -eq 0 ] || failed=1; \
+	done; done; \
+	if [ $$failed -eq 0 ]; then echo "flat timing: PASS"; else echo "flat timing: FAIL, logs in $(FLAT_DIR)"; exit 1; fi
+
+# All own checks
+# Each runs even when an earlier one fails, and the summary lists every verdict.
+OWNCHECK_TARGETS := xcheck-top scan-shift-slice scan-shift-top check-passthrough check-hold-buffers \
+  check-channels check-ir-sum flat-timing
+
+owncheck: ## every own check in order, with a summary
+	@mkdir -p $(OWNCHECK_DIR); rm -f $(OWNCHECK_DIR)/summary.txt; \
+	for target in $(OWNCHECK_TARGETS); do \
+	  start=$$(date +%s); \
+	  $(MAKE) --no-print-directory $$target > $(OWNCHECK_DIR)/$$target.log 2>&1; status=$$?; \
+	  seconds=$$(( $$(date +%s) - start )); \
+	  verdict=$$([ $$status -eq 0 ] && echo PASS || echo FAIL); \
+	  figure=$$(grep -E ': (PASS|FAIL)|PASS$$|FAIL$$|FAIL,' $(OWNCHECK_DIR)/$$target.log | grep -v '^make' | tail -n 1); \
+	  printf '%-18s %-4s %5d s  %s\n' $$target $$verdict $$seconds "$$figure" | tee -a $(OWNCHECK_DIR)/summary.txt; \
+	done; \
+	! grep -q '^[a-z-]* *FAIL' $(OWNCHECK_DIR)/summary.txt

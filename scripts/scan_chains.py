@@ -92,13 +92,21 @@ if arguments.lengths:
     with open(arguments.lengths, "w") as handle:
         json.dump(lengths, handle)
 
-# Scan flops outside every chain
-scan_flops = 0
-for name, module in modules.items():
-    count = sum(1 for instance in module["instances"].values()
-                if cells.get(instance["cell"], {}).get("kind") == "flop" and "SCD" in cells[instance["cell"]]["inputs"])
-    uses = sum(1 for other in modules.values() for instance in other["instances"].values() if instance["cell"] == name)
-    scan_flops += count * (uses if name != arguments.top else 1)
-print(f"scan chains: {arguments.chains} chains, {sum(max(0, n) for n in lengths)} of {scan_flops} scan flops "
-      f"{'FAIL' if failed or len(seen) != scan_flops else 'PASS'}")
-sys.exit(1 if failed or len(seen) != scan_flops else 0)
+# Flops outside every chain
+# Scan is full, so a plain flop or a scan flop left out of the chains fails too.
+def flop_count(name):
+    total = 0
+    for instance in modules[name]["instances"].values():
+        if instance["cell"] in modules:
+            total += flop_count(instance["cell"])
+        elif cells[instance["cell"]]["kind"] == "flop":
+            total += 1
+    return total
+
+
+flops = flop_count(arguments.top)
+outside = flops - len(seen)
+failed |= outside != 0
+print(f"scan chains: {arguments.chains} chains hold {len(seen)} of {flops} flops, {outside} on no chain "
+      f"{'FAIL' if failed else 'PASS'}")
+sys.exit(1 if failed else 0)
