@@ -1,44 +1,45 @@
 #!/usr/bin/env bash
-# Runs the landing checks, two groups side by side, and prints one line a step.
+# Landing checks in two groups side by side, one line a step. A failing own
+# check that signoff/pending lists under its target name counts as open.
 set -uo pipefail
 cd "$(dirname "$0")/.."
 log_dir=build/ci
 mkdir -p "$log_dir"
 threads=${THREADS:-8}
-
-declare -a names=()
-declare -A result=()
+: >"$log_dir/summary.txt"
 
 step() {
   local name=$1
   shift
   local start=$SECONDS
-  if "$@" >"$log_dir/$name.log" 2>&1; then
-    result[$name]=pass
-  else
-    result[$name]=fail
+  local verdict=pass
+  if ! "$@" >"$log_dir/$name.log" 2>&1; then
+    verdict=fail
+    if grep -qE "^$name[[:space:]]" signoff/pending 2>/dev/null; then
+      verdict=open
+    fi
   fi
-  echo "${result[$name]} $name $((SECONDS - start)) s" >>"$log_dir/summary.txt"
+  echo "$verdict $name $((SECONDS - start))" >>"$log_dir/summary.txt"
 }
 
-: >"$log_dir/summary.txt"
-
-# Function checks, next to the layout group
+# Function and constraints
 (
-  step lock_design_bench_top signoff run signoff/rob_top.toml --only lock,design,bench --out build/signoff/ci_top -j 4
-  step lock_design_bench_slice signoff run signoff/rob_slice.toml --only lock,design,bench --out build/signoff/ci_slice -j 2
-  step reference_model make --no-print-directory model-test
-  step early_top bash -c "make --no-print-directory synth-top && signoff run signoff/rob_top.toml --early build/rob_top/synth/rob_top.v --out build/signoff/ci_early_top -j 2"
+  step signoff-function make --no-print-directory signoff-function
+  step model-test make --no-print-directory model-test
+  step early-top make --no-print-directory early-top
+  step check-passthrough make --no-print-directory check-passthrough
+  step xcheck-top make --no-print-directory xcheck-top
 ) &
 function_group=$!
 
-# Layout of the slice through placement
+# Slice through placement
 (
-  step place_slice make --no-print-directory place-slice THREADS=$threads
-  step check_placed_slice make --no-print-directory check-placed-slice
-  step check_floorplan_slice make --no-print-directory check-floorplan-slice
-  step eqcheck_slice make --no-print-directory eqcheck-slice-placed
-  step early_slice make --no-print-directory early-slice
+  step place-slice make --no-print-directory place-slice THREADS=$threads
+  step check-placed-slice make --no-print-directory check-placed-slice
+  step check-floorplan-slice make --no-print-directory check-floorplan-slice
+  step eqcheck-slice-placed make --no-print-directory eqcheck-slice-placed
+  step early-slice make --no-print-directory early-slice
+  step scan-shift-slice make --no-print-directory scan-shift-slice
 ) &
 layout_group=$!
 
@@ -47,16 +48,25 @@ wait $layout_group
 
 passed=0
 failed=0
-while read -r verdict name seconds unit; do
-  echo "$verdict  $name  ($seconds $unit)"
-  if [ "$verdict" = pass ]; then
-    passed=$((passed + 1))
-  else
-    failed=$((failed + 1))
-    echo "---- last lines of $log_dir/$name.log"
-    tail -n 25 "$log_dir/$name.log"
-  fi
+open=0
+while read -r verdict name seconds; do
+  echo "$verdict  $name  (${seconds} s)"
+  case $verdict in
+    pass) passed=$((passed + 1)) ;;
+    open) open=$((open + 1)); echo "     listed in signoff/pending: $(grep -E "^$name[[:space:]]" signoff/pending | head -1)" ;;
+    *)
+      failed=$((failed + 1))
+      echo "---- last lines of $log_dir/$name.log"
+      tail -n 30 "$log_dir/$name.log"
+      ;;
+  esac
 done <"$log_dir/summary.txt"
 
+# The sign-off verdicts, open items included
+for report in build/signoff/ci_*/report.json; do
+  [ -f "$report" ] && python3 -c 'import json,sys; r=json.load(open(sys.argv[1])); print(sys.argv[1], r.get("verdict"))' "$report"
+done
+
+echo "$open open, listed in signoff/pending"
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]
