@@ -106,8 +106,9 @@ define scan_shift
 	  || { tail -n 20 $(1)/build.log; echo "scan shift: FAIL, the bench did not build"; exit 1; }
 	@$(1)/obj/Vscan_shift_tb +verilator+rand+reset+2 +verilator+seed+1 > $(1)/run.log 2>&1; \
 	grep -E '^chain|^FIGURE' $(1)/run.log; \
-	if grep -q '^SCAN PASS' $(1)/run.log && [ "$$(cat $(1)/chains.status)" = 0 ]; then echo "scan shift $(3): PASS"; \
-	else echo "scan shift $(3): FAIL, logs in $(1)"; exit 1; fi
+	broken=$$(sed -n 's/^FIGURE scan_chains_failed //p' $(1)/run.log); \
+	if grep -q '^SCAN PASS' $(1)/run.log && [ "$$(cat $(1)/chains.status)" = 0 ]; then echo "scan shift $(3): $$broken chains failed, PASS"; \
+	else echo "scan shift $(3): FAIL, $${broken:-no count of} chains failed, logs in $(1)"; exit 1; fi
 endef
 
 scan-shift-slice: $(SCAN_DIR)/cells.v ## shift 0101, 0011 and a walking one through each chain of the slice's latest layout
