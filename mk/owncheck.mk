@@ -34,7 +34,8 @@ check-channels: ## plain channels between the top's slices no wider than 80 um
 	@$(CHANNEL_CHECK) --def $(CHANNEL_DEF)
 
 # Passthrough
-PASSTHROUGH_NETLIST ?= $(BUILD)/rob_top/synth/rob_top.v
+# The routed netlist once there is one, else the synthesized one
+PASSTHROUGH_NETLIST ?= $(firstword $(wildcard $(OWN_TOP_BASE)/6_final.v) $(BUILD)/rob_top/synth/rob_top.v)
 PASSTHROUGH_CHECK = python3 scripts/check_passthrough.py --liberty $(OWN_CELL_LIB)
 
 check-passthrough: ## exactly two flops on clk and only buffers on each bit from pt_in to pt_out
