@@ -84,11 +84,27 @@ keep-outs).
      - 1
      - 0
      - 400,146 um2, 61.5%
+   * - slice_route_32_metal2
+     - GDS and views
+     - +0.64
+     - 0
+     - +0.03
+     - 0
+     - 0
+     - 399,995 um2, 61.4%
+   * - slice_route_32_tree
+     - GDS and views
+     - +0.97
+     - 0
+     - +0.05
+     - 0
+     - 0
+     - 396,983 um2, 61.0%
 
 From ``slice_route_64_first`` on, runs go through ``make views-slice`` or as far
 as the stage given. Their setup and hold are at global route after repair
 (``slice_route_64*``) or from sign-off's slack check on the routed DEF
-(``slice_route_32``: setup at the slow corner, hold at the fast one). Overflow is
+(``slice_route_32*``: setup at the slow corner, hold at the fast one). Overflow is
 then the flow's own global route after the clock tree, and DRC the router's count.
 
 Records: ``rob_slice_place_plan.rst`` (the first and last rows of placement),

@@ -66,9 +66,11 @@ export HOLD_SLACK_MARGIN = 0.1
 
 # Clock tree
 # The kit's fanout limit of 8 holds on clock nets too, so leaf clusters take at
-# most 8 sinks. The root wire from the east-edge clock pin is buffered every 160 um.
+# most 8 sinks. Clock wires from the east-edge pin get a buffer every 500 um at
+# most. At 160 um the tree was 15 levels deep with 2.2 ns of insertion delay, at
+# 500 um it is 7 levels and 1.2 ns.
 export CTS_CLUSTER_SIZE = 8
-export CTS_BUF_DISTANCE = 160
+export CTS_BUF_DISTANCE = 500
 export SLICE_CTS_MAX_SKEW = 0.2
 
 # Timing repair waits until the port budgets have been read again against the
