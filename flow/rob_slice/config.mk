@@ -71,6 +71,9 @@ export HOLD_SLACK_MARGIN = 0.1
 # 500 um it is 7 levels and 1.2 ns.
 export CTS_CLUSTER_SIZE = 8
 export CTS_BUF_DISTANCE = 500
+
+# The tree may trade no more than 0.2 ns of skew for slack, so that the port
+# registers stay near the mean arrival that the port budgets count from.
 export SLICE_CTS_MAX_SKEW = 0.2
 
 # Timing repair waits until the port budgets have been read again against the

@@ -21,8 +21,8 @@ report_wns
 report_worst_slack -max
 report_worst_slack -min
 foreach corner {slow fast} {
-  report_checks -path_delay min -corner $corner -group_path_count 5 -format end
+  report_checks -path_delay min -scenes $corner -group_path_count 5 -format end
 }
-report_checks -path_delay max -corner slow -group_path_count 5 -format end
+report_checks -path_delay max -scenes slow -group_path_count 5 -format end
 report_clock_skew
 report_design_area

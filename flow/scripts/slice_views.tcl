@@ -1,6 +1,7 @@
 # Timing view of one corner, and the abstract
-# Only the corner named in CORNERS is loaded. With several corners in one session
-# the fast view took the slow clock-to-output and hid hold misses at the top.
+# Only the corner named in CORNERS is loaded, because a session with several
+# corners gives every view the slow clock-to-output, which hides hold misses at
+# the top.
 source $::env(SCRIPTS_DIR)/load.tcl
 set ::clock_tree_built 1
 load_design 6_final.odb [file tail $::env(SLICE_VIEW_SDC)]
