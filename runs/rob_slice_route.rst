@@ -131,7 +131,23 @@ needed.
 
 The cells take 396,983 um2, 57.1% of the core less macros and 61.0% of the free
 core, against the planned 53%. At placement they were 379,892 um2; the tree took
-11,700 um2 and hold and repair buffers the rest.
+11,700 um2 and hold and repair buffers the rest. The 472 hold buffers take
+5,220 um2, 1.3% of the cell area.
+
+On 8 threads ``make views-slice`` takes about 2 minutes from the netlist, of
+which the stages after placement take:
+
+==================================  =======
+stage                               time
+==================================  =======
+clock tree and repair               18 s
+global route, repair, diodes        6 s
+detailed route and antenna cure     5 s
+fill cells                          1 s
+final DEF and extraction            4 s
+GDS merge                           11 s
+three views, a session each         12 s
+==================================  =======
 
 Not checked
 -----------
