@@ -58,9 +58,9 @@ With half the command rows, 1,823 nets cross the middle. The same settings left
 the read paths.
 
 The first tree put a buffer at least every 160 um. It came out 14 to 15 levels
-deep with 922 buffers and a mean arrival of 2.18 ns at the slow corner, most of
-it in repeaters on wires that needed none. Trees built on the same placement
-with other distances gave:
+deep with 922 buffers and a mean arrival of 2.18 ns at the slow corner, about
+0.9 ns of it in repeaters that the wires did not need. Trees built on the same
+placement with other distances gave:
 
 ==========  =======  ========  ====================
 distance    levels   buffers   insertion (slow)
@@ -80,7 +80,7 @@ loses nothing against no bound.
 tree cells              922, 15,969 um2     922, 15,969 um2     643, 11,674 um2
 mean arrival, slow      2.18 ns             2.19 ns             1.29 ns
 mean arrival, fast      0.89 ns             0.90 ns             0.54 ns
-port registers off      60 ps               60 ps               89 ps (of 500)
+port register offset    60 ps               60 ps               89 ps (of 500)
 clock-pin slew, typ     63 ps               63 ps               54 ps (of 150)
 hold buffers            645                 654                 472
 overflow                1                   0                   0
@@ -89,7 +89,7 @@ hold, fast              +0.051 ns           +0.032 ns           +0.047 ns
 cell area               400,146 um2         399,995 um2         396,983 um2
 ======================  ==================  ==================  ==================
 
-Arrivals, skew, slew, setup and hold in that table are sign-off's (slack,
+Arrivals, offsets, slew, setup and hold in that table are sign-off's (slack,
 electrical and clocks checks on ``6_final.def``). Every item of the three checks
 passed in each run, and each check failed only on its row in ``signoff/pending``,
 which now has nothing to hold. No slew, capacitance or fanout is over its limit.
