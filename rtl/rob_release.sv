@@ -113,7 +113,7 @@ module rob_release
   logic        data_valid;
   logic        data_first;
   logic        data_last;
-  logic        data_bank;
+  logic [3:0]  data_bank;
 
   // Sector in the data stage
   logic [5:0]  check_cmd;
@@ -125,6 +125,9 @@ module rob_release
   logic [15:0] crc;
   logic [15:0] crc_in;
   logic [15:0] crc_next;
+  logic [15:0] beat_share;
+  logic [15:0] running_share;
+  logic [15:0] guard_share;
   logic [63:0] beat_data;
   logic        crc_bad;
   logic        beat_error;
@@ -254,7 +257,7 @@ module rob_release
     sample_bank <= buffer_bank;
     data_first <= sample_first;
     data_last <= sample_last;
-    data_bank <= sample_bank;
+    data_bank <= {4{sample_bank}};
   end
 
   assign buffer_capture[0] = sample_valid && !sample_bank;
@@ -273,22 +276,40 @@ module rob_release
     end
   end
 
+  // Bank select, one copy of the select for each 16 bits to keep its fan-out low
+  always_comb begin
+    for (int q = 0; q < 4; q++) begin
+      beat_data[16*q +: 16] = data_bank[q] ? buffer_data[1][16*q +: 16] : buffer_data[0][16*q +: 16];
+    end
+  end
+
   // Guard check
-  assign beat_data = buffer_data[data_bank];
+  // The CRC is linear, so we take the beat's share and the running value's share
+  // apart and fold the guard into the running share ahead of the beat. Only the
+  // beat's share then lies between the read data registers and the output FIFO.
   assign crc_in = data_first ? 16'h0000 : crc;
 
-  rob_crc16 u_crc (
-    .crc_in(crc_in),
+  rob_crc16 u_beat_crc (
+    .crc_in(16'h0000),
     .data(beat_data),
-    .crc_out(crc_next)
+    .crc_out(beat_share)
   );
+
+  rob_crc16 u_running_crc (
+    .crc_in(crc_in),
+    .data(64'd0),
+    .crc_out(running_share)
+  );
+
+  assign crc_next = beat_share ^ running_share;
+  assign guard_share = running_share ^ check_guard;
 
   always_ff @(posedge clk) begin
     if (data_valid) crc <= crc_next;
   end
 
   assign sticky_row = check_cmd;
-  assign crc_bad = crc_next != check_guard;
+  assign crc_bad = beat_share != guard_share;
   assign beat_error = data_last && (crc_bad || check_frame);
   always_comb begin
     beat_status = '0;

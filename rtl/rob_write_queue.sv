@@ -1,8 +1,8 @@
 // Scoreboard write queue. Sets from both lanes and clears from the release
-// engine come in up to three a cycle. Requests for one word merge into one
-// entry, so two entries never hold the same word and the two ports never write
-// one word in the same cycle. The lowest entry drains into port A every cycle,
-// the next one into port B when the scanner leaves it free.
+// engine come in up to three a cycle and are kept in arrival order, one bit an
+// entry, so a later write to a bit always lands after an earlier one. The
+// oldest entry drains into port A every cycle, and the next one into port B
+// when the scanner leaves it free and it holds another word.
 module rob_write_queue
   import rob_pkg::*;
 (
@@ -26,174 +26,108 @@ module rob_write_queue
 );
 
   localparam int DEPTH = WRITE_QUEUE_DEPTH;
+  localparam int POINTER = $clog2(DEPTH);
 
-  logic [DEPTH-1:0]        valid;
-  logic [DEPTH-1:0][8:0]   word;
-  logic [DEPTH-1:0][15:0]  set_bits;
-  logic [DEPTH-1:0][15:0]  clear_bits;
+  logic [DEPTH-1:0][8:0]       word;
+  logic [DEPTH-1:0][3:0]       position;
+  logic [DEPTH-1:0]            setting;
+  logic [POINTER-1:0]          read_pointer;
+  logic [POINTER-1:0]          write_pointer;
+  logic [POINTER:0]            count;
 
-  logic [DEPTH-1:0]        first_drain;
-  logic [DEPTH-1:0]        second_drain;
-  logic [DEPTH-1:0]        draining;
-  logic [DEPTH-1:0]        waiting;
+  logic [2:0]                  request_valid;
+  logic [2:0][8:0]             request_word;
+  logic [2:0][3:0]             request_bit;
+  logic [2:0][1:0]             request_rank;
+  logic [1:0]                  pushes;
+  logic [1:0]                  pops;
+  logic [DEPTH-1:0][2:0]       request_take;
+  logic [POINTER-1:0]          second_pointer;
+  logic                        second_other;
 
-  logic [2:0]              request_valid;
-  logic [2:0][8:0]         request_word;
-  logic [2:0][15:0]        request_set;
-  logic [2:0][15:0]        request_clear;
-  logic [2:0][DEPTH-1:0]   request_match;
-  logic [2:0][DEPTH-1:0]   request_allocate;
-  logic [2:0]              request_lost;
-  logic [DEPTH-1:0]        free;
-  logic [2:0][DEPTH-1:0]   free_order;
-  logic [2:0]              request_new;
-  logic [DEPTH-1:0]        written;
-  logic                    sets_share;
-  logic                    clear_with_first;
-  logic                    clear_with_second;
+  // Requests of this cycle in a fixed order
+  assign request_valid = {clear_valid, set_valid};
+  assign request_word = {clear_word, set_word};
+  assign request_bit = {clear_bit, set_bit};
+
+  always_comb begin
+    request_rank[0] = 2'd0;
+    request_rank[1] = 2'(request_valid[0]);
+    request_rank[2] = 2'(request_valid[0]) + 2'(request_valid[1]);
+    pushes = request_rank[2] + 2'(request_valid[2]);
+  end
+
+  // Entry e takes the request whose rank is its distance from the write pointer
+  always_comb begin
+    for (int e = 0; e < DEPTH; e++) begin
+      for (int r = 0; r < 3; r++) begin
+        request_take[e][r] = request_valid[r] && POINTER'(e) - write_pointer == POINTER'(request_rank[r]);
+      end
+    end
+  end
 
   // Drain choice
-  always_comb begin
-    first_drain = '0;
-    second_drain = '0;
-    for (int e = DEPTH - 1; e >= 0; e--) begin
-      if (valid[e]) first_drain = DEPTH'(1) << e;
-    end
-    for (int e = DEPTH - 1; e >= 0; e--) begin
-      if (valid[e] && !first_drain[e]) second_drain = DEPTH'(1) << e;
-    end
-    if (!drain_enable) first_drain = '0;
-    if (!drain_enable || !second_enable) second_drain = '0;
-    draining = first_drain | second_drain;
-    waiting = valid & ~draining;
-  end
+  assign second_pointer = read_pointer + POINTER'(1);
+  assign second_other = word[second_pointer] != word[read_pointer];
 
   always_comb begin
-    drain_valid = {|second_drain, |first_drain};
-    drain_word = '0;
-    drain_set = '0;
-    drain_clear = '0;
-    for (int e = 0; e < DEPTH; e++) begin
-      if (first_drain[e]) begin
-        drain_word[0] = word[e];
-        drain_set[0] = set_bits[e];
-        drain_clear[0] = clear_bits[e];
-      end
-      if (second_drain[e]) begin
-        drain_word[1] = word[e];
-        drain_set[1] = set_bits[e];
-        drain_clear[1] = clear_bits[e];
-      end
-    end
+    drain_valid[0] = drain_enable && count != '0;
+    drain_valid[1] = drain_valid[0] && second_enable && count > (POINTER+1)'(1) && second_other;
+    pops = 2'(drain_valid[0]) + 2'(drain_valid[1]);
+    drain_word[0] = word[read_pointer];
+    drain_word[1] = word[second_pointer];
+    drain_set[0] = setting[read_pointer] ? 16'd1 << position[read_pointer] : 16'd0;
+    drain_clear[0] = setting[read_pointer] ? 16'd0 : 16'd1 << position[read_pointer];
+    drain_set[1] = setting[second_pointer] ? 16'd1 << position[second_pointer] : 16'd0;
+    drain_clear[1] = setting[second_pointer] ? 16'd0 : 16'd1 << position[second_pointer];
   end
 
-  // Requests of this cycle, folded so that each word appears once
-  assign sets_share = set_valid[0] && set_valid[1] && set_word[0] == set_word[1];
-  assign clear_with_first = clear_valid && set_valid[0] && clear_word == set_word[0];
-  assign clear_with_second = clear_valid && set_valid[1] && !sets_share && !clear_with_first && clear_word == set_word[1];
-
-  always_comb begin
-    request_valid[0] = set_valid[0];
-    request_word[0] = set_word[0];
-    request_set[0] = (16'd1 << set_bit[0]) | (sets_share ? 16'd1 << set_bit[1] : 16'd0);
-    request_clear[0] = clear_with_first ? 16'd1 << clear_bit : 16'd0;
-    request_valid[1] = set_valid[1] && !sets_share;
-    request_word[1] = set_word[1];
-    request_set[1] = 16'd1 << set_bit[1];
-    request_clear[1] = clear_with_second ? 16'd1 << clear_bit : 16'd0;
-    request_valid[2] = clear_valid && !clear_with_first && !clear_with_second;
-    request_word[2] = clear_word;
-    request_set[2] = '0;
-    request_clear[2] = 16'd1 << clear_bit;
-  end
-
-  // Merge into a waiting entry, else take a free one. The three lowest free
-  // entries come from the valid bits alone, so the choice does not wait for the
-  // matches of the earlier requests.
-  always_comb begin
-    free = ~valid;
-    for (int k = 0; k < 3; k++) begin
-      free_order[k] = '0;
-      for (int e = DEPTH - 1; e >= 0; e--) begin
-        if (free[e]) free_order[k] = DEPTH'(1) << e;
-      end
-      free = free & ~free_order[k];
-    end
-    for (int r = 0; r < 3; r++) begin
-      for (int e = 0; e < DEPTH; e++) begin
-        request_match[r][e] = request_valid[r] && waiting[e] && word[e] == request_word[r];
-      end
-      request_new[r] = request_valid[r] && !(|request_match[r]);
-    end
-    request_allocate[0] = request_new[0] ? free_order[0] : '0;
-    request_allocate[1] = request_new[1] ? (request_new[0] ? free_order[1] : free_order[0]) : '0;
-    request_allocate[2] = '0;
-    if (request_new[2]) begin
-      case ({request_new[1], request_new[0]})
-        2'b00: request_allocate[2] = free_order[0];
-        2'b11: request_allocate[2] = free_order[2];
-        default: request_allocate[2] = free_order[1];
-      endcase
-    end
-    for (int r = 0; r < 3; r++) begin
-      request_lost[r] = request_new[r] && !(|request_allocate[r]);
-    end
-    written = request_match[0] | request_match[1] | request_match[2] | request_allocate[0] | request_allocate[1] | request_allocate[2];
-  end
-
+  // Pointers
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      valid <= '0;
+      read_pointer <= '0;
+      write_pointer <= '0;
+      count <= '0;
     end else begin
-      valid <= waiting | written;
+      read_pointer <= read_pointer + POINTER'(pops);
+      write_pointer <= write_pointer + POINTER'(pushes);
+      count <= count + (POINTER+1)'(pushes) - (POINTER+1)'(pops);
     end
   end
 
   // Entry contents, one clock gate for each entry
   for (genvar e = 0; e < DEPTH; e++) begin : g_entry
-    logic        entry_clk;
-    logic [8:0]  entry_word;
-    logic [15:0] entry_set;
-    logic [15:0] entry_clear;
+    logic       entry_clk;
+    logic [8:0] entry_word;
+    logic [3:0] entry_bit;
+    logic       entry_set;
 
     rob_clock_gate u_gate (
       .clk(clk),
-      .enable(written[e]),
+      .enable(|request_take[e]),
       .test_enable(scan_en),
       .gated_clk(entry_clk)
     );
 
     always_ff @(posedge entry_clk) begin
       for (int r = 0; r < 3; r++) begin
-        if (request_allocate[r][e]) begin
+        if (request_take[e][r]) begin
           entry_word <= request_word[r];
-          entry_set <= request_set[r];
-          entry_clear <= request_clear[r];
-        end
-        if (request_match[r][e]) begin
-          entry_set <= entry_set | request_set[r];
-          entry_clear <= entry_clear | request_clear[r];
+          entry_bit <= request_bit[r];
+          entry_set <= r < 2;
         end
       end
     end
 
     assign word[e] = entry_word;
-    assign set_bits[e] = entry_set;
-    assign clear_bits[e] = entry_clear;
+    assign position[e] = entry_bit;
+    assign setting[e] = entry_set;
   end
 
 `ifndef SYNTHESIS
   // Every queued set belongs to a slot and clears come once a sector, so the queue never fills
-  assert property (@(posedge clk) disable iff (!rst_n) request_lost == '0)
+  assert property (@(posedge clk) disable iff (!rst_n) count + (POINTER+1)'(pushes) <= (POINTER+1)'(DEPTH) + (POINTER+1)'(pops))
     else $error("scoreboard write queue overflow");
-
-  // One word never sits in two entries
-  for (genvar e = 0; e < DEPTH; e++) begin : g_unique
-    for (genvar f = e + 1; f < DEPTH; f++) begin : g_other
-      assert property (@(posedge clk) disable iff (!rst_n) !(valid[e] && valid[f] && word[e] == word[f]))
-        else $error("one scoreboard word in two queue entries");
-    end
-  end
 `endif
 
 endmodule
