@@ -1,7 +1,7 @@
 // APB3 register file. We decode each transfer at the edge that ends its setup phase and load the
 // response registers then, so ID, STATUS and CMD_OPEN answer without a wait state. A counter read
-// raises the crossing request instead and holds pready low until the acknowledge arrives, or
-// ends with an error when the core drops out of ready meanwhile.
+// holds pready low through the whole request and acknowledge handshake, so the crossing is idle
+// again when the read ends, and it ends with an error when the core drops out of ready meanwhile.
 module rob_apb_regs
   import rob_pkg::*;
 (
@@ -40,7 +40,9 @@ module rob_apb_regs
   localparam logic [11:0] ADDR_DROP_COUNT = 12'h010;
   localparam logic [11:0] ADDR_COMPLETION_COUNT = 12'h020;
 
-  logic        setup;
+  logic        busy;
+  logic        decode;
+  logic        draining;
   logic        ready_bit;
   logic [31:0] status_word;
   logic        counter_address;
@@ -49,9 +51,12 @@ module rob_apb_regs
   logic [7:0]  open_length;
   logic        open_error;
 
+  // A setup phase in the last cycles of the reset synchronizer is missed, so we also take a
+  // transfer that we first see in its access phase. It then answers after one wait state.
+  assign decode = apb_psel && !busy;
+
   // Decode
-  assign setup = apb_psel && !apb_penable;
-  assign ready_bit = core_ready && open_ready && !request && !acknowledge;
+  assign ready_bit = core_ready && open_ready && !acknowledge;
   assign status_word = {16'd0, 8'(COMMANDS), 6'd0, open_full, ready_bit};
   assign counter_address = apb_paddr >= ADDR_DROP_COUNT && apb_paddr <= ADDR_COMPLETION_COUNT && apb_paddr[1:0] == 2'd0;
 
@@ -60,7 +65,7 @@ module rob_apb_regs
   assign open_valid = open_length != 8'd0 && open_length <= 8'(MAX_LENGTH) && 32'(open_tag[7:2]) < COMMANDS;
   assign open_error = !ready_bit || open_full || !open_valid;
 
-  assign open_push = setup && apb_pwrite && apb_paddr == ADDR_CMD_OPEN && !open_error;
+  assign open_push = decode && apb_pwrite && apb_paddr == ADDR_CMD_OPEN && !open_error;
   assign open_data = {open_length, open_tag};
 
   // Response and counter request
@@ -71,13 +76,20 @@ module rob_apb_regs
       apb_pslverr <= 1'b0;
       request <= 1'b0;
       select <= '0;
+      busy <= 1'b0;
+      draining <= 1'b0;
     end else begin
       apb_pready <= 1'b0;
       apb_pslverr <= 1'b0;
+      if (apb_pready) begin
+        busy <= 1'b0;
+      end else if (decode) begin
+        busy <= 1'b1;
+      end
       if (request) begin
         if (acknowledge) begin
           request <= 1'b0;
-          apb_pready <= 1'b1;
+          draining <= 1'b1;
           apb_prdata <= counter_data;
         end else if (!core_ready) begin
           request <= 1'b0;
@@ -85,7 +97,12 @@ module rob_apb_regs
           apb_pslverr <= 1'b1;
           apb_prdata <= '0;
         end
-      end else if (setup) begin
+      end else if (draining) begin
+        if (!acknowledge) begin
+          draining <= 1'b0;
+          apb_pready <= 1'b1;
+        end
+      end else if (decode) begin
         apb_prdata <= '0;
         if (apb_pwrite) begin
           apb_pready <= 1'b1;
