@@ -5,15 +5,17 @@ export PLATFORM = ihp-sg13g2
 
 TOP_SCRIPTS := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../scripts)
 
-# Netlist, constraints and the slice's abstract
-# Without a timing view of rob_slice the slices are black boxes: paths into and
-# out of them are not timed at this level until TOP_SLICE_SLOW_LIB is given.
+# Netlist, constraints and the slice's views
+# The slice comes as its routed abstract, its GDS and a Liberty view of each
+# corner, each written in a session of its own so that the fast view keeps the
+# fast clock-to-output.
 export SYNTH_NETLIST_FILES ?= $(TOP_NETLIST)
 export SDC_FILE ?= $(TOP_SDC)
 export ADDITIONAL_LEFS = $(TOP_SLICE_LEF)
 export CORNERS = slow fast
 export ADDITIONAL_SLOW_LIBS = $(TOP_SLICE_SLOW_LIB)
 export ADDITIONAL_FAST_LIBS = $(TOP_SLICE_FAST_LIB)
+export ADDITIONAL_GDS = $(TOP_SLICE_GDS)
 
 # Floorplan
 # Two columns of 1,420 um slices around a 400 um spine, with 10 um to the die edge,
@@ -25,6 +27,7 @@ export DIE_AREA = 0 0 3260 2490
 export CORE_AREA = 10.08 11.34 3249.60 2483.46
 export MAKE_TRACKS = $(TOP_SCRIPTS)/top_tracks.tcl
 export FASTROUTE_TCL = $(TOP_SCRIPTS)/top_fastroute.tcl
+export POST_FLOORPLAN_TCL = $(TOP_SCRIPTS)/scan_swap.tcl
 
 # Slices and pins
 export MACRO_PLACEMENT_TCL = $(TOP_SCRIPTS)/top_macros.tcl
@@ -43,11 +46,46 @@ export TOP_NORTH_PIN_PITCH = 0.96
 export PDN_TCL = $(TOP_SCRIPTS)/top_pdn.tcl
 
 # Placement
-export PRE_GLOBAL_PLACE_TCL = $(TOP_SCRIPTS)/top_regions.tcl
+# The regions are made before the first placement, so that the scan chains are
+# ordered by the places that the registers will keep.
+export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(TOP_SCRIPTS)/top_regions.tcl
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(TOP_SCRIPTS)/top_scan_stitch.tcl
 export PLACE_DENSITY = 0.55
 export TNS_END_PERCENT = 100
+
+# Scan
+export TOP_SCAN_CORE_CHAINS = 16 17 18 19
+export TOP_SCAN_APB_CHAIN = 20
+export TOP_SCAN_SYNC_FIRST = *stage1*
+
+# Clock tree
+# Leaf clusters take at most 8 sinks, the kit's fanout limit. The slices' clock
+# pins carry their own insertion delay in their timing views, which the tree
+# builder balances against the top's registers.
+export CTS_CLUSTER_SIZE = 8
+export CTS_BUF_DISTANCE = 500
+export TOP_CTS_MAX_SKEW = 0.2
+
+# Timing repair waits for the port budgets to be read again on the built tree.
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(TOP_SCRIPTS)/top_cts.tcl
+export TOP_CONSTRAINTS = $(SDC_FILE)
+export HOLD_SLACK_MARGIN = 0.05
 
 # Routing
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
-export POST_GLOBAL_ROUTE_TCL = $(TOP_SCRIPTS)/top_spine_report.tcl
+export PRE_GLOBAL_ROUTE_TCL = $(TOP_SCRIPTS)/top_slice_diodes.tcl
+
+# Antennas
+# The stock repair after global routing has no margin, so it is off and the hook
+# repairs with diodes to 30% under the limit, then reports the spine.
+export SKIP_ANTENNA_REPAIR = 1
+export POST_GLOBAL_ROUTE_TCL = $(TOP_SCRIPTS)/top_antenna.tcl
+export TOP_ANTENNA_DIODE = sg13g2_antennanp
+export TOP_ANTENNA_MARGIN = 30
+export TOP_SPINE_REPORT = $(TOP_SCRIPTS)/top_spine_report.tcl
+
+# Fill
+# Plain fill cells only, because the decap cells break rule M1.b.
+export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
