@@ -1,12 +1,15 @@
-# Top layout through global routing: the stock flow, run by laypnr
+# Top layout to GDS: the stock flow, run by laypnr
 
 FLOW_HOME ?= /opt/orfs/flow
 ROUTER ?= /usr/local/bin/laypnr
 TOP_NETLIST ?= $(BUILD)/rob_top/synth/rob_top.v
 TOP_SDC ?= constraints/rob_top.flow.sdc
-TOP_SLICE_LEF ?= $(BUILD)/rob_slice/flow/results/ihp-sg13g2/rob_slice/base/rob_slice.lef
-TOP_SLICE_SLOW_LIB ?=
-TOP_SLICE_FAST_LIB ?=
+TOP_SLICE_SOURCE ?= $(BUILD)/rob_slice/flow/results/ihp-sg13g2/rob_slice/base
+TOP_SLICE_VIEWS ?= $(BUILD)/rob_top/slice_views
+TOP_SLICE_LEF ?= $(TOP_SLICE_VIEWS)/rob_slice.lef
+TOP_SLICE_SLOW_LIB ?= $(TOP_SLICE_VIEWS)/rob_slice_slow.lib
+TOP_SLICE_FAST_LIB ?= $(TOP_SLICE_VIEWS)/rob_slice_fast.lib
+TOP_SLICE_GDS ?= $(TOP_SLICE_VIEWS)/6_final.gds
 TOP_WORK ?= $(BUILD)/rob_top/flow
 TOP_RESULTS = $(abspath $(TOP_WORK))/results/ihp-sg13g2/rob_top/base
 TOP_REPORTS = $(abspath $(TOP_WORK))/reports/ihp-sg13g2/rob_top/base
@@ -24,14 +27,23 @@ TOP_MAKE = env HOME=$${HOME:-/tmp} $(MAKE) --no-print-directory -f $(FLOW_HOME)/
   TOP_NETLIST=$(abspath $(TOP_NETLIST)) \
   TOP_SDC=$(TOP_RESULTS)/1_2_yosys.sdc \
   TOP_SLICE_LEF=$(abspath $(TOP_SLICE_LEF)) \
-  TOP_SLICE_SLOW_LIB=$(if $(TOP_SLICE_SLOW_LIB),$(abspath $(TOP_SLICE_SLOW_LIB))) \
-  TOP_SLICE_FAST_LIB=$(if $(TOP_SLICE_FAST_LIB),$(abspath $(TOP_SLICE_FAST_LIB))) \
+  TOP_SLICE_SLOW_LIB=$(abspath $(TOP_SLICE_SLOW_LIB)) \
+  TOP_SLICE_FAST_LIB=$(abspath $(TOP_SLICE_FAST_LIB)) \
+  TOP_SLICE_GDS=$(abspath $(TOP_SLICE_GDS)) \
   -o $(TOP_RESULTS)/1_2_yosys.v -o $(TOP_RESULTS)/1_2_yosys.sdc
 
 TOP_SAVE_DEF = STAGE_DB=$(TOP_RESULTS)/$(1).odb STAGE_DEF=$(TOP_RESULTS)/$(1).def \
   $(ROUTER) -exit -no_init -threads $(THREADS) flow/scripts/top_save_def.tcl > $(TOP_RESULTS)/$(1).def.log
 
-$(TOP_RESULTS)/1_2_yosys.v: $(TOP_NETLIST) $(TOP_SLICE_LEF) flow/rob_top/config.mk $(wildcard flow/scripts/top_*.tcl)
+# The slice's views are copied, so that a slice run started meanwhile leaves the
+# top's inputs as they were; the typical view goes along for sign-off.
+TOP_SLICE_FILES := rob_slice.lef rob_slice_slow.lib rob_slice_typ.lib rob_slice_fast.lib 6_final.gds
+$(addprefix $(TOP_SLICE_VIEWS)/,$(TOP_SLICE_FILES)): $(TOP_SLICE_VIEWS)/%: $(TOP_SLICE_SOURCE)/%
+	mkdir -p $(@D)
+	cp $< $@
+
+$(TOP_RESULTS)/1_2_yosys.v: $(TOP_NETLIST) $(addprefix $(TOP_SLICE_VIEWS)/,$(TOP_SLICE_FILES)) \
+  flow/rob_top/config.mk $(wildcard flow/scripts/top_*.tcl) flow/scripts/scan_swap.tcl
 	mkdir -p $(@D)
 	cp $(TOP_NETLIST) $@
 	rm -f $(TOP_RESULTS)/1_synth.odb $(TOP_RESULTS)/1_synth.sdc
@@ -41,19 +53,36 @@ $(TOP_RESULTS)/1_2_yosys.sdc: $(TOP_SDC) $(wildcard constraints/rob_top*.sdc)
 	echo 'source $(abspath $(TOP_SDC))' > $@
 	rm -f $(TOP_RESULTS)/1_synth.odb $(TOP_RESULTS)/1_synth.sdc
 
-.PHONY: floorplan-top place-top groute-top clean-top
-floorplan-top: $(TOP_RESULTS)/1_2_yosys.v $(TOP_RESULTS)/1_2_yosys.sdc ## top floorplan: slices, pins and power grid
+.PHONY: floorplan-top place-top cts-top groute-top route-top gds-top clean-top
+floorplan-top: $(TOP_RESULTS)/1_2_yosys.v $(TOP_RESULTS)/1_2_yosys.sdc ## top floorplan: slices, pins, scan flops and power grid
 	$(TOP_MAKE) floorplan
 	$(call TOP_SAVE_DEF,2_floorplan)
 
-place-top: floorplan-top ## top global and detailed placement
+place-top: floorplan-top ## top global and detailed placement, with the top's scan chains
 	$(TOP_MAKE) place
 	$(call TOP_SAVE_DEF,3_place)
 
-groute-top: place-top ## top clock tree and global routing, with the spine's congestion report
-	$(TOP_MAKE) grt
-	$(call TOP_SAVE_DEF,5_1_grt)
+# The tree builder takes its settings as one list, which replaces the flow's own
+# cluster size and buffer distance, so these are repeated from the top settings.
+TOP_CTS_ARGS = CTS_ARGS='-sink_clustering_enable -repair_clock_nets -sink_clustering_size $$(CTS_CLUSTER_SIZE) -distance_between_buffers $$(CTS_BUF_DISTANCE) -max_skew $$(TOP_CTS_MAX_SKEW)'
+TOP_MAKE_LATE = $(TOP_MAKE) $(TOP_CTS_ARGS)
+TOP_SAVE_NEW_DEF = test $(TOP_RESULTS)/$(1).def -nt $(TOP_RESULTS)/$(1).odb || { $(call TOP_SAVE_DEF,$(1)); }
+
+cts-top: place-top ## top clock tree, then setup and hold repair against the tree
+	$(TOP_MAKE_LATE) cts
+	$(call TOP_SAVE_NEW_DEF,4_cts)
+
+groute-top: cts-top ## top global route with the slices' diodes, antenna repair and the spine's congestion report
+	$(TOP_MAKE_LATE) grt
+	$(call TOP_SAVE_NEW_DEF,5_1_grt)
 	cat $(TOP_REPORTS)/5_1_spine.rpt
+
+route-top: groute-top ## top detailed route and fill cells
+	$(TOP_MAKE_LATE) route
+	$(call TOP_SAVE_NEW_DEF,5_route)
+
+gds-top: route-top ## top final DEF, extraction and GDS merged with the slices'
+	$(TOP_MAKE_LATE) finish
 
 clean-top:
 	rm -rf $(TOP_WORK)
