@@ -126,7 +126,7 @@ module rob_write_queue
 
 `ifndef SYNTHESIS
   // Every queued set belongs to a slot and clears come once a sector, so the queue never fills
-  assert property (@(posedge clk) disable iff (!rst_n) count + (POINTER+1)'(pushes) <= (POINTER+1)'(DEPTH) + (POINTER+1)'(pops))
+  assert property (@(posedge clk) disable iff (!rst_n) int'(count) + int'(pushes) <= DEPTH + int'(pops))
     else $error("scoreboard write queue overflow");
 `endif
 
