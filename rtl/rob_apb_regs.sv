@@ -81,7 +81,7 @@ module rob_apb_regs
     end else begin
       apb_pready <= 1'b0;
       apb_pslverr <= 1'b0;
-      if (apb_pready) begin
+      if (apb_pready && apb_penable) begin
         busy <= 1'b0;
       end else if (decode) begin
         busy <= 1'b1;

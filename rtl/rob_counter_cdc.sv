@@ -1,7 +1,7 @@
-// Event counters in the core domain and their read path to pclk. A read raises request, which
-// we synchronize into clk; the first cycle it is seen we copy the chosen counter into a holding
+// Event counters in the core domain and their read path to pclk. A read raises request, which we
+// synchronize into clk. In the first cycle it is seen we copy the chosen counter into a holding
 // register and raise acknowledge. The holding register changes only on that copy, so pclk can
-// take it as soon as acknowledge arrives. The core's ready state crosses the same way.
+// take it as soon as acknowledge arrives. The core's ready state crosses through its own synchronizer.
 module rob_counter_cdc
   import rob_pkg::*;
 (

@@ -1,4 +1,4 @@
-// Command dispatcher: one queued open a cycle to the slice that owns its tag
+// Dispatcher that sends each queued open to the slice that owns its tag, one a cycle
 module rob_dispatch
   import rob_pkg::*;
 (

@@ -1,8 +1,8 @@
 // Host merge. Each slice stream lands in its own input buffer, and a round-robin hands the host
 // port to one slice for a whole sector, choosing the next slice in the cycle after the last beat
 // leaves the buffer, so sectors follow each other without a gap. A final sector is granted only
-// while the completions queued or reserved number fewer than 8; otherwise we hold the pointer on
-// that slice and wait for a completion to leave.
+// while fewer than 8 completions are queued or reserved. If it cannot be granted, we hold the
+// pointer on that slice and wait for a completion to leave, so no slice is passed over.
 module rob_merge
   import rob_pkg::*;
 (

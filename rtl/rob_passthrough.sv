@@ -10,7 +10,7 @@ module rob_passthrough
   logic [PASSTHROUGH_WIDTH-1:0] north_q;
   logic [PASSTHROUGH_WIDTH-1:0] south_q;
 
-  // No reset, so both stages stay plain flops that the floorplan can place at either edge
+  // Two stages without reset
   always_ff @(posedge clk) begin
     north_q <= pt_in;
     south_q <= north_q;

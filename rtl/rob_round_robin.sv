@@ -1,4 +1,4 @@
-// Four-way round-robin arbiter; the pointer moves past a grant only when it is taken
+// Four-way round-robin arbiter whose pointer moves past a grant only when the grant is taken
 module rob_round_robin (
   input  logic       clk,
   input  logic       rst_n,

@@ -22,6 +22,7 @@ module rob_skid_buffer #(
   logic             main_free;
   logic             skid_valid_next;
 
+  // Ready is low whenever the skid stage holds a beat, so an accept never meets a full skid
   assign accept = in_valid && ready_q;
   assign main_free = !main_valid || out_ready;
   assign skid_valid_next = skid_valid ? !main_free : accept && !main_free;
