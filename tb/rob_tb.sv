@@ -183,9 +183,12 @@ module rob_tb;
         end else begin
           channel_beat[c]++;
         end
-      end else if (ch_valid[c]) begin
+      end else if (ch_valid[c] && channel_copy[c] != null) begin
         continue;
       end
+
+      // A stand-in beat offered during reset is taken back here, while
+      // ch_ready is still low for the scoreboard clear
 
       if (channel_copy[c] == null) begin
         copy = model.backend.pick(c, cycle);
