@@ -152,8 +152,10 @@ three views, a session each         12 s
 Not checked
 -----------
 
-Sign-off's drc, lvs, routing, antenna, ir and power checks were not run, so the
-GDS is not held to the kit's decks yet. The flow extracts with one set of rules,
+Sign-off's drc, lvs, routing, antenna, ir and power checks were not run. The
+kit's own DRC script, run by hand on the last run's GDS with its main rules on 8
+parts (extra rules and density left out), found no violation in 19 minutes.
+LVS, the extra rules, density and the kit's antenna deck were not run. The flow extracts with one set of rules,
 so the Liberty views take the same wires at every corner. The last run's netlist
 came from uncommitted RTL, so its figures must be taken again once that RTL
 lands.
