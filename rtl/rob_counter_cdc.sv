@@ -66,10 +66,12 @@ module rob_counter_cdc
     increment[4] = 3'(completion_pushed);
   end
 
+  // The gates also open during reset. A simulation that starts with the reset already low has no
+  // reset edge, and a closed gate would then leave the counters at their random start values.
   for (genvar i = 0; i < COUNTERS; i++) begin : g_counter
     rob_clock_gate u_gate (
       .clk(clk),
-      .enable(increment[i] != '0),
+      .enable(increment[i] != '0 || !rst_n),
       .test_enable(scan_en),
       .gated_clk(counter_clk[i])
     );
