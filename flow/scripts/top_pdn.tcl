@@ -17,18 +17,40 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set core [$block getCoreArea]
 set spine_west [$core xMin]
+set spine_east [$core xMax]
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] ne "rob_slice"} { continue }
   set box [$inst getBBox]
   if {[$box xMax] < ([$core xMin] + [$core xMax]) / 2} {
     set spine_west [expr {max($spine_west, [$box xMax])}]
+  } else {
+    set spine_east [expr {min($spine_east, [$box xMin])}]
   }
 }
-set strap_pitch 200.0
-set strap_offset [expr {fmod(($spine_west - [$core xMin]) / double($dbu) + 75.0, $strap_pitch)}]
 define_pdn_grid -name top -voltage_domains CORE -pins TopMetal2
 add_pdn_stripe -grid top -layer Metal1 -width 0.44 -followpins
-add_pdn_stripe -grid top -layer TopMetal1 -width 2.2 -pitch $strap_pitch -spacing 47.8 -offset $strap_offset
+
+# The pair that would stand just outside each edge of the spine's foot is left
+# out: there the channel registers' wires turn into the foot along the band, and
+# its via stacks overflowed those gcells by a track or two. The rails there are
+# fed from the pairs 350 um apart instead of 200.
+set strap_pitch 200.0
+set strap_spacing 47.8
+set core_west [expr {[$core xMin] / double($dbu)}]
+set foot_west [expr {$spine_west / double($dbu) - $::env(TOP_FOOT_MARGIN)}]
+set foot_east [expr {$spine_east / double($dbu) + $::env(TOP_FOOT_MARGIN)}]
+set keep_out 100.0
+set first [expr {fmod(($spine_west - [$core xMin]) / double($dbu) + 75.0, $strap_pitch)}]
+for {set offset $first} {$core_west + $offset + 52.2 < [$core xMax] / double($dbu)} {set offset [expr {$offset + $strap_pitch}]} {
+  set west [expr {$core_west + $offset}]
+  set east [expr {$west + $strap_spacing + 2.2}]
+  if {($east > $foot_west - $keep_out && $west < $foot_west) || ($west < $foot_east + $keep_out && $east > $foot_east)} {
+    utl::report [format "no TopMetal1 pair at x %.2f um beside the spine's foot" $west]
+    continue
+  }
+  add_pdn_stripe -grid top -layer TopMetal1 -width 2.2 -spacing $strap_spacing -offset $offset \
+    -pitch $strap_pitch -number_of_straps 1
+}
 add_pdn_stripe -grid top -layer TopMetal2 -width 6.0 -pitch 60.0 -spacing 24.0 -offset 12.0 -extend_to_boundary
 add_pdn_connect -grid top -layers {Metal1 TopMetal1}
 add_pdn_connect -grid top -layers {TopMetal1 TopMetal2}

@@ -32,11 +32,21 @@ report_checks -path_delay min -group_path_count 3 -format end
 report_checks -path_group asynchronous -path_delay max -fields {fanout cap slew} -digits 3
 report_checks -path_group asynchronous -path_delay min -digits 3
 
-# Tree arrival at the slices' clock pins and at the top's registers
+# Tree arrival at the slices' clock pins and at the top's own registers
 foreach slice {u_slice0 u_slice1 u_slice2 u_slice3} {
   set pin [get_pins $slice/clk]
-  puts [format "clock arrival %s/clk %.3f ns (rise, max)" $slice [get_property $pin arrival_max]]
+  puts [format "clock arrival %s/clk %.3f to %.3f ns" $slice \
+    [get_property $pin arrival_min_rise] [get_property $pin arrival_max_rise]]
 }
-report_clock_skew
-report_clock_latency
+set earliest 1e9
+set latest -1e9
+foreach pin [get_pins -of_objects [all_registers -clock clk] -filter "is_register_clock"] {
+  if {[string match u_slice* [get_full_name $pin]]} { continue }
+  set earliest [expr {min($earliest, [get_property $pin arrival_min_rise])}]
+  set latest [expr {max($latest, [get_property $pin arrival_max_rise])}]
+}
+puts [format "clock arrival at the top's clk registers %.3f to %.3f ns" $earliest $latest]
+report_clock_latency -include_internal_latency
+report_clock_skew -include_internal_latency
+report_clock_skew -hold -include_internal_latency
 report_check_types -max_slew -max_capacitance -max_fanout -violators
