@@ -53,7 +53,7 @@ $(TOP_RESULTS)/1_2_yosys.sdc: $(TOP_SDC) $(wildcard constraints/rob_top*.sdc)
 	echo 'source $(abspath $(TOP_SDC))' > $@
 	rm -f $(TOP_RESULTS)/1_synth.odb $(TOP_RESULTS)/1_synth.sdc
 
-.PHONY: floorplan-top place-top cts-top groute-top route-top gds-top clean-top
+.PHONY: floorplan-top place-top cts-top groute-top route-top gds-top report-top image-route-top clean-top
 floorplan-top: $(TOP_RESULTS)/1_2_yosys.v $(TOP_RESULTS)/1_2_yosys.sdc ## top floorplan: slices, pins, scan flops and power grid
 	$(TOP_MAKE) floorplan
 	$(call TOP_SAVE_DEF,2_floorplan)
@@ -86,3 +86,17 @@ gds-top: route-top ## top final DEF, extraction and GDS merged with the slices'
 
 clean-top:
 	rm -rf $(TOP_WORK)
+
+# Each corner is timed in a session of its own on the stage's database
+TOP_STAGE ?= 5_1_grt
+report-top: ## timing of a stage of the top (TOP_STAGE, default 5_1_grt) at each corner, a session for each
+	for corner in slow fast; do \
+	  $(TOP_MAKE_LATE) run RUN_SCRIPT=$(abspath flow/scripts/top_stage_timing.tcl) CORNERS=$$corner TOP_STAGE=$(TOP_STAGE) \
+	    RUN_LOG_NAME_STEM=$(TOP_STAGE)_timing_$$corner > /dev/null || exit 1; \
+	  grep -E '^(Corner|tns|wns|worst slack|clock arrival)' $(TOP_WORK)/logs/ihp-sg13g2/rob_top/base/$(TOP_STAGE)_timing_$$corner.log; \
+	done
+
+image-route-top: ## picture of the routed top for the documents
+	env QT_QPA_PLATFORM=offscreen FLOW_HOME=$(FLOW_HOME) IMAGE_DEF=$(TOP_RESULTS)/6_final.def \
+	  TOP_SLICE_LEF=$(abspath $(TOP_SLICE_LEF)) IMAGE_FILE=doc/images/rob_top_routed.png IMAGE_RESOLUTION=0.8 \
+	  timeout 600 openroad -no_init -exit flow/scripts/top_route_image.tcl > $(TOP_RESULTS)/6_image.log
