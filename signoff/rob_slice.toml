@@ -42,3 +42,14 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the four chains are swapped in after the floorplan and stitched after global placement; the RTL ties scan_out low"
+
+# Netlist structure
+[[allow]]
+what = "constant_output"
+names = ["out_status[2]", "out_status[3]", "out_status[4]", "out_status[5]", "out_status[6]", "out_status[7]"]
+reason = "status bits 7 to 2 are reserved and read as 0 by the specification"
+
+[[allow]]
+what = "unread_input"
+names = ["test_mode"]
+reason = "the slice's reset comes registered from the top, where test_mode bypasses it, so the slice itself has nothing for test_mode to select"

@@ -268,19 +268,29 @@ module rob_tb;
   int cycles_since_release = 0;
   longint core_release_cycle = 0;
 
+  int cycles_in_reset = 0;
+
+  // From a random start a register can sit behind a reset that is already low,
+  // so it sees no edge and clears only at the first clock: judge from the second
   always @(posedge clk) begin : reset_watch
     if (!rst_n) begin
       reset_seen = 1'b1;
       cycles_since_release = 0;
-      if (ch_ready !== 8'h00) fail($sformatf("ch_ready %b while rst_n is low", ch_ready));
-      if (crd_valid !== 8'h00) fail($sformatf("crd_valid %b while rst_n is low", crd_valid));
-      if (host_tvalid !== 1'b0) fail("host_tvalid high while rst_n is low");
-      if (cpl_valid !== 1'b0) fail("cpl_valid high while rst_n is low");
-    end else if (reset_seen) begin
-      if (cycles_since_release < 100000) cycles_since_release++;
-      if (cycles_since_release <= SCOREBOARD_CLEAR_CYCLES) begin
-        if (ch_ready !== 8'h00) fail($sformatf("ch_ready %b %0d cycles after rst_n rose, inside the scoreboard clear", ch_ready, cycles_since_release));
-        if (crd_valid !== 8'h00) fail($sformatf("crd_valid %b %0d cycles after rst_n rose, inside the scoreboard clear", crd_valid, cycles_since_release));
+      if (cycles_in_reset < 2) cycles_in_reset++;
+      if (cycles_in_reset == 2) begin
+        if (ch_ready !== 8'h00) fail($sformatf("ch_ready %b while rst_n is low", ch_ready));
+        if (crd_valid !== 8'h00) fail($sformatf("crd_valid %b while rst_n is low", crd_valid));
+        if (host_tvalid !== 1'b0) fail("host_tvalid high while rst_n is low");
+        if (cpl_valid !== 1'b0) fail("cpl_valid high while rst_n is low");
+      end
+    end else begin
+      cycles_in_reset = 0;
+      if (reset_seen) begin
+        if (cycles_since_release < 100000) cycles_since_release++;
+        if (cycles_since_release <= SCOREBOARD_CLEAR_CYCLES) begin
+          if (ch_ready !== 8'h00) fail($sformatf("ch_ready %b %0d cycles after rst_n rose, inside the scoreboard clear", ch_ready, cycles_since_release));
+          if (crd_valid !== 8'h00) fail($sformatf("crd_valid %b %0d cycles after rst_n rose, inside the scoreboard clear", crd_valid, cycles_since_release));
+        end
       end
     end
   end
