@@ -19,8 +19,6 @@ module rob_row_select
   output logic [WIDTH-1:0]           row_payload
 );
 
-  localparam int GROUPS = (ROWS + GROUP_ROWS - 1) / GROUP_ROWS;
-
   logic [GROUP_ROWS*GROUP_ROWS-1:0]          request_padded;
   logic [GROUP_ROWS*GROUP_ROWS-1:0][WIDTH-1:0] payload_padded;
   logic [GROUP_ROWS-1:0][2:0]                row_pointer;
@@ -65,13 +63,15 @@ module rob_row_select
     end
   end
 
+  // Every group loads, the padded ones with zeros. Synthesis leaves a flop bit
+  // that only the reset writes undriven, so it would not read as zero there.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       group_valid <= '0;
       group_index <= '0;
       group_payload <= '0;
     end else begin
-      for (int g = 0; g < GROUPS; g++) begin
+      for (int g = 0; g < GROUP_ROWS; g++) begin
         group_valid[g] <= pick_valid[g];
         group_index[g] <= pick_index[g];
         group_payload[g] <= payload_padded[GROUP_ROWS*g + int'(pick_index[g])];
