@@ -8,14 +8,19 @@ TOP_SCRIPTS := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../scripts)
 # Netlist, constraints and the slice's views
 # The slice comes as its routed abstract, its GDS and a Liberty view of each
 # corner, each written in a session of its own so that the fast view keeps the
-# fast clock-to-output.
+# fast clock-to-output. Its GDS has the kit's cells emptied, so the SRAMs come
+# from their own GDS, once.
 export SYNTH_NETLIST_FILES ?= $(TOP_NETLIST)
 export SDC_FILE ?= $(TOP_SDC)
 export ADDITIONAL_LEFS = $(TOP_SLICE_LEF)
 export CORNERS = slow fast
 export ADDITIONAL_SLOW_LIBS = $(TOP_SLICE_SLOW_LIB)
 export ADDITIONAL_FAST_LIBS = $(TOP_SLICE_FAST_LIB)
-export ADDITIONAL_GDS = $(TOP_SLICE_GDS)
+PDK_ROOT ?= /opt/pdk
+TOP_SRAM_DIR := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/gds
+export ADDITIONAL_GDS = $(TOP_SLICE_GDS) \
+                        $(TOP_SRAM_DIR)/RM_IHPSG13_2P_512x32_c2_bm_bist.gds \
+                        $(TOP_SRAM_DIR)/RM_IHPSG13_2P_512x16_c2_bm_bist.gds
 
 # Floorplan
 # Two columns of 1,420 um slices around a 400 um spine, with 10 um to the die edge,
@@ -78,8 +83,9 @@ export MAX_ROUTING_LAYER = Metal5
 export PRE_GLOBAL_ROUTE_TCL = $(TOP_SCRIPTS)/top_slice_diodes.tcl
 
 # Antennas
-# The stock repair after global routing has no margin, so it is off and the hook
-# repairs with diodes to 30% under the limit, then reports the spine.
+# The stock repair after global routing has no margin, so it is off. The hook
+# routes every net again, repairs with diodes to 30% under the limit and then
+# reports the spine.
 export SKIP_ANTENNA_REPAIR = 1
 export POST_GLOBAL_ROUTE_TCL = $(TOP_SCRIPTS)/top_antenna.tcl
 export TOP_ANTENNA_DIODE = sg13g2_antennanp
