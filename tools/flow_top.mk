@@ -9,7 +9,7 @@ TOP_SLICE_VIEWS ?= $(BUILD)/rob_top/slice_views
 TOP_SLICE_LEF ?= $(TOP_SLICE_VIEWS)/rob_slice.lef
 TOP_SLICE_SLOW_LIB ?= $(TOP_SLICE_VIEWS)/rob_slice_slow.lib
 TOP_SLICE_FAST_LIB ?= $(TOP_SLICE_VIEWS)/rob_slice_fast.lib
-TOP_SLICE_GDS ?= $(TOP_SLICE_VIEWS)/6_final.gds
+TOP_SLICE_GDS ?= $(TOP_SLICE_VIEWS)/rob_slice_merge.gds
 TOP_WORK ?= $(BUILD)/rob_top/flow
 TOP_RESULTS = $(abspath $(TOP_WORK))/results/ihp-sg13g2/rob_top/base
 TOP_REPORTS = $(abspath $(TOP_WORK))/reports/ihp-sg13g2/rob_top/base
@@ -42,7 +42,14 @@ $(addprefix $(TOP_SLICE_VIEWS)/,$(TOP_SLICE_FILES)): $(TOP_SLICE_VIEWS)/%: $(TOP
 	mkdir -p $(@D)
 	cp $< $@
 
-$(TOP_RESULTS)/1_2_yosys.v: $(TOP_NETLIST) $(addprefix $(TOP_SLICE_VIEWS)/,$(TOP_SLICE_FILES)) \
+# The merge gets the slice's GDS with the kit's cells emptied, and the SRAMs' own.
+TOP_SRAM_GDS = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/gds
+TOP_KIT_GDS = $(FLOW_HOME)/platforms/ihp-sg13g2/gds/sg13g2_stdcell.gds \
+  $(TOP_SRAM_GDS)/RM_IHPSG13_2P_512x32_c2_bm_bist.gds $(TOP_SRAM_GDS)/RM_IHPSG13_2P_512x16_c2_bm_bist.gds
+$(TOP_SLICE_VIEWS)/rob_slice_merge.gds: $(TOP_SLICE_VIEWS)/6_final.gds flow/scripts/top_slice_gds.py
+	$${PYTHON_EXE:-python3} flow/scripts/top_slice_gds.py $< $@ $(TOP_KIT_GDS)
+
+$(TOP_RESULTS)/1_2_yosys.v: $(TOP_NETLIST) $(addprefix $(TOP_SLICE_VIEWS)/,$(TOP_SLICE_FILES)) $(TOP_SLICE_GDS) \
   flow/rob_top/config.mk $(wildcard flow/scripts/top_*.tcl) flow/scripts/scan_swap.tcl
 	mkdir -p $(@D)
 	cp $(TOP_NETLIST) $@
@@ -98,5 +105,5 @@ report-top: ## timing of a stage of the top (TOP_STAGE, default 5_1_grt) at each
 
 image-route-top: ## picture of the routed top for the documents
 	env QT_QPA_PLATFORM=offscreen FLOW_HOME=$(FLOW_HOME) IMAGE_DEF=$(TOP_RESULTS)/6_final.def \
-	  TOP_SLICE_LEF=$(abspath $(TOP_SLICE_LEF)) IMAGE_FILE=doc/images/rob_top_routed.png IMAGE_RESOLUTION=0.8 \
+	  TOP_SLICE_LEF=$(abspath $(TOP_SLICE_LEF)) IMAGE_FILE=doc/images/rob_top_routed.png IMAGE_RESOLUTION=2.5 \
 	  timeout 600 openroad -no_init -exit flow/scripts/top_route_image.tcl > $(TOP_RESULTS)/6_image.log
