@@ -100,6 +100,22 @@ keep-outs).
      - 0
      - 0
      - 396,983 um2, 61.0%
+   * - top_route_views
+     - global route (top)
+     - -0.03
+     - -0.03
+     - 0.00
+     - 29 tracks on 27 edges
+     - not routed
+     - 481,467 um2, 25.0%
+   * - top_route
+     - GDS (top)
+     - +0.50
+     - 0
+     - +0.05
+     - 0
+     - 0
+     - 478,007 um2, 24.8%
 
 From ``slice_route_64_first`` on, runs go through ``make views-slice`` or as far
 as the stage given. Their setup and hold are at global route after repair
