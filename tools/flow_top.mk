@@ -42,6 +42,10 @@ $(addprefix $(TOP_SLICE_VIEWS)/,$(TOP_SLICE_FILES)): $(TOP_SLICE_VIEWS)/%: $(TOP
 	mkdir -p $(@D)
 	cp $< $@
 
+# A clean checkout has no slice yet, so the slice is built to its views first.
+$(addprefix $(TOP_SLICE_SOURCE)/,$(TOP_SLICE_FILES)) &:
+	$(MAKE) --no-print-directory views-slice
+
 # The merge gets the slice's GDS with the kit's cells emptied, and the SRAMs' own.
 TOP_SRAM_GDS = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/gds
 TOP_KIT_GDS = $(FLOW_HOME)/platforms/ihp-sg13g2/gds/sg13g2_stdcell.gds \
