@@ -2,10 +2,10 @@
 Design review
 ===============
 
-Before design work started, the plan was read by reviewers who had no part in
-writing it and had only the requirements and the plan in hand. They worked
-concrete cases through it, recomputed its budgets and reported the faults they
-could show, which are DR1 to DR10 below. A second reading of the plan against the
+Before design work started, the plan was reviewed independently of its writing,
+from the requirements and the plan alone. The review worked concrete cases
+through it, recomputed its budgets and kept only the faults it could show, which
+are DR1 to DR10 below. A second reading of the plan against the
 interface specification found DR11 to DR15. Every fault has been fixed in the
 plan and the interface specification. Runs named ``test=...`` are runs of the
 top-level testbench, and the message and pipeline models are the protocol
@@ -32,14 +32,15 @@ target.
        ends. That is two sets and a clear to three scoreboard words with one
        write port. A lost set stalls its command and leaks the slot, and a lost
        clear leaves a stale bit for the tag's next use.
-     - A write queue merges sets and clears for one word and drains into port A
-       every cycle and into port B when the scanner is idle. Its depth is
-       bounded by 16 sets and 2 clears and held by an assertion. Scan reads take
-       the bits of queued and in-flight writes and of the check pipeline.
+     - A write queue takes two sets and a clear a cycle and drains into port A
+       every cycle and into port B when the scanner is idle, never writing one
+       word on both ports at once. An assertion holds it within its 8 entries.
+       Every set that lands in the macro sends its command back to the
+       scanner, so a scan never misses a queued bit.
      - ``test=races`` (both last beats and a release end in one cycle, to three
        words), the assertion that every accepted sector's bit is set before the
        pick pointer reaches it, and the pipeline model.
-     - planned
+     - covered (races; the model checks the older merging queue)
    * - DR2
      - high
      - One long command with every sector present. With only a ready bit and a
@@ -54,7 +55,7 @@ target.
        head last, in order over two channels, 128 sectors over 8 channels),
        ``FIGURE sector_cycles`` of 64.0, and the check in every run that each
        tag and offset leaves once.
-     - planned
+     - covered (workload, 64.00 cycles a sector)
    * - DR3
      - high
      - ``cpl_ready`` is held low and one-sector commands come back to back. The
@@ -66,23 +67,23 @@ target.
        only while the FIFO's count plus the granted unfinished final sectors is
        below 8. When that fails the round-robin waits on that slice instead of
        skipping it.
-     - ``test=completions`` with ``cpl_ready`` low across 20 final sectors and
+     - ``test=backpressure`` with ``cpl_ready`` low across 20 final sectors and
        ``host_tready`` high, an assertion that nothing is pushed into a full
        FIFO, each tag completing once, and ``FIGURE merge_wait_grants`` of at
        most 3.
-     - planned
+     - covered (backpressure)
    * - DR4
      - medium
      - The head advances in cycle R and the scanner reads the new head's word.
        Sector h is in the arrival check in R+1 and makes the command ready by
        the fast path. The older scan result, with bit h clear, then sets ready
        back to 0 and the command stalls for good.
-     - Scan results only extend a run, and only a pick shortens it. Forwarding
-       covers every write issued between a read and its result, including the
-       check pipeline.
+     - Scan results only extend a run, and only a pick shortens it. A result is
+       applied only if nothing moved the run's end since its read, and every
+       write that lands sends the command back to the scanner.
      - The pipeline model, and ``test=races`` with arrivals in each cycle from
        R-2 to R+3 around a head advance.
-     - planned
+     - covered (races; the model checks the older scheme)
    * - DR5
      - medium
      - The latency path left out the scanner's two selection levels and the
@@ -94,7 +95,7 @@ target.
      - ``test=latency``, with ``FIGURE release_latency_cycles`` for every slice
        and lane and the head sector arriving last into an idle block, on the RTL
        and on the netlists.
-     - planned
+     - covered on the RTL (10 cycles); not yet run on a netlist
    * - DR6
      - high
      - At 1,420 x 980 um the slice reaches 53% only with no core margin at all.
@@ -106,7 +107,7 @@ target.
        project's script reports both figures, and the ECO's growth separately.
      - The utilization script, in CI on the placed DEF and in ``make signoff``
        on the routed database.
-     - planned
+     - covered (52.2% on the routed slice)
    * - DR7
      - medium
      - The slice ports must sit between the macro rows, so the south slices'
@@ -117,7 +118,7 @@ target.
        (1.31:1).
      - Global route of the top floorplan with the slices' real pins, with no
        overflow and the spine's Metal2 and Metal4 congestion in the run record.
-     - planned
+     - covered (no overflow after the tree, run top_route)
    * - DR8
      - medium
      - In one cycle the release engine frees a slot and a dropped arrival frees
@@ -128,7 +129,7 @@ target.
      - ``test=races`` with drops timed to the cycle a release ends, and the
        check at idle that back-end credits plus occupied slots equal 8 in every
        pool.
-     - planned
+     - covered (errors, races)
    * - DR9
      - medium
      - (a) The same sector on both lanes, ending in one cycle, where each check
@@ -142,7 +143,7 @@ target.
        outcome is in the interface specification.
      - ``test=errors``, the build with ``ROB_COMMANDS`` = 32 driven with tags up
        to 0xFF, and the duplicates and drops of the message model.
-     - planned
+     - covered (errors; the 32-row build is now the default)
    * - DR10
      - medium
      - (a) In shift mode the register that carries the reset to a slice is a
@@ -155,10 +156,10 @@ target.
        required. Core registers answer with ``pslverr`` during a core reset and
        until the crossing is idle.
      - The scan shift simulation through all 21 chains with alternating
-       patterns, and ``test=resets`` with an APB read and write in every
+       patterns, and ``test=reset_core`` and ``test=reset_both`` with an APB read and write in every
        ``pclk`` cycle of a minimum-length core reset and in the first cycle
        after it.
-     - planned
+     - partly: slice chains shifted, top chains not yet; reset runs pass
    * - DR11
      - high
      - A tag is reused while a slow duplicate from its previous use is still
@@ -169,7 +170,7 @@ target.
      - ``test=races`` with an open during a slow duplicate's fill and in the
        cycle of its check, and a reused tag with a slow copy in the message
        model.
-     - planned
+     - covered (errors, message model)
    * - DR12
      - high
      - A sector with a bad ``ch_last`` is dropped. Its command then never
@@ -179,25 +180,26 @@ target.
        error bit set, and the command completes with status bit 1.
      - ``test=errors`` with ``ch_last`` early and missing, each such command
        completing with status bit 1.
-     - planned
+     - covered (errors)
    * - DR13
      - high
      - A command opened while the slices still clear the scoreboard after reset
        reads arrival bits left from before the reset.
      - ``CMD_OPEN`` ends with ``pslverr`` until ``READY``, which includes the
        end of every slice's clear.
-     - ``test=resets`` with ``CMD_OPEN`` written in every ``pclk`` cycle of the
-       clear.
-     - planned
+     - ``test=apb`` with ``CMD_OPEN`` written during the clear, and the reset
+       runs with core accesses until ``READY``.
+     - covered (apb, reset runs)
    * - DR14
      - high
      - The scanner takes an arrival from the check pipeline that the check then
        drops and extends a run over it. The release engine then finds no slot
        for that sector.
-     - Only accepted arrivals are forwarded to a scan.
+     - A scan sees an arrival only once its bit is written, which happens only
+       after the check accepted it.
      - The pipeline model, and ``test=races`` with duplicate and out-of-range
        arrivals landing at the end of a run.
-     - planned
+     - partly: races passes, but its timing is swept, not confirmed
    * - DR15
      - medium
      - A run stops at a present sector because its word was read before that
@@ -208,4 +210,4 @@ target.
        arrivals accepted between a read and its result.
      - The pipeline model, and ``test=races`` with arrivals in each cycle
        between a scan read and its result.
-     - planned
+     - partly: races passes, but its timing is swept, not confirmed

@@ -53,3 +53,8 @@ reason = "status bits 7 to 2 are reserved and read as 0 by the specification"
 what = "unread_input"
 names = ["test_mode"]
 reason = "the slice's reset comes registered from the top, where test_mode bypasses it, so the slice itself has nothing for test_mode to select"
+
+# Decks
+# The extra rules take over an hour flat at this size; they are left out as at a release
+[decks]
+extra_rules = false

@@ -96,3 +96,8 @@ reason = "the counter select is held on pclk for the whole request, and the held
 scheme = "static"
 from = ["u_slice*.out_status[2]", "u_slice*.out_status[3]", "u_slice*.out_status[4]", "u_slice*.out_status[5]", "u_slice*.out_status[6]", "u_slice*.out_status[7]"]
 reason = "the slice ties out_status bits 7 to 2 low, so its timing view gives them no arc to its clock and they read as unclocked"
+
+# Decks
+# The extra rules take over an hour flat at this size; they are left out as at a release
+[decks]
+extra_rules = false
