@@ -6,7 +6,8 @@ GDS with ``make gds-top`` at 6 threads, on the slice's routed views (LEF
 abstract, GDS, and a Liberty view of each corner written in a session of its
 own). The flow copies those views into ``build/rob_top/slice_views`` first, so
 that a slice run started meanwhile cannot change the top's inputs. A whole
-rebuild from the netlist takes about two and a half minutes.
+rebuild, synthesis of the top included, takes about three and a half minutes
+at 4 threads.
 
 The last run routes with no global-route overflow and no router violations,
 meets setup and hold at both corners on extracted wires, and has no antenna
@@ -228,8 +229,10 @@ Not done or not checked
 
 - Static IR drop of the top grid was not analysed, nor the longer rail runs
   beside the foot where two TopMetal1 pairs were left out.
-- The stricter antenna deck of the kit was not run on the GDS, nor DRC, LVS or
-  sign-off's antenna and routing checks.
+- The kit's antenna deck, made stricter so that a driver joined only by a
+  higher metal does not count, ran on the
+  merged GDS in 46 minutes and left no marker. It was not seen to fail on a bad
+  input. DRC, LVS and sign-off's antenna and routing checks were not run.
 - The figures rest on the slice's timing views and abstract. Flat timing with
   the slices' netlists and parasitics was not run.
 - The netlist was synthesized from the working tree at the time of the run,
