@@ -674,9 +674,11 @@ both give a correct result.
        same cycle as the open counts as received after the open and is taken.
    * - An open that is written on APB while the back-end starts a sector of
        that tag
-     - The open reaches the slice a few cycles after the write ends, so the
-       sector can fall on either side of it. Firmware avoids this by opening
-       first.
+     - The open reaches the slice a few core cycles after the write ends (two
+       synchronizer stages, the dispatcher and the slice's input register), so
+       the sector can fall on either side of it. The back-end must not start a
+       sector of a command until 32 core cycles after the write of its open
+       has ended.
    * - Completion FIFO full
      - No final sector is granted. The merge stays on the waiting slice and the
        host port idles until ``cpl_ready`` frees an entry. No completion is

@@ -100,6 +100,14 @@ keep-outs).
      - 0
      - 0
      - 396,983 um2, 61.0%
+   * - slice_route_32_final
+     - GDS, whole sign-off
+     - +0.83
+     - 0
+     - +0.036
+     - 0
+     - 0
+     - 363,412 um2, 52.2%
    * - top_route_views
      - global route (top)
      - -0.03
@@ -122,6 +130,10 @@ as the stage given. Their setup and hold are at global route after repair
 (``slice_route_64*``) or from sign-off's slack check on the routed DEF
 (``slice_route_32*``: setup at the slow corner, hold at the fast one). Overflow is
 then the flow's own global route after the clock tree, and DRC the router's count.
+
+The row slice_route_32_final is the frozen RTL's slice, judged by the whole
+sign-off run in ``rob_slice_signoff.rst``; its area share is over the core less
+the macros, as the plan defines utilization.
 
 Records: ``rob_slice_place_plan.rst`` (the first and last rows of placement),
 ``rob_slice_place_tall.rst`` and ``rob_slice_route.rst`` (the routed rows). The

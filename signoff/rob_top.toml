@@ -5,7 +5,7 @@ design = "designs/rob_top.json"
 # earlier layout of the flow
 [vars]
 stage = "6_final"
-slice_views = "build/rob_slice/flow/results/ihp-sg13g2/rob_slice/base"
+slice_views = "build/rob_top/slice_views"
 
 [files]
 synth = "build/rob_top/synth/rob_top.v"
@@ -101,3 +101,9 @@ reason = "the slice ties out_status bits 7 to 2 low, so its timing view gives th
 # The extra rules take over an hour flat at this size; they are left out as at a release
 [decks]
 extra_rules = false
+
+# Netlist structure
+[[allow]]
+what = "unread_input"
+names = ["apb_pwdata[16]", "apb_pwdata[17]", "apb_pwdata[18]", "apb_pwdata[19]", "apb_pwdata[20]", "apb_pwdata[21]", "apb_pwdata[22]", "apb_pwdata[23]", "apb_pwdata[24]", "apb_pwdata[25]", "apb_pwdata[26]", "apb_pwdata[27]", "apb_pwdata[28]", "apb_pwdata[29]", "apb_pwdata[30]", "apb_pwdata[31]"]
+reason = "no register takes write data above bit 15, and the specification has CMD_OPEN ignore those bits"
