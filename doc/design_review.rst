@@ -159,7 +159,7 @@ target.
        patterns, and ``test=reset_core`` and ``test=reset_both`` with an APB read and write in every
        ``pclk`` cycle of a minimum-length core reset and in the first cycle
        after it.
-     - partly: slice chains shifted, top chains not yet; reset runs pass
+     - covered (all 21 chains shifted on the routed netlists; reset runs)
    * - DR11
      - high
      - A tag is reused while a slow duplicate from its previous use is still
