@@ -19,7 +19,7 @@ SYNTH_LIBS := --lib $(KIT_LIB)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C
 SLICE_SYNTH := $(BUILD)/rob_slice/synth
 TOP_SYNTH := $(BUILD)/rob_top/synth
 
-.PHONY: synth-slice synth-top eqcheck-slice eqcheck-top eqcheck-slice-placed
+.PHONY: synth-slice synth-top prove-slice prove-top prove-slice-placed
 
 synth-slice: $(SLICE_SYNTH)/rob_slice.v ## synthesize rob_slice
 
@@ -39,10 +39,10 @@ $(TOP_SYNTH)/rob_top.v: tools/synth.tcl designs/rob_top.json constraints/rob_top
 	$(call count_cells,$(@D)/cells.txt) | tee $(@D)/counts.txt
 	grep -h -E 'FLOW-040|PROOF-001' $(@D)/synth.log
 
-eqcheck-slice: $(SLICE_SYNTH)/rob_slice.v ## prove the slice's netlist equal to its RTL
+prove-slice: $(SLICE_SYNTH)/rob_slice.v ## prove the slice's netlist equal to its RTL
 	$(EQCHECK) rob_slice $< $(SLICE_SYNTH)/reference.v $(SLICE_SYNTH)/stages $(BUILD)/rob_slice/eqcheck clk
 
-eqcheck-top: $(TOP_SYNTH)/rob_top.v ## prove the top's own netlist equal to its RTL
+prove-top: $(TOP_SYNTH)/rob_top.v ## prove the top's own netlist equal to its RTL
 	$(EQCHECK) rob_top $< $(TOP_SYNTH)/reference.v $(TOP_SYNTH)/stages $(BUILD)/rob_top/eqcheck clk pclk
 
 # Placed slice, scan stitched
@@ -50,7 +50,7 @@ eqcheck-top: $(TOP_SYNTH)/rob_top.v ## prove the top's own netlist equal to its 
 SLICE_PLACED_DEF ?= $(BUILD)/rob_slice/flow/results/ihp-sg13g2/rob_slice/base/3_place.def
 SLICE_PLACED := $(BUILD)/rob_slice/placed_netlist
 
-eqcheck-slice-placed: $(SLICE_SYNTH)/rob_slice.v $(SLICE_PLACED_DEF) ## prove the placed slice with its scan chains equal to its RTL
+prove-slice-placed: $(SLICE_SYNTH)/rob_slice.v $(SLICE_PLACED_DEF) ## prove the placed slice with its scan chains equal to its RTL
 	rm -rf $(SLICE_PLACED)
 	mkdir -p $(SLICE_PLACED)
 	PDK_ROOT=$(PDK_ROOT) FLOW_HOME=$(FLOW_HOME) DEF=$(SLICE_PLACED_DEF) NETLIST=$(SLICE_PLACED)/placed.v openroad -no_init -exit scripts/def_netlist.tcl > $(SLICE_PLACED)/netlist.log 2>&1 || { tail -n 20 $(SLICE_PLACED)/netlist.log; exit 1; }
