@@ -37,7 +37,7 @@ function_group=$!
   step place-slice make --no-print-directory place-slice THREADS=$threads
   step check-placed-slice make --no-print-directory check-placed-slice
   step check-floorplan-slice make --no-print-directory check-floorplan-slice
-  step eqcheck-slice-placed make --no-print-directory eqcheck-slice-placed
+  step prove-slice-placed make --no-print-directory prove-slice-placed
   step early-slice make --no-print-directory early-slice
   step scan-shift-slice make --no-print-directory scan-shift-slice
 ) &
