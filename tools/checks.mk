@@ -31,3 +31,17 @@ xcheck-top-fails: $(XCHECK_DIR)/files.f ## the four-state check rejects an RTL c
 	  echo "xcheck-top: passed an RTL copy without the completion count's reset"; exit 1; fi
 	@grep -E '^FIGURE' $(XCHECK_DIR)/bad.log
 	@grep -q 'XCHECK FAIL' $(XCHECK_DIR)/bad.log && echo "xcheck-top-fails: rejected as it should be"
+
+# Legal placement of the routed top by the router's own checker, where the
+# sign-off check's timer stops on the top's cut rows
+.PHONY: check-legal-top
+check-legal-top: ## the routed top's cells legally placed, by the router's checker
+	CHECK_DB=$(BUILD)/rob_top/flow/results/ihp-sg13g2/rob_top/base/6_final.odb laypnr -exit -no_init -threads 2 scripts/check_legal.tcl
+
+.PHONY: check-legal-fails
+check-legal-fails: ## the legal-placement check rejects the routed slice with one cell moved onto another
+	mkdir -p $(BUILD)/owncheck
+	GOOD_DB=$(BUILD)/rob_slice/flow/results/ihp-sg13g2/rob_slice/base/6_final.odb BAD_DB=$(BUILD)/owncheck/overlap_cell.odb \
+	  laypnr -exit -no_init -threads 2 tests/cases/overlap_cell.tcl > $(BUILD)/owncheck/overlap_cell.log 2>&1
+	if CHECK_DB=$(BUILD)/owncheck/overlap_cell.odb laypnr -exit -no_init -threads 2 scripts/check_legal.tcl > $(BUILD)/owncheck/check_legal_bad.log 2>&1; then \
+	  echo "check-legal: passed a bad input"; exit 1; else echo "check-legal: rejected the overlapping cell as it must"; fi
