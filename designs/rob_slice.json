@@ -59,7 +59,15 @@
   ],
   "instance": "dut.u_slice0",
   "plusargs": [
-   "+test=workload"
+   "+test=workload",
+   "+test=latency",
+   "+test=errors",
+   "+test=backpressure",
+   "+test=races",
+   "+test=reset_core",
+   "+test=reset_apb",
+   "+test=reset_both",
+   "+test=apb"
   ],
   "seconds": 10,
   "timescale": "1ns/1ps"

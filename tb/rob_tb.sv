@@ -214,7 +214,10 @@ module rob_tb;
         ch_tag[8*c +: 8] <= 8'(copy.tag);
         ch_offset[7*c +: 7] <= 7'(copy.offset);
         ch_last[c] <= channel_beat[c] == copy.last_beat;
-        if (channel_beat[c] == 0) ch_guard[16*c +: 16] <= copy.guard();
+
+        // The guard counts only on beat 63, so every other beat carries noise
+        if (channel_beat[c] == BEATS - 1) ch_guard[16*c +: 16] <= copy.guard();
+        else ch_guard[16*c +: 16] <= 16'(bus_random.next64());
       end
     end
   end
@@ -263,12 +266,32 @@ module rob_tb;
     if (pt_edges < 3) pt_edges++;
   end
 
+  // Lane turns. Four channels share a lane at one beat a cycle, so a waiting beat
+  // sees at most three grants to the others, plus the cycle of the skid register.
+  localparam int TURN_WAIT_LIMIT = 5;
+  bit turn_watch = 1'b0;
+  int turn_wait[CHANNELS];
+  int turn_wait_max = 0;
+
+  always @(posedge clk) begin : lane_turns
+    for (int c = 0; c < CHANNELS; c++) begin
+      if (!turn_watch || !rst_n || !(ch_valid[c] && !ch_ready[c])) begin
+        turn_wait[c] = 0;
+      end else begin
+        turn_wait[c]++;
+        if (turn_wait[c] > turn_wait_max) turn_wait_max = turn_wait[c];
+        if (turn_wait[c] == TURN_WAIT_LIMIT + 1) fail($sformatf("channel %0d waited more than %0d cycles for its lane", c, TURN_WAIT_LIMIT));
+      end
+    end
+  end
+
   // Ports held quiet in reset
   bit reset_seen = 1'b0;
   int cycles_since_release = 0;
   longint core_release_cycle = 0;
 
   int cycles_in_reset = 0;
+  int pool_credits[POOLS];
 
   // From a random start a register can sit behind a reset that is already low,
   // so it sees no edge and clears only at the first clock: judge from the second
@@ -276,6 +299,7 @@ module rob_tb;
     if (!rst_n) begin
       reset_seen = 1'b1;
       cycles_since_release = 0;
+      for (int p = 0; p < POOLS; p++) pool_credits[p] = 0;
       if (cycles_in_reset < 2) cycles_in_reset++;
       if (cycles_in_reset == 2) begin
         if (ch_ready !== 8'h00) fail($sformatf("ch_ready %b while rst_n is low", ch_ready));
@@ -287,12 +311,22 @@ module rob_tb;
       cycles_in_reset = 0;
       if (reset_seen) begin
         if (cycles_since_release < 100000) cycles_since_release++;
+        for (int p = 0; p < POOLS; p++) pool_credits[p] += int'(crd_valid[p] === 1'b1);
         if (cycles_since_release <= SCOREBOARD_CLEAR_CYCLES) begin
           if (ch_ready !== 8'h00) fail($sformatf("ch_ready %b %0d cycles after rst_n rose, inside the scoreboard clear", ch_ready, cycles_since_release));
           if (crd_valid !== 8'h00) fail($sformatf("crd_valid %b %0d cycles after rst_n rose, inside the scoreboard clear", crd_valid, cycles_since_release));
         end
       end
     end
+  end
+
+  // Drop count seen by the bench in each cycle since drop_base
+  bit drop_watch = 1'b0;
+  longint drop_base = 0;
+  int unsigned drop_history[$];
+
+  always @(posedge clk) begin : drop_record
+    if (drop_watch) drop_history.push_back(model.expected_drops);
   end
 
   always @(negedge rst_n) begin : core_reset_model
@@ -368,6 +402,7 @@ module rob_tb;
       return;
     end
     apb_current = apb_queue.pop_front();
+    apb_current.setup_cycle = cycle;
     apb_idle = 0;
     apb_psel <= 1'b1;
     apb_penable <= 1'b0;
@@ -527,6 +562,10 @@ module rob_tb;
         fail("the eight credits of every pool had not arrived 300 cycles after rst_n rose");
         return;
       end
+    end
+    wait_cycles(POOL_SLOTS + 4);
+    for (int p = 0; p < POOLS; p++) begin
+      if (pool_credits[p] != POOL_SLOTS) fail($sformatf("pool %0d sent %0d credits after rst_n rose, expected %0d", p, pool_credits[p], POOL_SLOTS));
     end
   endtask
 
@@ -710,6 +749,64 @@ module rob_tb;
         end
       end
     end
+
+    // Four channels of one lane into one slice at once
+    turn_watch = 1'b1;
+    for (int slice = 0; slice < SLICES; slice++) begin
+      for (int lane = 0; lane < 2; lane++) begin
+        sector_copy heads[$];
+        longint start;
+        longint first_end;
+        longint last_end;
+        for (int k = 0; k < 4; k++) open_settled(tag_of(k, slice), 2);
+        start = cycle + 4;
+        for (int k = 0; k < 4; k++) begin
+          sector_copy copy;
+          copy = make_copy(tag_of(k, slice), 0, 0, 2 * k + lane, start);
+          send(copy);
+          heads.push_back(copy);
+        end
+        for (int k = 0; k < 4; k++) send(make_copy(tag_of(k, slice), 1, 0, 2 * k + lane));
+        wait_idle();
+        first_end = heads[0].arrival_cycle;
+        last_end = heads[0].arrival_cycle;
+        foreach (heads[i]) begin
+          if (heads[i].arrival_cycle < first_end) first_end = heads[i].arrival_cycle;
+          if (heads[i].arrival_cycle > last_end) last_end = heads[i].arrival_cycle;
+        end
+        if (last_end - first_end > 4) begin
+          fail($sformatf("slice %0d lane %0d: four sectors sent together ended %0d cycles apart, not in turns", slice, lane, last_end - first_end));
+        end
+      end
+    end
+    turn_watch = 1'b0;
+    $display("latency: longest wait for a lane turn %0d cycles", turn_wait_max);
+
+    // Lane 1 head into an idle slice while lane 0 lands a sector
+    for (int slice = 0; slice < SLICES; slice++) begin
+      for (int shape = 0; shape < 2; shape++) begin
+        int first;
+        int second;
+        longint start;
+        sector_copy odd;
+        sector_copy even;
+        first = tag_of(8 + 2 * shape, slice);
+        second = tag_of(9 + 2 * shape, slice);
+        open_settled(first, 1);
+        open_settled(second, shape == 0 ? 1 : 2);
+        start = cycle + 4;
+        odd = make_copy(first, 0, 0, 2 * slice + 1, start);
+        even = make_copy(second, shape, 0, (2 * slice + 2) % CHANNELS, start);
+        send(odd);
+        send(even);
+        wait_arrival(odd);
+        wait_arrival(even);
+        if (odd.arrival_cycle != even.arrival_cycle) fail("lane 0 and lane 1 sectors did not end in one cycle");
+        if (shape == 1) send(make_copy(second, 0, 0, 2 * slice + 1));
+        wait_idle();
+      end
+    end
+
     check_credits();
     check_counters();
     $display("FIGURE release_latency_cycles %0d", worst);
@@ -864,6 +961,74 @@ module rob_tb;
       if (variant == 0) wait_arrival(slow);
       send(fresh);
       wait_arrival(slow);
+      wait_idle();
+    end
+
+    // Copy of the previous use ending around the cycle the reopen reaches the slice
+    for (int step = 0; step < 72; step++) begin
+      sector_copy slow;
+      bit ok;
+      tag = tag_of(16 + step % 4, step / 2 % SLICES);
+      open_settled(tag, 1);
+      send(make_copy(tag, 0, 0, 2 * (step / 2 % 4) + 1 - step % 2));
+      slow = make_copy(tag, 0, 1, 2 * ((step / 2 + 1) % 4) + step % 2);
+      slow.pause_beat = 10;
+      slow.pause_cycles = 80 + step / 2;
+      send(slow, 1'b0);
+      wait_closed(tag);
+      open_command(tag, 1, ok);
+      if (!ok) fail($sformatf("reopening tag %h ended with pslverr", tag));
+      wait_arrival(slow);
+      wait_cycles(OPEN_SETTLE_CYCLES);
+      send(make_copy(tag, 0, 0, 4));
+      wait_idle();
+    end
+
+    // Duplicate on the same lane, a few cycles behind the first copy
+    for (int shift = 1; shift <= 8; shift++) begin
+      longint start;
+      tag = tag_of(20, shift % SLICES);
+      open_settled(tag, 2);
+      start = cycle + 4;
+      copy = make_copy(tag, 1, 1, shift % 2, start);
+      twin = make_copy(tag, 1, 2, shift % 2 + 2, start + shift);
+      send(copy);
+      send(twin, 1'b0);
+      wait_arrival(copy);
+      wait_arrival(twin);
+      if (twin.arrival_cycle <= copy.arrival_cycle) fail("the second copy on the lane ended first");
+      wait_cycles(20);
+      send(make_copy(tag, 0, 0, 4 + shift % 2));
+      wait_idle();
+    end
+
+    // Error ahead of the final sector on every row, then a clean use of the row
+    for (int row = 0; row < command_rows; row++) begin
+      for (int pass = 0; pass < 2; pass++) begin
+        for (int slice = 0; slice < SLICES; slice++) open_settled(tag_of(row, slice), 2 - pass);
+        for (int slice = 0; slice < SLICES; slice++) begin
+          copy = make_copy(tag_of(row, slice), 0, 0, 2 * slice + (row + pass) % 2);
+          if (pass == 0) begin
+            copy.last_beat = 30;
+            if (row % 2 == 1) copy.bad_guard = 1'b1;
+          end
+          send(copy);
+          if (pass == 0) send(make_copy(tag_of(row, slice), 1, 0, (2 * slice + row + 1) % CHANNELS));
+        end
+        wait_idle();
+      end
+    end
+
+    // Framing errors ending on both lanes of a slice in consecutive cycles
+    for (int slice = 0; slice < SLICES; slice++) begin
+      longint start;
+      start = cycle + 4;
+      for (int c = 0; c < CHANNELS; c++) begin
+        copy = make_copy(tag_of(24 + c / 2, slice), c % 2, 0, c, start);
+        copy.last_beat = c % 3 == 0 ? -1 : 40;
+        send(copy, 1'b0);
+      end
+      wait_cycles(200);
       wait_idle();
     end
 
@@ -1081,6 +1246,75 @@ module rob_tb;
       send(second);
       wait_idle();
       if (first.arrival_cycle != second.arrival_cycle) fail("offsets 16 and 15 did not end in one cycle");
+    end
+
+    // Every row of every slice: sectors behind the end land alone, long apart
+    for (int row = 0; row < command_rows; row++) begin
+      sector_copy last[SLICES];
+      int first_lane;
+      longint start_zero;
+      first_lane = row % 2;
+      for (int slice = 0; slice < SLICES; slice++) open_settled(tag_of(row, slice), 4);
+      for (int slice = 0; slice < SLICES; slice++) begin
+        int tag;
+        tag = tag_of(row, slice);
+        send(make_copy(tag, 2, 0, 2 * slice + first_lane));
+        send(make_copy(tag, 3, 0, (2 * slice + 3 - first_lane) % CHANNELS));
+        last[slice] = make_copy(tag, 1, 0, 2 * slice + 1 - first_lane, cycle + 200);
+        send(last[slice]);
+      end
+      foreach (last[i]) wait_arrival(last[i]);
+      start_zero = cycle + 100;
+      for (int slice = 0; slice < SLICES; slice++) send(make_copy(tag_of(row, slice), 0, 0, 2 * slice + first_lane, start_zero));
+      wait_idle();
+    end
+
+    // Eight commands of a slice advance at once, each needing a rescan
+    for (int slice = 0; slice < SLICES; slice++) begin
+      for (int group = 0; group < command_rows / 8; group++) begin
+        sector_copy held[$];
+        longint start;
+        for (int k = 0; k < 8; k++) open_settled(tag_of(8 * group + k, slice), 2);
+        for (int k = 0; k < 8; k++) begin
+          sector_copy copy;
+          copy = make_copy(tag_of(8 * group + k, slice), 1, 0, k);
+          send(copy);
+          held.push_back(copy);
+        end
+        foreach (held[i]) wait_arrival(held[i]);
+        start = cycle + 40;
+        for (int k = 0; k < 8; k++) send(make_copy(tag_of(8 * group + k, slice), 0, 0, (k + 2 * group + 2) % CHANNELS, start));
+        wait_idle();
+      end
+    end
+
+    // Two scoreboard words set in one cycle while the scanner is idle
+    for (int slice = 0; slice < SLICES; slice++) begin
+      for (int variant = 0; variant < 2; variant++) begin
+        int first;
+        int second;
+        longint start;
+        sector_copy lane0;
+        sector_copy lane1;
+        first = tag_of(2 * variant, slice);
+        second = tag_of(2 * variant + 1, slice);
+        open_settled(first, 8);
+        open_settled(second, 8);
+        start = cycle + 4;
+        lane0 = make_copy(first, 6, 0, 2 * slice, start);
+        lane1 = make_copy(second, variant == 0 ? 6 : 3, 0, (2 * slice + 3) % CHANNELS, start);
+        send(lane0);
+        send(lane1);
+        wait_arrival(lane0);
+        wait_arrival(lane1);
+        if (lane0.arrival_cycle != lane1.arrival_cycle) fail("the two held sectors did not end in one cycle");
+        wait_cycles(100);
+        for (int o = 0; o < 8; o++) begin
+          if (o != 6) send(make_copy(first, o, 0, (2 * slice + 2) % CHANNELS));
+          if (o != lane1.offset) send(make_copy(second, o, 0, (2 * slice + 5) % CHANNELS));
+        end
+        wait_idle();
+      end
     end
 
     // Offset beyond the length while the run's end word is read
@@ -1396,6 +1630,31 @@ module rob_tb;
     send(make_copy(tag_of(13, 0), 0), 1'b0);
     wait_idle();
 
+    // Opens queued while the core clock stands are lost to a core reset
+    tags.delete();
+    wait (!clk);
+    clk_hold = 1'b1;
+    for (int i = 0; i < 8; i++) begin
+      bit ok;
+      tag = tag_of(16 + i, i % SLICES);
+      open_command(tag, 1, ok);
+      if (!ok) fail($sformatf("CMD_OPEN %0d of 8 before the core reset ended with pslverr", i + 1));
+      tags.push_back(tag);
+    end
+    rst_n = 1'b0;
+    clk_hold = 1'b0;
+    #(RESET_NS);
+    rst_n = 1'b1;
+    core_release_cycle = cycle;
+    wait_ready();
+    wait_credits();
+    apb_read(REG_STATUS, data, error);
+    if (error || data[1] !== 1'b0) fail($sformatf("STATUS %h after a core reset dropped eight queued opens", data));
+    foreach (tags[i]) send(make_copy(tags[i], 0, 0, i), 1'b0);
+    wait_idle();
+    check_credits();
+    check_counters();
+
     // Counters after mixed outcomes
     tag = tag_of(14, 2);
     open_settled(tag, 2);
@@ -1410,6 +1669,46 @@ module rob_tb;
     end
     send(make_copy(tag_of(15, 3), 0, 0, 3), 1'b0);
     wait_idle();
+    check_counters();
+
+    // Counter reads back to back while drops land every few cycles
+    begin
+      apb_request reads[$];
+      drop_history.delete();
+      drop_base = cycle;
+      drop_watch = 1'b1;
+      for (int c = 0; c < CHANNELS; c++) begin
+        for (int k = 0; k < 6; k++) send(make_copy(tag_of(28 + k % 4, c % SLICES), k, 0, c, drop_base + 8 * c + 5), 1'b0);
+      end
+      wait_cycles(150);
+      for (int i = 0; i < 24; i++) begin
+        apb_request request;
+        request = new(1'b0, REG_DROP_COUNT, 32'd0);
+        apb_queue.push_back(request);
+        reads.push_back(request);
+      end
+      foreach (reads[i]) while (!reads[i].done) @(posedge pclk);
+      wait_idle();
+      drop_watch = 1'b0;
+      foreach (reads[i]) begin
+        longint first;
+        longint last;
+        first = -1;
+        last = -1;
+        foreach (drop_history[t]) begin
+          if (drop_history[t] == reads[i].rdata) begin
+            if (first < 0) first = t;
+            last = t;
+          end
+        end
+        first += drop_base - reads[i].setup_cycle;
+        last += drop_base - reads[i].setup_cycle;
+        if (reads[i].error || last < -8 || first > -1) begin
+          fail($sformatf("DROP_COUNT read %0d, which the bench counted from %0d to %0d cycles after the setup phase, not as the core took the request",
+                         reads[i].rdata, first, last));
+        end
+      end
+    end
     check_counters();
 
     // Reads racing live traffic never run ahead of the host port

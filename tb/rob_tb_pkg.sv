@@ -421,6 +421,7 @@ package rob_tb_pkg;
     bit aborted;
     bit done;
     int waits;
+    longint setup_cycle;
 
     function new(bit write, logic [11:0] address, logic [31:0] wdata);
       this.write = write;
@@ -431,6 +432,7 @@ package rob_tb_pkg;
       aborted = 0;
       done = 0;
       waits = 0;
+      setup_cycle = -1;
     endfunction
   endclass
 
