@@ -1,15 +1,15 @@
 Protocol models
 ===============
 
-The slot and credit protocol of a slice is the main job of the block, so we model-check it in Murphi
-before the slice RTL is written. Two models live in ``model/``. The message model (``message.m``)
-follows one slice as a set of messages between firmware, the flash back-end, the slice and the host,
-and treats every message that a state does not expect as an error. The pipeline model
-(``pipeline.m``) follows the same slice cycle by cycle, with the tables and registers that the plan
-gives it. ``make model`` installs the checker if it is missing, builds both verifiers with four
-threads and fails on any error, deadlock or a run past five minutes. The transaction-level reference
-model of the whole block is ``model/reference.py``, with its tests in ``tests/test_reference.py``
-(``make model-test``, which runs them with ``python3 -m unittest``).
+The slot and credit protocol of a slice is the main job of the block, so we model-checked it in
+Murphi before the slice RTL was written, and we keep the models in step with the RTL. Two models
+live in ``model/``. The message model (``message.m``) follows one slice as a set of messages between
+firmware, the flash back-end, the slice and the host, and treats every message that a state does not
+expect as an error. The pipeline model (``pipeline.m``) follows the same slice cycle by cycle, with
+the tables and registers of the slice RTL. ``make model`` installs the checker if it is missing,
+builds both verifiers with four threads and fails on any error, deadlock or a run past five minutes.
+The transaction-level reference model of the whole block is ``model/reference.py``, with its tests
+in ``tests/test_reference.py`` (``make model-test``, which runs them with ``python3 -m unittest``).
 
 Message model
 -------------
@@ -36,42 +36,85 @@ block cannot check this, so the specification must state it (firmware starts the
 after its CMD_OPEN write has completed, and the command FIFO takes far less time than a flash read).
 
 The model leaves out the crossbar's own free-slot count, the merge and the completion FIFO limit,
-the scoreboard, and all timing. It checks 751,092 states in 37 s on four threads.
+the scoreboard, and all timing. It checks 751,092 states in 32 s on four threads.
 
 Pipeline model
 --------------
 
-The pipeline model steps one slice a cycle at a time. In every cycle each lane may carry a first
-beat, a last beat or nothing, and firmware may open a tag. The slice contains:
+The pipeline model steps one slice a cycle at a time and follows the slice RTL register by register,
+with smaller sizes. A model cycle is a cycle in which a beat or an open sits in the slice's input
+register, and in every cycle each lane may carry a first beat, a last beat or nothing while
+firmware may open a tag. The slice contains:
 
-- the write port with a slot table of two slots for each lane, and the arrival check that registers
-  its result one cycle after the last beat (E3),
-- the command table with open, pick, head, run and a scan request for each row,
-- the scoreboard macro and its write queue, which merges writes for one word, drains on port A every
-  cycle and on port B when the scanner is not reading,
-- the fast path, which extends a run when an accepted arrival lands exactly at its end, and the idle
-  bypass into the release engine,
-- the scanner, which reads the word at the end of a run whenever the end has moved, gets its result
-  one or two cycles later (the model chooses), forwards queued writes and accepted arrivals in the
-  check stage, and applies the result only when the end has not moved since the read,
-- a pick in two registered levels (round-robin choice, then the pick itself) and a release engine
-  with a current and a next sector,
-- a return counter for each pool that sends one credit pulse a cycle.
+- the write port and slot table with two slots for each lane, and the stale mark that an open sets
+  on every slot of its command that is still being filled,
+- the arrival check, which registers its result together with the at-end, at-pick and row-moving
+  comparisons of the check cycle,
+- the fast path, which extends a run by one, or by two when the other lane brings the next offset in
+  the same cycle, and the idle bypass into the release engine,
+- the command table with open, pick, end and a rescan flag for each row, where a row is ready when
+  its end differs from its pick pointer,
+- the write queue, a first-in-first-out queue of one bit per entry that takes up to three writes a
+  cycle (lane 0's set, lane 1's set, then the release's clear), drains the oldest on port A every
+  cycle and the next on port B when the scanner is not reading and that entry holds another word,
+- the scoreboard macro, in which a read returns the word as the writes of earlier cycles left it,
+- the scanner, which takes a flagged row through its own round-robin select, reads the word at the
+  row's end in the next cycle, has the data two cycles after the read and applies the result in the
+  cycle after that, but only if the row's rescan flag is still clear and no fast path or open hits
+  the row in that cycle,
+- the pick, a two-level round-robin select whose output is two cycles old and is held for two
+  cycles after each take, the next register with its slot search, and the current sector with the
+  read pipeline behind it,
+- a credit counter for each pool that sends one pulse a cycle.
 
-Commands are two sectors long and a scoreboard word holds two bits, so one word covers a command. A
-release takes two cycles rather than 64 and a sector arrives in two beats, and the output port is
-always ready. Tag 0 is reopened once and the back-end may send one copy, which is enough for both
-lanes to complete in one cycle together with a release end, for an arrival to meet a pick and a head
-advance in every relative cycle, and for a slow copy to meet a reopen. Sectors beyond the length or
-the table and framing errors are left to the message model, as are the merge, output backpressure,
-the scoreboard clear after reset and read-during-write collisions inside the macro (a read returns
-the macro as it was before the writes of its own cycle, and forwarding covers the rest). The model
-checks 414,656 states in 71 s on four threads.
+Every set that port A or port B writes sets its row's rescan flag, so a row is read again after its
+sets have landed. A read that meets a port A write to its own word is discarded and retried, and
+the new end is counted from the end at the read, so a result only ever moves the end forward.
 
-Instead of a liveness property, which took far longer than five minutes to prove at this size, we
-check completion as safety. A dropped original must have a copy of the same use standing in for it,
-and a present head sector must be picked within six cycles. With the back-end keeping its rule,
-these two mean that every command completes.
+Commands are two sectors long and a scoreboard word holds two bits. One word then covers a command,
+and the two lanes' sets and a release's clear can all meet in one word. A sector has two beats
+instead of 64 and the read pipeline keeps its three stages, so a sector retires five cycles after
+it starts. The output is always ready and the write queue has the RTL's eight entries.
+
+The checker starts from two configurations. In the first, tags 0 and 1 are opened once each and
+the back-end sends every sector once. In the second, tag 0 alone is opened twice and the back-end
+may send one copy of a sector it has already sent, which covers duplicates, the lane tie and a slow
+copy meeting a reopen. An original's two beats come back to back, while a copy may wait between
+them. The back-end starts a sector of a new use no earlier than the cycle of the open, and a copy of
+the previous use only before that cycle. Firmware may reopen a tag in any cycle after the close.
+
+=====================================  =========  ==========================
+Configuration                          States     Time
+=====================================  =========  ==========================
+Tags 0 and 1, no copy                  1,634,530  checked with the next row
+Tag 0 twice, one copy                  32,464     10 s on one thread
+Both, as ``make model`` runs them      1,666,994  104 s on four threads
+=====================================  =========  ==========================
+
+With the copy allowed in the first configuration too, the model checked 3,718,097 states in 279 s
+without an error, with a wait limit of 64 cycles. That is too close to the five-minute limit, so the copy is left to the second
+configuration. The model also leaves out the following:
+
+- A reopen together with traffic on another row. The clear of the last sector of a use could then
+  still wait in the queue when the scanner reads the new use's first word. The queue drains within
+  eight cycles, and the completion's way to firmware and the open's way back into the slice take
+  far longer.
+- The four channels of a lane. With one channel a lane never ends sectors in consecutive cycles,
+  while the two lanes do.
+- Word boundaries. A command fills its single word, so the scanner never moves on to the next word
+  after a full one and a command never ends short of its row.
+- Output backpressure, the output FIFO, guards, framing errors and tags or offsets out of range,
+  and the scoreboard clear and credit preload after reset. The message model covers framing errors
+  and the cases out of range.
+
+Instead of a liveness property we check completion as safety. A dropped original must have a copy
+of the same use standing in for it, and once the sector at a pick pointer is present it must be
+picked within 29 cycles. With the back-end keeping its rule, these two mean that every command
+completes. A copy of the model with a limit of 28 fails. In its trace the head's check meets a scan
+result for the same row, so the fast path is not taken, although that result moves nothing. The
+scanner then serves the newly opened other row first, and its next result for the head's row is
+discarded because a later set of that row landed after the read. Only the third read counts the
+head, and the pick's round robin serves the other row once more before it.
 
 Properties and results
 ----------------------
@@ -81,35 +124,48 @@ Both models hold every property below at the sizes given.
 ======================================================================  =======  ========  ======
 Property                                                                Message  Pipeline  Result
 ======================================================================  =======  ========  ======
-Credits, credit pulses in flight and occupied slots add up to the pool  yes      yes       holds
+Credits, pulses and drops in flight and occupied slots add up to pool   yes      yes       holds
 A (tag, offset) is held by at most one slot                             yes      yes       holds
 A first beat always finds a free slot                                   yes      yes       holds
 Every accepted or released sector is the current use's data             yes      yes       holds
 Within a command offsets are released in order, each once               yes      yes       holds
-Completion only after every sector of the command                       yes      yes       holds
+A command closes only after every sector, with nothing of it left       yes      yes       holds
 Completion status matches the sectors' framing flags                    yes      no        holds
 A held sector lies at or beyond the pick pointer                        yes      yes       holds
 Every command completes (liveness)                                      yes      no        holds
-A run counts only accepted sectors, so a pick finds its slot            no       yes       holds
-No sector is picked twice                                               no       yes       holds
-The scoreboard (macro and queue) matches the held slots                 no       yes       holds
+A run counts only accepted sectors and never ends below its pick        no       yes       holds
+No sector is picked twice, and every pick finds its slot                no       yes       holds
+A pick and an idle bypass never meet on one row                         no       yes       holds
+A scan result only moves the end forward                                no       yes       holds
+The scoreboard (macro, then queue in order) matches the held slots      no       yes       holds
 A held sector at the end of a run is counted or looked for              no       yes       holds
-A present head sector is picked within six cycles                       no       yes       holds
+The sector at a pick pointer is picked within 29 cycles of arriving     no       yes       holds
 A dropped original has a copy of its use standing in for it             no       yes       holds
-The write queue stays within 2 x 2 + 2 entries                          no       yes       holds
+The two ports never write one scoreboard word in one cycle              no       yes       holds
+The write queue stays within its eight entries                          no       yes       holds
 ======================================================================  =======  ========  ======
 
-The models keep a switch for each rule that we had to decide, and turning one off gives one of the
-counterexamples below. We also removed the head rule of the back-end, the stale mark and the
-pick-pointer check from copies of the message model, and each copy failed. A head sector can wait
-five cycles at these sizes, so a copy of the pipeline model with a limit of four fails, and
-one with a queue bound of one fails in cycle 5, when both lanes set bits of different tags.
+The write queue never holds more than three entries here. A copy with a depth of three passes, and
+one with a depth of two fails at once, when both lanes' sets and a clear reach an empty queue in
+one cycle.
+
+Some checks of the RTL turned out not to be needed at these sizes, and copies of the model without
+them pass. The pick's hold can be one cycle or none, because after a take the next register stays
+full for the two cycles in which the select's output is stale. A scan result may ignore the rescan
+flag and the fast path of its own cycle, because the end never moved between a read that found the
+bit at the end set and its result, and the fast path has priority over a result anyway. The fast
+path may also ignore the row-moving check, because an arrival at the end of a run while that end
+moves is always a duplicate or stale, and is dropped. The RTL keeps these checks as margins. Two of
+them cost latency, since the longest wait above comes from the row-moving check and the rescan
+flag.
 
 Counterexamples and decisions
 -----------------------------
 
-Each case below is written as the sequence that the checker printed, with cycles counted from the
-first cycle of the run for the pipeline model. Every one of them is a directed testbench case.
+Each case below is written as the sequence that the checker printed. For the pipeline model, cycles
+are counted from the first cycle of the run and the switch at the top of ``pipeline.m`` that gives
+the case is named. Testbench cases are named by their run (``test=``) and their comment in the
+testbench.
 
 Open overtaking a slow copy (message model)
     Tag 0 is opened with length 2. The back-end starts sector 0 on lane 0 and a copy of sector 0 on
@@ -121,67 +177,66 @@ Open overtaking a slow copy (message model)
     The slice can only recognize a copy whose first beat reached it before the open. The
     specification must say that the back-end puts the first beat of every copy of a sector on its
     channel before it reports the command done, and that firmware reopens a tag only after that.
-    Testbench case: start a copy of sector 0, hold its later beats until after the completion has
-    been read and the tag reopened, then finish it. The copy must be dropped (DROP_COUNT rises by
-    one) and the new use's sector 0 must leave with the new data.
+    Testbench case: errors, "Slow copy of the previous use, arriving after the tag was reopened".
 
-First beat in the cycle of the open (pipeline model)
-    Tag 0 is opened in cycle 1 and its two sectors arrive and leave by cycle 10. In cycle 11 tag 0 is
-    reopened and, in the same cycle, lane 1 carries the first beat of a slow copy of sector 0 of the
-    earlier use. If only slots already being filled become stale, this slot escapes, and in cycle 12
-    the copy is accepted as new data.
+Copy of the previous use in the cycle of the open (``BACKEND_COPY_IN_OPEN_CYCLE``)
+    Tag 0 is opened in cycle 1, its two sectors arrive on lane 1 and take the idle bypass, and the
+    command closes in cycle 10. In cycle 11 tag 0 is reopened, and in the same cycle lane 0 starts a
+    copy of sector 0 of the first use. A first beat in the cycle of the open belongs to the new use,
+    so the slot is not stale, and in cycle 12 the copy is accepted as new data.
 
-    Decision: a first beat in the same cycle as the open of its command counts as received before
-    the open, so its slot is stale. The back-end never starts a sector of the new use in that cycle,
-    because it learns of the use from the open. Testbench case: a copy's first beat timed so that it
-    reaches the slice in the cycle of the reopen, swept over a few cycles around it.
+    This is the same rule as above, seen at the edge. The RTL takes a first beat in the cycle of its
+    command's open as the new use's, so the back-end may start the new use's sectors from that cycle
+    on, but every copy of the previous use must have its first beat accepted before that use's
+    completion is reported. The bench's back-end keeps the rule, so no testbench case sends such a
+    copy.
 
-Pick of the same row twice (pipeline model)
-    Tags 0 and 1 are opened in cycles 1 and 2. In cycle 3 lane 0 starts sector (0, 0) and lane 1
-    starts sector (1, 0), and both end in cycle 4. In cycle 5 sector (0, 0) takes the idle bypass and
-    (1, 0) extends the run of tag 1 to one. In cycle 6 the first pick level chooses tag 1, and in
-    cycle 7 the second level picks it. The first level, working on the registered run, chooses tag 1
-    again in the same cycle, and in cycle 8 the second level picks sector (1, 1), which is not there.
+First beat in the cycle of the open marked stale (``FIRST_BEAT_IN_OPEN_CYCLE_IS_STALE``)
+    Tag 0 is opened in cycle 1 and lane 1 starts its sector 0 in the same cycle. If that slot were
+    marked stale, the sector would be dropped at its last beat in cycle 2 with no copy to stand in
+    for it, and tag 0 would never complete. This is why the RTL marks only slots whose first beat
+    came before the open. No testbench case starts a sector in the cycle its open reaches the slice.
+    Every case waits for the open to settle first, so a directed case is still needed.
 
-    Decision: the second level checks that the run of the chosen row is still above zero (or the
-    first level masks the row being picked). Testbench case: two one-sector commands on different
-    rows completing together into an idle slice, then one command of two sectors, all present, with
-    the check that each (tag, offset) leaves exactly once.
+Set landing after the scanner's read (``RESCAN_ON_WRITE``)
+    Tags 0 and 1 are opened in cycles 1 and 2, and the open's rescan flag sends the scanner to
+    row 0, which reads word 0 in cycle 5 and finds it empty. Sector (0, 1) ends on lane 1 in cycle 5
+    and sector (0, 0) on lane 0 in cycle 6. The check of (0, 0) sees row 0 moving, because the set
+    of (0, 1) is in its extend cycle, so the fast path is not taken. Both sets reach the macro in
+    cycles 7 and 8, after the read, and the result finds nothing. If a written set did not flag its
+    row, nothing would send the scanner back and both present sectors would wait for ever.
 
-Scan result counted twice (pipeline model)
-    Tag 0 is opened. Sector (0, 0) arrives on lane 1 in cycles 2 and 3 and takes the bypass in cycle
-    4, which moves the end of tag 0 to 1 and requests a scan. In cycle 4 lane 0 starts sector (0, 1).
-    The scanner reads word 0 in cycle 5, in the cycle the last beat of (0, 1) is checked. In cycle 6
-    (0, 1) extends the run by the fast path, and the scan result, which forwards (0, 1) from the
-    check stage, extends it again. The run counts three sectors of a two-sector command.
+    Testbench case: races, "A sector present behind a fast-path arrival", where the gap of one cycle
+    between the later sector and the head on the other lane is this sequence.
 
-    Decision: a scan result is applied only if the end of the run has not moved since the read, the
-    fast path of the result's own cycle included, and the count is taken from the end at the read.
-    Otherwise the scanner reads again. Testbench case: the head sector arriving alone, then its
-    successor ending one, two and three cycles later.
+Read meeting a write to its word (``SCAN_DROPS_COLLISION``)
+    Tags 0 and 1 are opened in cycles 1 and 2. Sector (0, 0) ends on lane 1 in cycle 3 and takes the
+    idle bypass, which moves the pick and the end of row 0 to 1. In cycle 10 the scanner reads word
+    0 of row 0 while port A writes the clear of (0, 0) into the same word. The macro gives no
+    reliable data for such a read, and if the scanner used it, a result with bit 1 set would move
+    the end of row 0 to 2 in cycle 13, though sector (0, 1) never arrived. The next pick would find
+    no slot.
 
-Read without forwarding (pipeline model)
-    Tag 0 is opened. Sectors (0, 0) and (0, 1) end on lanes 0 and 1 in cycle 3. In cycle 4 (0, 0)
-    takes the bypass and the set of (0, 1) enters the write queue. In cycle 5 the scanner reads word
-    0 from the macro, before the queued set has been written, sees bit 1 clear and drops its request.
-    Sector (0, 1) is held but neither counted nor looked for, so tag 0 never completes.
+    Testbench cases: races, "Arrival from well before to after a head advance, inside a word and
+    across a word boundary", whose shifts put the read of word 0 on the cycle of the head's clear,
+    and "The run's word read while one lane lands sectors in it on consecutive cycles" for sets.
 
-    Decision: the scanner forwards every queued write and every accepted arrival in the check stage,
-    and a queued write overrides an earlier one for the same bit, clears included. Testbench case:
-    both lanes' last beats and a release end in one cycle, with the successor of the released sector
-    among them.
+Two entries of one word at the head of the queue (``PORT_B_OTHER_WORD``)
+    Tags 0 and 1 are opened in cycles 1 and 2. Sectors (0, 0) and (0, 1) end on lanes 0 and 1 in
+    cycle 2, and both sets enter the queue in cycle 3. In cycle 4 port A would write one and port B
+    the other into the same word, and a dual-port macro does not define the result. Port B therefore
+    drains only an entry of another word. Testbench case: races, "Both lanes finish offsets n+1 and
+    n in one cycle, inside a word and across a boundary".
 
-Stale copy winning a tie (pipeline model)
-    Tag 0 is opened in cycle 1, its sectors arrive by cycle 4 and leave by cycle 10. In cycle 11 tag
-    0 is reopened while lane 0 starts a slow copy of sector 0 of the earlier use, so its slot is
-    stale. In cycle 12 lane 1 starts the new use's sector 0, and both last beats are checked in cycle
-    13. The stale copy is dropped, and if lane 1 loses the tie to lane 0 regardless, the new sector
-    is dropped too and tag 0 never completes.
-
-    Decision: lane 1 loses a tie only to a lane 0 arrival that passes every other check. Testbench
-    case: the same (tag, offset) ending on both lanes in one cycle, once with both copies current
-    (lane 0 wins, one drop) and once with lane 0 carrying a stale copy (one drop, lane 1's data
-    leaves).
+Stale copy winning a tie (``TIE_SKIPS_STALE_LANE0``)
+    Tag 0 is opened in cycle 1, its sectors arrive on lane 1 and the command closes in cycle 10. In
+    cycle 10 lane 0 starts a slow copy of sector 0 of the first use. In cycle 11 tag 0 is reopened,
+    which makes the copy's slot stale, and lane 1 starts the new use's sector 0. Both last beats are
+    checked in cycle 12. The stale copy is dropped, and if lane 1 lost the tie to lane 0 regardless,
+    the new sector would be dropped too and tag 0 would never complete. Lane 1 therefore loses a tie
+    only to a lane 0 arrival that is not stale. Testbench case: errors, "One sector on both lanes,
+    ending in one cycle: lane 0 wins", covers the tie with both copies current. No case yet ends a
+    stale copy on lane 0 in the same cycle as the new use's sector on lane 1.
 
 Framing error dropped (message model)
     The plan's data flow drops a sector with a wrong or missing ``ch_last``. With every sector on lane
@@ -189,19 +244,18 @@ Framing error dropped (message model)
     copy, so tag 0 never completes and the model deadlocks. We follow the interface contract instead:
     the sector is accepted, released with its error bit and counted in FRAME_COUNT, and the completion
     status has bit 1 set. The plan's sentence is wrong and the specification must not repeat it.
-    Testbench case: ``ch_last`` missing on beat 63 of a head sector, and present on beat 10 of another.
+    Testbench case: errors, "Framing: ch_last missing on beat 63, and early".
 
 Back-end without the head rule (message model)
     With every sector on lane 0, the back-end sends sector 1 of tag 0 and sector 1 of tag 1. Both are
     accepted and fill the pool, and neither head can get a credit, so the model deadlocks. The rule
-    is needed. The testbench's back-end must keep it, and a directed case fills a pool with seven
-    non-head sectors of seven commands before their heads arrive.
+    is needed, and the testbench's back-end keeps it.
 
 Two more decisions came out of writing the models rather than from a trace. When both lanes reach
-the check stage in one cycle, each compares its offset with the end of the run as it stood at the
-start of the cycle, so two sectors that arrive together are counted by the fast path and the
-scanner, not by a chain of comparisons. When two fast-path arrivals of different tags qualify for
-the idle bypass in one cycle, lane 0 takes it and lane 1 extends its run.
+the check stage in one cycle, each compares its offset with the end of the run as it stood in the
+check cycle, and the lane at the end extends the run by two when the other lane brings the next
+offset. When two fast-path arrivals of different tags qualify for the idle bypass in one cycle, lane
+0 takes it and lane 1 extends its run.
 
 Reference model
 ---------------

@@ -1,23 +1,31 @@
--- One slice, cycle by cycle: write port, arrival check, command table, scoreboard
--- with its write queue, scanner, pick and release engine
+-- One tracker slice, cycle by cycle
 
 const
   COMMANDS: 2;
   LENGTH: 2;
   WORD: 2;
   POOL: 2;
-  RELEASE_CYCLES: 2;
-  QUEUE_LIMIT: 6;
+  BEATS: 2;
+  QUEUE_DEPTH: 8;
   FAULTS: 1;
-  STALL_LIMIT: 6;
+  PICK_HOLD: 2;
+  STALL_LIMIT: 29;
 
-  -- Checking switches. Each false value gives one of the counterexamples in the
-  -- protocol models document.
-  PICK_CHECKS_RUN: true;
-  SCAN_CHECKS_END: true;
-  SCAN_FORWARDS: true;
-  FIRST_BEAT_IN_OPEN_CYCLE_IS_STALE: true;
-  TIE_NEEDS_ACCEPTED_LANE0: true;
+  -- Decisions. Any other value gives one of the counterexamples in the protocol
+  -- models document.
+  RESCAN_ON_WRITE: true;
+  SCAN_DROPS_COLLISION: true;
+  PORT_B_OTHER_WORD: true;
+  TIE_SKIPS_STALE_LANE0: true;
+  FIRST_BEAT_IN_OPEN_CYCLE_IS_STALE: false;
+  BACKEND_COPY_IN_OPEN_CYCLE: false;
+
+  WORDS: (LENGTH + WORD - 1) / WORD;
+  RETIRE_AGE: BEATS + 3;
+  FLIGHTS: (RETIRE_AGE + BEATS - 1) / BEATS;
+  -- A read that meets a write to its word may return any value. The count of
+  -- values holds for words of up to two bits.
+  NOISE: SCAN_DROPS_COLLISION ? 0 : 2 * WORD - 1;
 
 type
   lane_t: 0..1;
@@ -26,13 +34,15 @@ type
   command_t: 0..COMMANDS-1;
   offset_t: 0..LENGTH;
   sector_t: 0..LENGTH-1;
-  word_t: 0..(LENGTH-1)/WORD;
   bit_t: 0..WORD-1;
   use_t: 0..1;
   use_count_t: 0..2;
-  queue_index_t: 0..QUEUE_LIMIT-1;
-  queue_count_t: 0..QUEUE_LIMIT;
-  beat_count_t: 0..RELEASE_CYCLES-1;
+  queue_index_t: 0..QUEUE_DEPTH-1;
+  queue_count_t: 0..QUEUE_DEPTH;
+  age_t: 1..RETIRE_AGE;
+  flight_index_t: 0..FLIGHTS-1;
+  flight_count_t: 0..FLIGHTS;
+  hold_t: 0..PICK_HOLD + 2;
 
   -- lane input this cycle: idle, last beat, or first beat of an original or a copy
   action_t: 0..1+2*COMMANDS*LENGTH;
@@ -55,46 +65,68 @@ type
   row_t: record
     open: boolean;
     pick: offset_t;
-    head: offset_t;
-    run: offset_t;
-    scan: boolean;
+    run_end: offset_t;
+    rescan: boolean;
   end;
 
-  check_stage_t: record
+  -- registered result of the arrival check
+  check_t: record
     valid: boolean;
+    tag: command_t;
+    offset: sector_t;
+    slot: slot_t;
+    fast: boolean;
+    at_pick: boolean;
+  end;
+
+  write_t: record
+    tag: command_t;
+    offset: sector_t;
+    set: boolean;
+  end;
+
+  stage_t: record
+    valid: boolean;
+    row: command_t;
+    pick: offset_t;
+  end;
+
+  select_t: record
+    first: stage_t;
+    second: stage_t;
+    hold: hold_t;
+    pointer: command_t;
+  end;
+
+  scan_phase_t: enum { IDLE, READ, SAMPLE, DATA, RESULT };
+
+  scan_t: record
+    phase: scan_phase_t;
+    row: command_t;
+    read_end: offset_t;
+    extend: boolean;
+    new_end: offset_t;
+    again: boolean;
+  end;
+
+  next_t: record
+    valid: boolean;
+    found: boolean;
     tag: command_t;
     offset: sector_t;
     lane: lane_t;
     slot: slot_t;
   end;
 
-  release_t: record
-    valid: boolean;
+  flight_t: record
     lane: lane_t;
     slot: slot_t;
-    beat: beat_count_t;
-  end;
-
-  mask_t: array [bit_t] of boolean;
-
-  write_t: record
-    tag: command_t;
-    word: word_t;
-    sets: mask_t;
-    clears: mask_t;
-  end;
-
-  read_t: record
-    valid: boolean;
-    tag: command_t;
-    word: word_t;
-    end_at_read: offset_t;
-    wait: 1..2;
-    bits: mask_t;
+    age: age_t;
   end;
 
 var
   -- firmware and back-end
+  use_limit: array [command_t] of use_count_t;
   uses: array [command_t] of use_count_t;
   outstanding: array [command_t] of boolean;
   active: array [command_t] of boolean;
@@ -102,52 +134,37 @@ var
   sent: array [command_t] of array [sector_t] of boolean;
   credits: array [lane_t] of credit_t;
   sending: array [lane_t] of boolean;
-  current: array [lane_t] of sector_id_t;
   faults_left: 0..FAULTS;
   delivered: array [command_t] of offset_t;
 
   -- credit return
-  return_count: array [lane_t] of credit_t;
-  free_pulse: array [lane_t] of boolean;
+  pending: array [lane_t] of credit_t;
+  pulse: array [lane_t] of boolean;
 
-  -- write port and check
+  -- write ports, slot table and arrival check
   slot: array [lane_t] of array [slot_t] of slot_entry_t;
   filling: array [lane_t] of slot_t;
-  checked: array [lane_t] of check_stage_t;
+  checked: array [lane_t] of check_t;
+  dropped: array [lane_t] of boolean;
 
   -- command table, scoreboard and scanner
   row: array [command_t] of row_t;
   macro: array [command_t] of array [sector_t] of boolean;
   queue_count: queue_count_t;
   queue: array [queue_index_t] of write_t;
-  read: read_t;
-  scan_last: command_t;
+  scan_select: select_t;
+  scan: scan_t;
 
   -- pick and release
-  candidate_valid: boolean;
-  candidate: command_t;
-  pick_last: command_t;
-  release_next: release_t;
-  release_now: release_t;
+  pick_select: select_t;
+  next: next_t;
+  flight_count: flight_count_t;
+  flight: array [flight_index_t] of flight_t;
 
-  -- cycles that a command's head sector has waited to be picked
+  -- cycles that a present sector at a pick pointer has waited
   stall: array [command_t] of 0..STALL_LIMIT;
 
--- Helpers
-
-function end_of(c: command_t): offset_t;
-begin
-  return row[c].pick + row[c].run;
-end;
-
-function use_limit(tag: command_t): use_count_t;
-begin
-  if tag = 0 then
-    return 2;
-  else
-    return 1;
-  end;
-end;
+-- Environment
 
 function is_head(tag: command_t; offset: sector_t): boolean;
 begin
@@ -174,26 +191,34 @@ begin
   return (a - 2) % LENGTH;
 end;
 
-function lane_action_ok(lane: lane_t; a: action_t): boolean;
+-- The back-end starts a tag's new use no earlier than the cycle of its open, and
+-- copies of the previous use only before it. An original's two beats come back to
+-- back, while a copy may wait between them.
+function lane_action_ok(lane: lane_t; a: action_t; open: 0..COMMANDS): boolean;
 var c: command_t; o: sector_t;
 begin
-  if a = 0 then
-    return true;
-  elsif a = 1 then
-    return sending[lane];
+  if sending[lane] then
+    return a = 1 | (a = 0 & slot[lane][filling[lane]].id.copy);
+  elsif a <= 1 then
+    return a = 0;
+  elsif credits[lane] = 0 then
+    return false;
   end;
   c := action_tag(a);
   o := action_offset(a);
-  if sending[lane] | credits[lane] = 0 | !active[c] then
-    return false;
-  elsif is_copy(a) then
-    return faults_left > 0 & credits[lane] > 1 & sent[c][o];
+  if is_copy(a) then
+    return active[c] & sent[c][o] & faults_left > 0 & credits[lane] > 1
+      & (open != c | BACKEND_COPY_IN_OPEN_CYCLE);
+  elsif open = c then
+    return credits[lane] > 1 | o = 0;
   else
-    return !sent[c][o] & (credits[lane] > 1 | is_head(c, o));
+    return outstanding[c] & !sent[c][o] & (credits[lane] > 1 | is_head(c, o));
   end;
 end;
 
-function occupied(lane: lane_t): credit_t;
+-- Slice state
+
+function busy_slots(lane: lane_t): credit_t;
 var n: credit_t;
 begin
   n := 0;
@@ -205,44 +230,118 @@ begin
   return n;
 end;
 
-function held(c: command_t; o: sector_t): boolean;
+function in_state(c: command_t; o: sector_t; state: slot_state_t): boolean;
 begin
   return exists l: lane_t do exists s: slot_t do
-    (slot[l][s].state = HELD | slot[l][s].state = RELEASING)
-    & slot[l][s].id.tag = c & slot[l][s].id.offset = o
+    slot[l][s].state = state & slot[l][s].id.tag = c & slot[l][s].id.offset = o
   end end;
 end;
 
-function effective_bit(c: command_t; o: sector_t): boolean;
-var bit: boolean;
+function held(c: command_t; o: sector_t): boolean;
 begin
-  bit := macro[c][o];
-  for i: queue_index_t do
-    if i < queue_count then
-      if queue[i].tag = c & queue[i].word = o / WORD then
-        if queue[i].sets[o % WORD] then
-          bit := true;
-        elsif queue[i].clears[o % WORD] then
-          bit := false;
-        end;
-      end;
-    end;
-  end;
-  return bit;
+  return in_state(c, o, HELD) | in_state(c, o, RELEASING);
 end;
 
-function in_check_stage(c: command_t; o: sector_t): boolean;
+function in_check(c: command_t; o: sector_t): boolean;
 begin
   return exists l: lane_t do
     checked[l].valid & checked[l].tag = c & checked[l].offset = o
   end;
 end;
 
-function head_waits(c: command_t): boolean;
+function queued_set(c: command_t; o: sector_t): boolean;
 begin
-  return exists l: lane_t do exists s: slot_t do
-    slot[l][s].state = HELD & slot[l][s].id.tag = c & slot[l][s].id.offset = row[c].head
-  end end;
+  return exists i: queue_index_t do
+    i < queue_count & queue[i].set & queue[i].tag = c & queue[i].offset = o
+  end;
+end;
+
+-- Macro bit with the queued writes applied in order
+function effective_bit(c: command_t; o: sector_t): boolean;
+var bit: boolean;
+begin
+  bit := macro[c][o];
+  for i: queue_index_t do
+    if i < queue_count then
+      if queue[i].tag = c & queue[i].offset = o then
+        bit := queue[i].set;
+      end;
+    end;
+  end;
+  return bit;
+end;
+
+function same_word(a: write_t; b: write_t): boolean;
+begin
+  return a.tag = b.tag & a.offset / WORD = b.offset / WORD;
+end;
+
+function current_valid(): boolean;
+begin
+  return exists i: flight_index_t do
+    i < flight_count & flight[i].age <= BEATS - 1
+  end;
+end;
+
+function requests_pick(r: row_t): boolean;
+begin
+  if r.open then
+    return r.run_end != r.pick;
+  end;
+  return false;
+end;
+
+function requests_scan(r: row_t): boolean;
+begin
+  if r.open then
+    return r.rescan & r.run_end < LENGTH;
+  end;
+  return false;
+end;
+
+procedure clear_stage(var stage: stage_t);
+begin
+  stage.valid := false;
+  undefine stage.row;
+  undefine stage.pick;
+end;
+
+procedure clear_check(var stage: check_t);
+begin
+  stage.valid := false;
+  undefine stage.tag;
+  undefine stage.offset;
+  undefine stage.slot;
+  undefine stage.fast;
+  undefine stage.at_pick;
+end;
+
+procedure clear_next(var stage: next_t);
+begin
+  stage.valid := false;
+  undefine stage.found;
+  undefine stage.tag;
+  undefine stage.offset;
+  undefine stage.lane;
+  undefine stage.slot;
+end;
+
+procedure clear_scan(var stage: scan_t);
+begin
+  stage.phase := IDLE;
+  undefine stage.row;
+  undefine stage.read_end;
+  undefine stage.extend;
+  undefine stage.new_end;
+  undefine stage.again;
+end;
+
+procedure close_row(var r: row_t);
+begin
+  r.open := false;
+  undefine r.pick;
+  undefine r.run_end;
+  undefine r.rescan;
 end;
 
 procedure free_slot(lane: lane_t; s: slot_t);
@@ -250,158 +349,568 @@ begin
   slot[lane][s].state := FREE;
   undefine slot[lane][s].id;
   undefine slot[lane][s].stale;
-  return_count[lane] := return_count[lane] + 1;
 end;
 
-procedure set_release(var stage: release_t; lane: lane_t; s: slot_t);
+-- Two-level round-robin choice: the second stage holds the choice made two cycles
+-- ago, and nothing is taken for the hold cycles after a take.
+procedure step_select(var select: select_t; request: array [command_t] of boolean;
+                      picks: array [command_t] of offset_t; take: boolean; hold: hold_t);
+var c: command_t; found: boolean;
 begin
-  stage.valid := true;
-  stage.lane := lane;
-  stage.slot := s;
-  stage.beat := 0;
-end;
-
-procedure clear_release(var stage: release_t);
-begin
-  stage.valid := false;
-  undefine stage.lane;
-  undefine stage.slot;
-  undefine stage.beat;
-end;
-
-procedure clear_check(var stage: check_stage_t);
-begin
-  stage.valid := false;
-  undefine stage.tag;
-  undefine stage.offset;
-  undefine stage.lane;
-  undefine stage.slot;
-end;
-
--- Queued writes merge per word, and a later write to a bit overrides an earlier one
-procedure enqueue(c: command_t; o: sector_t; value: boolean);
-var found: boolean; b: bit_t; w: word_t;
-begin
-  b := o % WORD;
-  w := o / WORD;
+  if take then
+    select.pointer := (select.second.row + 1) % COMMANDS;
+    select.hold := hold;
+  elsif select.hold > 0 then
+    select.hold := select.hold - 1;
+  end;
+  select.second := select.first;
+  clear_stage(select.first);
   found := false;
-  for i: queue_index_t do
-    if !found & i < queue_count then
-      if queue[i].tag = c & queue[i].word = w then
-        found := true;
-        queue[i].sets[b] := value;
-        queue[i].clears[b] := !value;
+  for i: 0..COMMANDS-1 do
+    c := (select.pointer + i) % COMMANDS;
+    if !found & request[c] then
+      found := true;
+      select.first.valid := true;
+      select.first.row := c;
+      if !isundefined(picks[c]) then
+        select.first.pick := picks[c];
       end;
     end;
   end;
-  if !found then
-    assert queue_count < QUEUE_LIMIT "write queue overflow";
-    queue[queue_count].tag := c;
-    queue[queue_count].word := w;
-    for i: bit_t do
-      queue[queue_count].sets[i] := false;
-      queue[queue_count].clears[i] := false;
-    end;
-    queue[queue_count].sets[b] := value;
-    queue[queue_count].clears[b] := !value;
-    queue_count := queue_count + 1;
-  end;
-
-  -- forward to a read in flight
-  if SCAN_FORWARDS & read.valid then
-    if read.tag = c & read.word = w then
-      read.bits[b] := value;
-    end;
-  end;
-end;
-
-procedure drain_one();
-begin
-  if queue_count > 0 then
-    for i: bit_t do
-      if queue[0].word * WORD + i < LENGTH then
-        if queue[0].sets[i] then
-          macro[queue[0].tag][queue[0].word * WORD + i] := true;
-        elsif queue[0].clears[i] then
-          macro[queue[0].tag][queue[0].word * WORD + i] := false;
-        end;
-      end;
-    end;
-    for i: queue_index_t do
-      if i + 1 < queue_count then
-        queue[i] := queue[i + 1];
-      end;
-    end;
-    queue_count := queue_count - 1;
-    undefine queue[queue_count];
-  end;
-end;
-
-procedure pick_sector(c: command_t; var stage: release_t);
-var found: boolean;
-begin
-  found := false;
-  for l: lane_t do
-    for s: slot_t do
-      if !found & slot[l][s].state = HELD then
-        if slot[l][s].id.tag = c & slot[l][s].id.offset = row[c].pick then
-          found := true;
-          slot[l][s].state := RELEASING;
-          set_release(stage, l, s);
-        end;
-      end;
-    end;
-  end;
-  assert found "a pick finds no slot";
 end;
 
 -- One clock cycle
 
-ruleset action0: action_t; action1: action_t; open: 0..COMMANDS; latency: 1..2 do
+ruleset action0: action_t; action1: action_t; open: 0..COMMANDS; noise: 0..NOISE do
 rule "cycle"
-  lane_action_ok(0, action0) & lane_action_ok(1, action1)
-  & (open = COMMANDS | (!outstanding[open] & uses[open] < use_limit(open)))
+  lane_action_ok(0, action0, open) & lane_action_ok(1, action1, open)
+  & (open = COMMANDS | (!outstanding[open] & uses[open] < use_limit[open]))
   & (!is_copy(action0) | !is_copy(action1))
   & (!is_start(action0) | action0 != action1)
+  & (noise = 0 | scan.phase = READ)
 ==>
 var
   action: array [lane_t] of action_t;
-  before: array [command_t] of row_t;
-  check_before: array [lane_t] of check_stage_t;
-  moved: array [command_t] of boolean;
-  ready_before: boolean;
-  engine_idle: boolean;
-  bypassed: boolean;
-  pulse: array [lane_t] of boolean;
-  read_issued: boolean;
+  rows: array [command_t] of row_t;
+  slots: array [lane_t] of array [slot_t] of slot_entry_t;
+  checks: array [lane_t] of check_t;
+  drops: array [lane_t] of boolean;
+  pulses: array [lane_t] of boolean;
+  sampled: array [command_t] of array [sector_t] of boolean;
+  scanning: scan_t;
+  fills: array [lane_t] of slot_t;
+
+  -- pick and release
+  picking: boolean;
+  pick_row: command_t;
+  pick_offset: offset_t;
+  starting_next: boolean;
+  bypass_ready: boolean;
+  start: boolean;
+  start_lane: lane_t;
+  start_slot: slot_t;
+  retiring: boolean;
+  retire_lane: lane_t;
+  retire_slot: slot_t;
+  retire_tag: command_t;
+  retire_offset: sector_t;
+  found: boolean;
+
+  -- fast path and bypass
+  fast: array [lane_t] of boolean;
+  follows: array [lane_t] of boolean;
+  extend: array [lane_t] of boolean;
+  extend_end: array [lane_t] of offset_t;
+  bypass: array [lane_t] of boolean;
+
+  -- scanner
+  issuing: boolean;
+  issue_row: command_t;
+  result: boolean;
+  applied: boolean;
+  collided: boolean;
+  bits: array [bit_t] of boolean;
+  word: 0..WORDS;
+  first_zero: offset_t;
+  zero_found: boolean;
+  offset_at: 0..LENGTH+WORD;
+
+  -- write queue
+  drain0: boolean;
+  drain1: boolean;
+  writes: array [0..2] of write_t;
+  write_count: 0..3;
+  pops: 0..2;
+
+  -- arrival check
+  arrive: array [lane_t] of boolean;
   accept: array [lane_t] of boolean;
+  stale: array [lane_t] of boolean;
+  duplicate: array [lane_t] of boolean;
+  touched: boolean;
   tag: command_t;
   offset: sector_t;
   s: slot_t;
-  found: boolean;
-  count: offset_t;
-  stop: boolean;
-  c: command_t;
-  clear_valid: boolean;
-  clear_tag: command_t;
-  clear_offset: sector_t;
+
+  -- rows
+  opened: boolean;
+  extended0: boolean;
+  extended1: boolean;
+  picked: boolean;
+  retired: boolean;
+  issued: boolean;
+  written: boolean;
+  again: boolean;
+  quiet: boolean;
+  request: array [command_t] of boolean;
+  picks: array [command_t] of offset_t;
+  use: use_t;
+  total: 0..POOL+2;
 begin
   action[0] := action0;
-  clear_valid := false;
   action[1] := action1;
+  rows := row;
+  slots := slot;
+  checks := checked;
+  drops := dropped;
+  pulses := pulse;
+  sampled := macro;
+  scanning := scan;
+  fills := filling;
 
-  -- open takes effect first
-  if open != COMMANDS then
-    assert !row[open].open "open of an open command";
-    row[open].open := true;
-    row[open].pick := 0;
-    row[open].head := 0;
-    row[open].run := 0;
-    row[open].scan := false;
+  -- release engine
+  retiring := false;
+  if flight_count > 0 then
+    if flight[0].age = RETIRE_AGE then
+      retiring := true;
+      retire_lane := flight[0].lane;
+      retire_slot := flight[0].slot;
+      retire_tag := slot[retire_lane][retire_slot].id.tag;
+      retire_offset := slot[retire_lane][retire_slot].id.offset;
+    end;
+  end;
+
+  picking := pick_select.second.valid & pick_select.hold = 0 & !next.valid;
+  if picking then
+    pick_row := pick_select.second.row;
+    pick_offset := pick_select.second.pick;
+    assert rows[pick_row].open "pick of a closed row";
+    assert pick_offset < LENGTH "pick beyond the length";
+    assert !in_state(pick_row, pick_offset, RELEASING)
+      & !(next.valid & next.tag = pick_row & next.offset = pick_offset)
+      "a sector is picked twice";
+  end;
+
+  starting_next := false;
+  if next.valid then
+    starting_next := next.found & !current_valid();
+  end;
+  bypass_ready := !current_valid() & !next.valid;
+
+  -- fast path and idle bypass of last cycle's arrivals
+  for l: lane_t do
+    fast[l] := false;
+    follows[l] := false;
+    if checks[l].valid then
+      fast[l] := checks[l].fast;
+      if checks[1-l].valid then
+        follows[l] := checks[1-l].tag = checks[l].tag & checks[1-l].offset = checks[l].offset + 1;
+      end;
+      extend_end[l] := checks[l].offset + (follows[l] ? 2 : 1);
+    end;
+  end;
+  extend[0] := fast[0];
+  extend[1] := fast[1] & !(fast[0] & follows[0]);
+  bypass[0] := extend[0] & bypass_ready;
+  if bypass[0] then
+    bypass[0] := checks[0].at_pick;
+  end;
+  bypass[1] := extend[1] & bypass_ready & !bypass[0];
+  if bypass[1] then
+    bypass[1] := checks[1].at_pick;
+  end;
+
+  start := starting_next | bypass[0] | bypass[1];
+  if starting_next then
+    start_lane := next.lane;
+    start_slot := next.slot;
+  elsif bypass[0] then
+    start_lane := 0;
+    start_slot := checks[0].slot;
+  elsif bypass[1] then
+    start_lane := 1;
+    start_slot := checks[1].slot;
+  end;
+  if picking then
+    for l: lane_t do
+      if bypass[l] then
+        assert checks[l].tag != pick_row "pick and bypass on one row";
+      end;
+    end;
+  end;
+
+  -- scanner issue and result
+  issuing := scan_select.second.valid & scan_select.hold = 0 & scan.phase = IDLE;
+  if issuing then
+    issue_row := scan_select.second.row;
+    assert rows[issue_row].open "scan of a closed row";
+  end;
+  result := scan.phase = RESULT;
+
+  -- write queue drain, port A every cycle and port B when the scanner leaves it
+  drain0 := queue_count > 0;
+  drain1 := false;
+  if drain0 & queue_count > 1 & scan.phase != READ then
+    drain1 := !PORT_B_OTHER_WORD | !same_word(queue[0], queue[1]);
+    if drain1 then
+      assert !same_word(queue[0], queue[1]) "both ports write one scoreboard word";
+    end;
+  end;
+
+  -- scanner read, with a write on port A to the same word spoiling the data
+  if scan.phase = READ then
+    word := (scan.read_end % LENGTH) / WORD;
+    collided := false;
+    if drain0 then
+      collided := queue[0].tag = scan.row & queue[0].offset / WORD = word;
+    end;
+    for b: bit_t do
+      bits[b] := false;
+      if word * WORD + b < LENGTH then
+        bits[b] := sampled[scan.row][word * WORD + b];
+      end;
+      if collided & !SCAN_DROPS_COLLISION then
+        bits[b] := (noise / (b = 0 ? 1 : 2)) % 2 = 1;
+      end;
+    end;
+    if !SCAN_DROPS_COLLISION then
+      collided := false;
+    end;
+    zero_found := false;
+    first_zero := (word + 1) * WORD > LENGTH ? LENGTH : (word + 1) * WORD;
+    for b: bit_t do
+      offset_at := word * WORD + b;
+      if !zero_found & offset_at >= scan.read_end % LENGTH & !bits[b] then
+        zero_found := true;
+        first_zero := offset_at > LENGTH ? LENGTH : offset_at;
+      end;
+    end;
+  end;
+
+  -- arrival check
+  for l: lane_t do
+    arrive[l] := action[l] = 1;
+    accept[l] := false;
+    stale[l] := false;
+    duplicate[l] := false;
+  end;
+  for l: lane_t do
+    if arrive[l] then
+      s := filling[l];
+      tag := slots[l][s].id.tag;
+      offset := slots[l][s].id.offset;
+      stale[l] := slots[l][s].stale | open = tag;
+      duplicate[l] := held(tag, offset);
+      if l = 1 & arrive[0] then
+        if slots[0][filling[0]].id.tag = tag & slots[0][filling[0]].id.offset = offset then
+          duplicate[l] := duplicate[l] | !TIE_SKIPS_STALE_LANE0 | !stale[0];
+        end;
+      end;
+      if !stale[l] & rows[tag].open & !duplicate[l] then
+        accept[l] := offset >= rows[tag].pick;
+      end;
+    end;
+  end;
+
+  -- command table
+  for r: command_t do
+    opened := open = r;
+    extended0 := false;
+    extended1 := false;
+    if extend[0] then
+      extended0 := checks[0].tag = r;
+    end;
+    if extend[1] then
+      extended1 := checks[1].tag = r;
+    end;
+    picked := false;
+    if picking then
+      picked := pick_row = r;
+    end;
+    retired := false;
+    if retiring then
+      retired := retire_tag = r;
+    end;
+    issued := false;
+    if issuing then
+      issued := issue_row = r;
+    end;
+    written := false;
+    if drain0 then
+      written := queue[0].set & queue[0].tag = r;
+    end;
+    if drain1 then
+      written := written | (queue[1].set & queue[1].tag = r);
+    end;
+    written := written & RESCAN_ON_WRITE;
+    again := false;
+    applied := false;
+    if result then
+      if scan.row = r then
+        again := scan.again;
+        quiet := rows[r].open & !extended0 & !extended1 & !opened;
+        if quiet then
+          quiet := !rows[r].rescan;
+        end;
+        applied := scan.extend & quiet;
+      end;
+    end;
+
+    if (extended0 | extended1 | picked | issued) & !opened then
+      assert rows[r].open "event on a closed row";
+    end;
+
+    if opened then
+      row[r].open := true;
+      row[r].pick := 0;
+      row[r].run_end := 0;
+      row[r].rescan := true;
+    elsif rows[r].open then
+      row[r].rescan := extended0 | extended1 | again | written | (rows[r].rescan & !issued);
+      if extended0 then
+        row[r].run_end := extend_end[0];
+      elsif extended1 then
+        row[r].run_end := extend_end[1];
+      elsif applied then
+        assert scan.new_end > rows[r].run_end "scan result moves the end back";
+        row[r].run_end := scan.new_end;
+      end;
+      if picked then
+        row[r].pick := pick_offset + 1;
+      elsif extended0 & bypass[0] then
+        row[r].pick := checks[0].offset + 1;
+      elsif extended1 & bypass[1] then
+        row[r].pick := checks[1].offset + 1;
+      end;
+      if retired & retire_offset = LENGTH - 1 then
+        close_row(row[r]);
+      end;
+    end;
+  end;
+
+  -- selects take this cycle's requests
+  for r: command_t do
+    request[r] := requests_pick(rows[r]);
+    if rows[r].open then
+      picks[r] := rows[r].pick;
+    else
+      undefine picks[r];
+    end;
+  end;
+  step_select(pick_select, request, picks, picking, PICK_HOLD);
+  for r: command_t do
+    request[r] := requests_scan(rows[r]);
+    undefine picks[r];
+  end;
+  step_select(scan_select, request, picks, issuing, 2);
+
+  -- scanner stages
+  if issuing then
+    scan.phase := READ;
+    scan.row := issue_row;
+    scan.read_end := rows[issue_row].run_end;
+  elsif scan.phase = READ then
+    scan.phase := SAMPLE;
+    if scan.read_end = LENGTH then
+      scan.extend := false;
+      scan.again := collided;
+    else
+      scan.extend := !collided & bits[scan.read_end % WORD];
+      scan.again := collided
+        | (!zero_found & word + 1 < WORDS);
+    end;
+    if scan.extend then
+      scan.new_end := first_zero;
+    end;
+    undefine scan.read_end;
+  elsif scan.phase = SAMPLE then
+    scan.phase := DATA;
+  elsif scan.phase = DATA then
+    scan.phase := RESULT;
+  elsif scan.phase = RESULT then
+    clear_scan(scan);
+  end;
+
+  -- next register
+  if picking then
+    next.valid := true;
+    next.found := false;
+    next.tag := pick_row;
+    next.offset := pick_offset;
+  elsif starting_next then
+    clear_next(next);
+  elsif next.valid & !next.found then
+    found := false;
     for l: lane_t do
       for t: slot_t do
-        if slot[l][t].state = FILLING then
-          if slot[l][t].id.tag = open then
+        if !found & slots[l][t].state = HELD then
+          if slots[l][t].id.tag = next.tag & slots[l][t].id.offset = next.offset then
+            found := true;
+            next.found := true;
+            next.lane := l;
+            next.slot := t;
+            slot[l][t].state := RELEASING;
+          end;
+        end;
+      end;
+    end;
+    assert found "picked sector has no slot";
+  end;
+
+  -- sector start
+  if start then
+    tag := slots[start_lane][start_slot].id.tag;
+    offset := slots[start_lane][start_slot].id.offset;
+    assert slots[start_lane][start_slot].id.use = uses[tag] - 1 "released data of an earlier use";
+    assert outstanding[tag] & delivered[tag] = offset "sector released out of order or twice";
+    delivered[tag] := delivered[tag] + 1;
+    slot[start_lane][start_slot].state := RELEASING;
+  end;
+
+  -- sectors in the read pipeline age, and the oldest retires
+  if retiring then
+    for i: flight_index_t do
+      if i + 1 < flight_count then
+        flight[i] := flight[i + 1];
+      end;
+    end;
+    flight_count := flight_count - 1;
+    undefine flight[flight_count];
+  end;
+  for i: flight_index_t do
+    if i < flight_count then
+      flight[i].age := flight[i].age + 1;
+    end;
+  end;
+  if start then
+    assert flight_count < FLIGHTS "read pipeline overflow";
+    flight[flight_count].lane := start_lane;
+    flight[flight_count].slot := start_slot;
+    flight[flight_count].age := 1;
+    flight_count := flight_count + 1;
+  end;
+
+  if retiring then
+    free_slot(retire_lane, retire_slot);
+    if retire_offset = LENGTH - 1 then
+      assert delivered[retire_tag] = LENGTH
+        & forall l: lane_t do forall t: slot_t do
+            (slot[l][t].state = HELD | slot[l][t].state = RELEASING) -> slot[l][t].id.tag != retire_tag
+          end end
+        & !exists l: lane_t do checks[l].valid & checks[l].tag = retire_tag end
+        "command closes with work left";
+      outstanding[retire_tag] := false;
+    end;
+  end;
+
+  -- write queue: drained entries land in the macro, then this cycle's sets and clear join
+  pops := 0;
+  if drain0 then
+    macro[queue[0].tag][queue[0].offset] := queue[0].set;
+    pops := 1;
+  end;
+  if drain1 then
+    macro[queue[1].tag][queue[1].offset] := queue[1].set;
+    pops := 2;
+  end;
+  write_count := 0;
+  for l: lane_t do
+    if checks[l].valid then
+      writes[write_count].tag := checks[l].tag;
+      writes[write_count].offset := checks[l].offset;
+      writes[write_count].set := true;
+      write_count := write_count + 1;
+    end;
+  end;
+  if retiring then
+    writes[write_count].tag := retire_tag;
+    writes[write_count].offset := retire_offset;
+    writes[write_count].set := false;
+    write_count := write_count + 1;
+  end;
+  assert queue_count + write_count <= QUEUE_DEPTH + pops "write queue overflow";
+  for i: queue_index_t do
+    if i + pops < queue_count then
+      queue[i] := queue[i + pops];
+    end;
+  end;
+  queue_count := queue_count - pops;
+  for i: queue_index_t do
+    if i >= queue_count then
+      undefine queue[i];
+    end;
+  end;
+  for i: 0..2 do
+    if i < write_count then
+      queue[queue_count] := writes[i];
+      queue_count := queue_count + 1;
+    end;
+  end;
+
+  -- arrivals: accepted slots are held, the rest freed
+  for l: lane_t do
+    clear_check(checked[l]);
+    dropped[l] := false;
+    if arrive[l] then
+      s := filling[l];
+      if accept[l] then
+        assert slots[l][s].id.use = uses[slots[l][s].id.tag] - 1 "a copy of an earlier use is accepted";
+        slot[l][s].state := HELD;
+        checked[l].valid := true;
+        checked[l].tag := slots[l][s].id.tag;
+        checked[l].offset := slots[l][s].id.offset;
+        checked[l].slot := s;
+        tag := slots[l][s].id.tag;
+        touched := open = tag;
+        if result then
+          touched := touched | scanning.row = tag;
+        end;
+        for k: lane_t do
+          if checks[k].valid then
+            touched := touched | checks[k].tag = tag;
+          end;
+        end;
+        checked[l].fast := slots[l][s].id.offset = rows[tag].run_end & !touched;
+        if checked[l].fast then
+          checked[l].at_pick := slots[l][s].id.offset = rows[slots[l][s].id.tag].pick;
+        end;
+      else
+        dropped[l] := true;
+      end;
+    end;
+  end;
+  for l: lane_t do
+    if arrive[l] & !accept[l] then
+      s := filling[l];
+      tag := slots[l][s].id.tag;
+      offset := slots[l][s].id.offset;
+      assert slots[l][s].id.copy | held(tag, offset) | delivered[tag] > offset
+        | !outstanding[tag] | slots[l][s].id.use != uses[tag] - 1
+        "an original sector is dropped and no copy stands in for it";
+      free_slot(l, s);
+    end;
+    if arrive[l] then
+      undefine filling[l];
+      sending[l] := false;
+    end;
+  end;
+
+  -- an open marks the slots being filled for its command
+  if open != COMMANDS then
+    for l: lane_t do
+      for t: slot_t do
+        if slots[l][t].state = FILLING & !(arrive[l] & fills[l] = t) then
+          if slots[l][t].id.tag = open then
             slot[l][t].stale := true;
           end;
         end;
@@ -409,271 +918,25 @@ begin
     end;
   end;
 
-  before := row;
-  check_before := checked;
-  ready_before := exists k: command_t do row[k].open & row[k].run > 0 end;
-  engine_idle := !release_now.valid & !release_next.valid;
-  for k: command_t do
-    moved[k] := false;
-  end;
-
-  -- credit return
-  for l: lane_t do
-    if free_pulse[l] then
-      credits[l] := credits[l] + 1;
-    end;
-    pulse[l] := return_count[l] > 0;
-    if pulse[l] then
-      return_count[l] := return_count[l] - 1;
-    end;
-  end;
-
-  -- release engine
-  if release_now.valid then
-    if release_now.beat = RELEASE_CYCLES - 1 then
-      s := release_now.slot;
-      tag := slot[release_now.lane][s].id.tag;
-      offset := slot[release_now.lane][s].id.offset;
-      assert slot[release_now.lane][s].id.use = uses[tag] - 1 "released data of an earlier use";
-      assert outstanding[tag] & delivered[tag] = offset "sector released out of order or twice";
-      assert row[tag].open & row[tag].head = offset "head does not match the release";
-      delivered[tag] := delivered[tag] + 1;
-      free_slot(release_now.lane, s);
-      clear_valid := true;
-      clear_tag := tag;
-      clear_offset := offset;
-      row[tag].head := row[tag].head + 1;
-      if row[tag].head = LENGTH then
-        assert row[tag].run = 0 & !in_check_stage(tag, offset) "command closes with work left";
-        row[tag].open := false;
-        undefine row[tag].pick;
-        undefine row[tag].head;
-        undefine row[tag].run;
-        undefine row[tag].scan;
-        outstanding[tag] := false;
-        delivered[tag] := 0;
-      end;
-      clear_release(release_now);
-    else
-      release_now.beat := release_now.beat + 1;
-    end;
-  end;
-  if !release_now.valid & release_next.valid then
-    release_now := release_next;
-    clear_release(release_next);
-  end;
-
-  -- check stage: scoreboard set, fast path, idle bypass
-  bypassed := false;
-  for l: lane_t do
-    if check_before[l].valid then
-      tag := check_before[l].tag;
-      offset := check_before[l].offset;
-
-      -- both lanes compare with the end as it stood at the start of the cycle
-      if offset = before[tag].pick + before[tag].run then
-        moved[tag] := true;
-        row[tag].scan := true;
-        if engine_idle & !ready_before & !bypassed & row[tag].run = 0 then
-          bypassed := true;
-          slot[check_before[l].lane][check_before[l].slot].state := RELEASING;
-          set_release(release_next, check_before[l].lane, check_before[l].slot);
-          row[tag].pick := row[tag].pick + 1;
-        else
-          row[tag].run := row[tag].run + 1;
-        end;
-      end;
-      clear_check(checked[l]);
-    end;
-  end;
-
-  -- pick, second level
-  if candidate_valid then
-    c := candidate;
-    if !release_next.valid & row[c].open & (!PICK_CHECKS_RUN | before[c].run > 0) then
-      assert !bypassed "pick and bypass in one cycle";
-      assert row[c].run > 0 "pick of a sector the run does not count";
-      pick_sector(c, release_next);
-      row[c].pick := row[c].pick + 1;
-      row[c].run := row[c].run - 1;
-      pick_last := c;
-    end;
-  end;
-
-  -- pick, first level
-  candidate_valid := false;
-  undefine candidate;
-  for i: 1..COMMANDS do
-    c := (pick_last + i) % COMMANDS;
-    if !candidate_valid & before[c].open then
-      if before[c].run > 0 then
-        candidate_valid := true;
-        candidate := c;
-      end;
-    end;
-  end;
-
-  -- scanner result
-  read_issued := false;
-  if read.valid then
-    if read.wait = 2 then
-      read.wait := 1;
-    else
-      c := read.tag;
-      if SCAN_FORWARDS then
-        for l: lane_t do
-          if check_before[l].valid then
-            if check_before[l].tag = c & check_before[l].offset / WORD = read.word then
-              read.bits[check_before[l].offset % WORD] := true;
-            end;
-          end;
-        end;
-      end;
-      if row[c].open & (!SCAN_CHECKS_END | (!moved[c] & end_of(c) = read.end_at_read)) then
-        count := 0;
-        stop := false;
-        for b: bit_t do
-          if !stop & read.word * WORD + b >= read.end_at_read & read.word * WORD + b < LENGTH then
-            if read.bits[b] then
-              count := count + 1;
-            else
-              stop := true;
-            end;
-          end;
-        end;
-        row[c].run := row[c].run + count;
-        if count = 0 | end_of(c) = LENGTH then
-          row[c].scan := false;
-        end;
-      end;
-      read.valid := false;
-      undefine read.tag;
-      undefine read.word;
-      undefine read.end_at_read;
-      undefine read.wait;
-      undefine read.bits;
-    end;
-  else
-    -- scanner read of the word at the end of a run
-    for i: 1..COMMANDS do
-      c := (scan_last + i) % COMMANDS;
-      if !read_issued & row[c].open then
-        if before[c].scan & end_of(c) < LENGTH & !moved[c] then
-          read_issued := true;
-          scan_last := c;
-          read.valid := true;
-          read.tag := c;
-          read.word := end_of(c) / WORD;
-          read.end_at_read := end_of(c);
-          read.wait := latency;
-          for b: bit_t do
-            if read.word * WORD + b < LENGTH then
-              read.bits[b] := macro[c][read.word * WORD + b];
-              if SCAN_FORWARDS then
-                read.bits[b] := effective_bit(c, read.word * WORD + b);
-              end;
-            else
-              read.bits[b] := false;
-            end;
-          end;
-        end;
-      end;
-    end;
-  end;
-
-  -- write queue drains on port A, and on port B when the scanner is not reading
-  drain_one();
-  if !read_issued then
-    drain_one();
-  end;
-
-  -- this cycle's writes join the queue
-  for l: lane_t do
-    if check_before[l].valid then
-      enqueue(check_before[l].tag, check_before[l].offset, true);
-    end;
-  end;
-  if clear_valid then
-    enqueue(clear_tag, clear_offset, false);
-  end;
-
-  -- write port and arrival check
-  for l: lane_t do
-    accept[l] := false;
-    if action[l] = 1 then
-      s := filling[l];
-      tag := slot[l][s].id.tag;
-      offset := slot[l][s].id.offset;
-      if slot[l][s].stale then
-        accept[l] := false;
-      elsif !row[tag].open then
-        accept[l] := false;
-      elsif offset < before[tag].pick then
-        accept[l] := false;
-      elsif held(tag, offset) then
-        accept[l] := false;
-      elsif l = 1 & accept[0] & slot[0][filling[0]].id.tag = tag & slot[0][filling[0]].id.offset = offset then
-        accept[l] := false;
-      elsif !TIE_NEEDS_ACCEPTED_LANE0 & l = 1 & action[0] = 1 then
-        if slot[0][filling[0]].state = FILLING then
-          accept[l] := !(slot[0][filling[0]].id.tag = tag & slot[0][filling[0]].id.offset = offset);
-        else
-          accept[l] := true;
-        end;
-      else
-        accept[l] := true;
-      end;
-
-      if accept[l] then
-        assert slot[l][s].id.use = uses[tag] - 1 "a copy of an earlier use is accepted";
-        slot[l][s].state := HELD;
-        checked[l].valid := true;
-        checked[l].tag := tag;
-        checked[l].offset := offset;
-        checked[l].lane := l;
-        checked[l].slot := s;
-      end;
-    end;
-  end;
-  for l: lane_t do
-    if action[l] = 1 then
-      if !accept[l] then
-        assert slot[l][filling[l]].id.copy
-          | held(slot[l][filling[l]].id.tag, slot[l][filling[l]].id.offset)
-          | delivered[slot[l][filling[l]].id.tag] > slot[l][filling[l]].id.offset
-          | !outstanding[slot[l][filling[l]].id.tag]
-          | slot[l][filling[l]].id.use != uses[slot[l][filling[l]].id.tag] - 1
-          "an original sector is dropped and no copy stands in for it";
-        free_slot(l, filling[l]);
-      end;
-      undefine filling[l];
-      sending[l] := false;
-      undefine current[l];
-    end;
-  end;
-
-  -- first beats take a slot
+  -- first beats take the lowest free slot of the pool
   for l: lane_t do
     if is_start(action[l]) then
       tag := action_tag(action[l]);
       offset := action_offset(action[l]);
-      credits[l] := credits[l] - 1;
-      sending[l] := true;
-      current[l].tag := tag;
-      current[l].offset := offset;
-      current[l].use := active_use[tag];
-      current[l].copy := is_copy(action[l]);
-      if is_copy(action[l]) then
-        faults_left := faults_left - 1;
+      if open = tag & !is_copy(action[l]) then
+        use := uses[tag];
       else
-        sent[tag][offset] := true;
+        use := active_use[tag];
       end;
       found := false;
       for t: slot_t do
-        if !found & slot[l][t].state = FREE then
+        if !found & slots[l][t].state = FREE then
           found := true;
           slot[l][t].state := FILLING;
-          slot[l][t].id := current[l];
+          slot[l][t].id.tag := tag;
+          slot[l][t].id.offset := offset;
+          slot[l][t].id.use := use;
+          slot[l][t].id.copy := is_copy(action[l]);
           slot[l][t].stale := FIRST_BEAT_IN_OPEN_CYCLE_IS_STALE & open = tag;
           filling[l] := t;
         end;
@@ -682,35 +945,75 @@ begin
     end;
   end;
 
-  -- firmware and back-end see the open from the next cycle
+  -- credits: the back-end counts a pulse, and the pools' counters send one a cycle
+  for l: lane_t do
+    if pulses[l] then
+      credits[l] := credits[l] + 1;
+    end;
+    total := pending[l] + (drops[l] ? 1 : 0);
+    if retiring then
+      if retire_lane = l then
+        total := total + 1;
+      end;
+    end;
+    pulse[l] := total > 0;
+    pending[l] := total - (total > 0 ? 1 : 0);
+  end;
+
+  -- back-end and firmware
   if open != COMMANDS then
     uses[open] := uses[open] + 1;
     outstanding[open] := true;
-    delivered[open] := 0;
     active[open] := true;
     active_use[open] := uses[open] - 1;
+    delivered[open] := 0;
     for o: sector_t do
       sent[open][o] := false;
     end;
   end;
+  for l: lane_t do
+    if is_start(action[l]) then
+      credits[l] := credits[l] - 1;
+      sending[l] := true;
+      if is_copy(action[l]) then
+        faults_left := faults_left - 1;
+      else
+        sent[action_tag(action[l])][action_offset(action[l])] := true;
+      end;
+    end;
+  end;
 
-  free_pulse := pulse;
-
-  -- bounded wait of a present head sector
-  for k: command_t do
-    if row[k].open & head_waits(k) then
-      assert stall[k] < STALL_LIMIT "a present sector is left behind";
-      stall[k] := stall[k] + 1;
+  -- bounded wait of a present sector at the pick pointer
+  for c: command_t do
+    found := false;
+    if row[c].open then
+      if row[c].pick < LENGTH then
+        found := in_state(c, row[c].pick, HELD);
+      end;
+    end;
+    if rows[c].open & found then
+      found := row[c].pick = rows[c].pick;
+    end;
+    if found then
+      assert stall[c] < STALL_LIMIT "a present sector is left behind";
+      stall[c] := stall[c] + 1;
     else
-      stall[k] := 0;
+      stall[c] := 0;
     end;
   end;
 end;
 end;
 
+-- Two commands of one use each, or tag 0 used twice alone with a copy
+ruleset reuse: boolean do
 startstate
 begin
   for c: command_t do
+    if reuse then
+      use_limit[c] := (c = 0 ? 2 : 0);
+    else
+      use_limit[c] := 1;
+    end;
     uses[c] := 0;
     outstanding[c] := false;
     active[c] := false;
@@ -721,48 +1024,45 @@ begin
       sent[c][o] := false;
       macro[c][o] := false;
     end;
-    row[c].open := false;
-    undefine row[c].pick;
-    undefine row[c].head;
-    undefine row[c].run;
-    undefine row[c].scan;
+    close_row(row[c]);
   end;
   for l: lane_t do
     credits[l] := POOL;
     sending[l] := false;
-    undefine current[l];
-    return_count[l] := 0;
-    free_pulse[l] := false;
+    pending[l] := 0;
+    pulse[l] := false;
     undefine filling[l];
     clear_check(checked[l]);
+    dropped[l] := false;
     for s: slot_t do
       slot[l][s].state := FREE;
       undefine slot[l][s].id;
       undefine slot[l][s].stale;
     end;
   end;
-  faults_left := FAULTS;
+  faults_left := (reuse ? FAULTS : 0);
   queue_count := 0;
   undefine queue;
-  read.valid := false;
-  undefine read.tag;
-  undefine read.word;
-  undefine read.end_at_read;
-  undefine read.wait;
-  undefine read.bits;
-  scan_last := COMMANDS - 1;
-  candidate_valid := false;
-  undefine candidate;
-  pick_last := COMMANDS - 1;
-  clear_release(release_next);
-  clear_release(release_now);
+  clear_scan(scan);
+  clear_stage(scan_select.first);
+  clear_stage(scan_select.second);
+  scan_select.hold := 0;
+  scan_select.pointer := 0;
+  clear_stage(pick_select.first);
+  clear_stage(pick_select.second);
+  pick_select.hold := 0;
+  pick_select.pointer := 0;
+  clear_next(next);
+  flight_count := 0;
+  undefine flight;
+end;
 end;
 
 -- Properties
 
 invariant "credits and slots add up to the pool"
   forall l: lane_t do
-    credits[l] + (free_pulse[l] ? 1 : 0) + return_count[l] + occupied(l) = POOL
+    credits[l] + (pulse[l] ? 1 : 0) + pending[l] + (dropped[l] ? 1 : 0) + busy_slots(l) = POOL
   end;
 
 invariant "one holder for each sector"
@@ -775,27 +1075,29 @@ invariant "one holder for each sector"
 
 invariant "a run counts only accepted sectors"
   forall c: command_t do
-    row[c].open -> forall o: sector_t do
-      (o >= row[c].pick & o < end_of(c)) -> held(c, o)
-    end
+    row[c].open -> (row[c].pick <= row[c].run_end
+      & forall o: sector_t do
+          (o >= row[c].pick & o < row[c].run_end) -> in_state(c, o, HELD)
+        end)
   end;
 
 invariant "held sectors lie ahead of the pick pointer"
   forall l: lane_t do forall s: slot_t do
     slot[l][s].state = HELD
-    -> (row[slot[l][s].id.tag].open & slot[l][s].id.offset >= row[slot[l][s].id.tag].pick)
+    -> (row[slot[l][s].id.tag].open
+        & (slot[l][s].id.offset >= row[slot[l][s].id.tag].pick
+           | (next.valid & !next.found & next.tag = slot[l][s].id.tag & next.offset = slot[l][s].id.offset)))
   end end;
 
 invariant "scoreboard matches the held slots"
   forall c: command_t do forall o: sector_t do
-    effective_bit(c, o) = (held(c, o) & !in_check_stage(c, o))
+    effective_bit(c, o) = (held(c, o) & !in_check(c, o))
   end end;
 
 invariant "a sector at the end of a run is counted or looked for"
   forall c: command_t do
-    (row[c].open & end_of(c) < LENGTH) ->
-      (held(c, end_of(c)) -> (row[c].scan | in_check_stage(c, end_of(c))))
+    row[c].open -> (row[c].run_end < LENGTH ->
+      (in_state(c, row[c].run_end, HELD) ->
+        (in_check(c, row[c].run_end) | queued_set(c, row[c].run_end) | row[c].rescan
+         | (scan.phase != IDLE & scan.row = c))))
   end;
-
-invariant "write queue within its bound"
-  queue_count <= 2*POOL + 2;
