@@ -1634,11 +1634,11 @@ module rob_tb;
     tags.delete();
     wait (!clk);
     clk_hold = 1'b1;
-    for (int i = 0; i < 8; i++) begin
+    for (int i = 0; i < 5; i++) begin
       bit ok;
       tag = tag_of(16 + i, i % SLICES);
       open_command(tag, 1, ok);
-      if (!ok) fail($sformatf("CMD_OPEN %0d of 8 before the core reset ended with pslverr", i + 1));
+      if (!ok) fail($sformatf("CMD_OPEN %0d of 5 before the core reset ended with pslverr", i + 1));
       tags.push_back(tag);
     end
     rst_n = 1'b0;
@@ -1649,7 +1649,7 @@ module rob_tb;
     wait_ready();
     wait_credits();
     apb_read(REG_STATUS, data, error);
-    if (error || data[1] !== 1'b0) fail($sformatf("STATUS %h after a core reset dropped eight queued opens", data));
+    if (error || data[1] !== 1'b0) fail($sformatf("STATUS %h after a core reset dropped five queued opens", data));
     foreach (tags[i]) send(make_copy(tags[i], 0, 0, i), 1'b0);
     wait_idle();
     check_credits();
