@@ -69,7 +69,7 @@
    "+test=reset_both",
    "+test=apb"
   ],
-  "seconds": 10,
+  "seconds": 40,
   "timescale": "1ns/1ps"
  },
  "spec": "doc/interface.rst",
