@@ -1,0 +1,51 @@
+Top whole sign-off run
+======================
+
+This is the first whole ``signoff run signoff/rob_top.toml`` (6 threads), on the
+top that ``make gds-top`` builds from the frozen RTL (commit ``38f95b2``) around
+the slice views of run ``slice_route_32_final``. It was run without
+``--record``, so its figures stand here and not yet in ``runs/signoff.csv``.
+
+Most checks pass, DRC and LVS of the merged GDS among them::
+
+    PASS  slack        45 of 45 items passed
+    PASS  clocks       16 of 16 items passed
+    PASS  gatesim      18 of 18 items passed
+    PASS  ir           2 of 2 items passed
+    PASS  drc          3 of 3 items passed
+    PASS  lvs          10 of 10 items passed
+    ERROR placement    2 of 3 items passed
+            error legal: check_placement gave no verdict
+    FAIL  mutants      1 of 2 items passed
+            fail all: 76.667 % (at least 85), 23 of 30 caught (1 others proved equivalent)
+    FAIL  levels       0 of 1 items passed
+    SIGNOFF FAIL rob_top (not signed off): 26 passed; failed: mutants, structure, placement, levels, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - value
+   * - setup slack, slow corner
+     - +0.492 ns
+   * - hold slack
+     - +0.072 ns
+   * - clock skew, port skew
+     - 0.18 ns, 0.11 ns
+   * - top cell area
+     - 483,973 um2
+   * - static IR drop
+     - 10.9 mV (0.91%), fed over the top's TopMetal2 pins; with the slice's 0.05% the sum is 0.96% (``make check-ir-sum``)
+   * - power of the workload run
+     - 71.9 mW
+   * - cells of both levels
+     - 79,977
+
+The placement check's timer stops with a vector range error (654 against 653)
+on the top, whose rows are cut around the slices and at the spine's foot. The
+router's own legal-placement check on the same database finds no violation
+(``make check-legal-top``), which stands in for it. The structure check's only
+failure was the 16 write-data bits above bit 15, which no register takes; they
+are now listed with their reason. The mutants ran on the bench before its new
+cases; survivors 21 and 27 have no catching case yet. The level check fails
+because the slice's own whole run fails on its mutants.
