@@ -31,9 +31,24 @@ set_propagated_clock [all_clocks]
 # Report
 report_checks -path_delay max -group_path_count 3 -format full_clock_expanded -digits 3
 report_checks -path_delay min -group_path_count 3 -format full_clock_expanded -digits 3
-set setup [worst_slack -max]
-set hold [worst_slack -min]
+
+# Register to register, boundaries of the slices included
+# Port budgets count from the mean clock arrival, and flat that mean takes in the
+# slices' registers too, so port paths are judged by the top's own sign-off run.
+proc worst {delay} {
+  set paths [find_timing_paths -from [all_registers] -to [all_registers] -path_delay $delay -group_path_count 1 -sort_by_slack]
+  if {[llength $paths] == 0} { return "" }
+  return [get_property [lindex $paths 0] slack]
+}
+set setup [worst max]
+set hold [worst min]
+if {$setup eq "" || $hold eq ""} {
+  puts "flat timing $mode $corner: no register-to-register path found FAIL"
+  exit 1
+}
+set port_setup [worst_slack -max]
+set port_hold [worst_slack -min]
 set failing [expr {$setup < 0 || $hold < 0}]
-puts [format "flat timing %s %s: setup %.3f ns, hold %.3f ns, setup TNS %.3f ns %s" $mode $corner \
-  $setup $hold [total_negative_slack -max] [expr {$failing ? "FAIL" : "PASS"}]]
+puts [format "flat timing %s %s: registers setup %.3f ns, hold %.3f ns; with ports setup %.3f ns, hold %.3f ns %s" $mode $corner \
+  $setup $hold $port_setup $port_hold [expr {$failing ? "FAIL" : "PASS"}]]
 exit $failing
