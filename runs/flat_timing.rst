@@ -38,7 +38,11 @@ the port paths beside them; port budgets stay with the top's sign-off run.
      - +0.159
      - +3.539
      - +0.132
+   * - shift, fast
+     - +7.678
+     - +0.015
+     - +6.547
+     - -0.034
 
-The shift mode at the fast corner was still running when this record was
-written. The register hold margin of 15 ps at the fast corner is thin; it is
+The register hold margin of 15 ps at the fast corner is thin; it is
 inside the slice's 36 ps of its own run, as expected for paths seen flat.
