@@ -24,3 +24,9 @@ name = "clk"
 modes = ["shift"]
 period_ns = 40.0
 uncertainty_ns = [0.05, 0.25]
+
+# Outline, fixed at RTL freeze: 1,420 x 1,030 um, which gives the 53% partition
+# utilization over the core less its five macros.
+[[goal]]
+figure = "die_area_um2"
+max = 1462600

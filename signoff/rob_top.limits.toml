@@ -111,3 +111,8 @@ max = 14
 [[goal]]
 figure = "bench_merge_wait_grants"
 max = 3
+
+# Outline, fixed at RTL freeze: 3,260 x 2,490 um, a rectangle of 1.31:1.
+[[goal]]
+figure = "die_area_um2"
+max = 8117400
