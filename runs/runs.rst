@@ -5,9 +5,13 @@ Slice runs go through ``make place-slice`` at 8 threads unless noted. Setup and
 hold are at placement, with ideal clocks, placement parasitics, 5% derates and
 the constraints' uncertainty (slow corner for setup, the worse of both corners
 for hold). Overflow is the number of congested global-routing cells from
-``flow/scripts/place_congestion.tcl`` on the placed database. Area is the
-standard-cell area and its share of the free core (core less macros and
-keep-outs).
+``flow/scripts/place_congestion.tcl`` on the placed database. Cell area is the
+standard-cell area without fill. Utilization is that area over the core less
+macros, as the plan defines it (the slices count as macros at the top), and the
+free-core share is over the core less macros and placement keep-outs. On the
+planned slice outline the two denominators are 695,628 and 651,030 um2, on the
+taller outline 1,131,962 um2 and about 1,088,000 um2, and at the top 2,158,020 um2
+and about 1,928,000 um2.
 
 .. list-table::
    :header-rows: 1
@@ -19,7 +23,9 @@ keep-outs).
      - hold (ns)
      - overflow
      - DRC
-     - area
+     - cell area (um2)
+     - utilization (%)
+     - free-core share (%)
    * - slice_place_first
      - detailed placement
      - +0.30
@@ -27,7 +33,9 @@ keep-outs).
      - -0.66
      - 399
      - not routed
-     - 517,799 um2, 79.5%
+     - 517,799
+     - 74.4
+     - 79.5
    * - slice_place_tall
      - detailed placement
      - -0.51
@@ -35,7 +43,9 @@ keep-outs).
      - -0.64
      - 3
      - not routed
-     - 517,835 um2, 47.6%
+     - 517,835
+     - 45.7
+     - 47.6
    * - slice_place_plan
      - detailed placement
      - +0.26
@@ -43,7 +53,9 @@ keep-outs).
      - -0.64
      - 322
      - not routed
-     - 510,677 um2, 78.4%
+     - 510,677
+     - 73.4
+     - 78.4
    * - slice_place_latest
      - detailed placement
      - +0.02
@@ -51,7 +63,9 @@ keep-outs).
      - -0.65
      - 274
      - not routed
-     - 528,208 um2, 81.1%
+     - 528,208
+     - 75.9
+     - 81.1
    * - top_groute
      - global route (top)
      - -0.13
@@ -59,7 +73,9 @@ keep-outs).
      - +0.01
      - 7 tracks on 7 edges
      - not routed
-     - 368,173 um2, 19.1%
+     - 368,173
+     - 17.1
+     - 19.1
    * - slice_route_64_first
      - global route
      - +0.77
@@ -67,7 +83,9 @@ keep-outs).
      - +0.10
      - 1,111
      - not routed
-     - 535,050 um2, 82.2%
+     - 535,050
+     - 76.9
+     - 82.2
    * - slice_route_64
      - detailed route
      - +0.78
@@ -75,7 +93,9 @@ keep-outs).
      - +0.10
      - 4
      - 0
-     - 535,459 um2, 82.2%
+     - 535,459
+     - 77.0
+     - 82.2
    * - slice_route_32
      - GDS and views
      - +0.90
@@ -83,7 +103,9 @@ keep-outs).
      - +0.05
      - 1
      - 0
-     - 400,146 um2, 61.5%
+     - 400,146
+     - 57.5
+     - 61.5
    * - slice_route_32_metal2
      - GDS and views
      - +0.64
@@ -91,7 +113,9 @@ keep-outs).
      - +0.03
      - 0
      - 0
-     - 399,995 um2, 61.4%
+     - 399,995
+     - 57.5
+     - 61.4
    * - slice_route_32_tree
      - GDS and views
      - +0.97
@@ -99,7 +123,9 @@ keep-outs).
      - +0.05
      - 0
      - 0
-     - 396,983 um2, 61.0%
+     - 396,983
+     - 57.1
+     - 61.0
    * - slice_route_32_final
      - GDS, whole sign-off
      - +0.83
@@ -107,7 +133,9 @@ keep-outs).
      - +0.036
      - 0
      - 0
-     - 363,412 um2, 52.2%
+     - 363,412
+     - 52.2
+     - 55.8
    * - top_route_views
      - global route (top)
      - -0.03
@@ -115,7 +143,9 @@ keep-outs).
      - 0.00
      - 29 tracks on 27 edges
      - not routed
-     - 481,467 um2, 25.0%
+     - 481,467
+     - 22.3
+     - 25.0
    * - top_route
      - GDS (top)
      - +0.50
@@ -123,7 +153,9 @@ keep-outs).
      - +0.05
      - 0
      - 0
-     - 478,007 um2, 24.8%
+     - 478,007
+     - 22.2
+     - 24.8
 
 From ``slice_route_64_first`` on, runs go through ``make views-slice`` or as far
 as the stage given. Their setup and hold are at global route after repair
@@ -132,8 +164,9 @@ as the stage given. Their setup and hold are at global route after repair
 then the flow's own global route after the clock tree, and DRC the router's count.
 
 The row slice_route_32_final is the frozen RTL's slice, judged by the whole
-sign-off run in ``rob_slice_signoff.rst``; its area share is over the core less
-the macros, as the plan defines utilization.
+sign-off run in ``rob_slice_signoff.rst``. Its free-core share is computed with
+the keep-outs of the placement record, since that run reported only the plan's
+figure.
 
 Records: ``rob_slice_place_plan.rst`` (the first and last rows of placement),
 ``rob_slice_place_tall.rst`` and ``rob_slice_route.rst`` (the routed rows). The
