@@ -188,3 +188,7 @@ owncheck: ## every own check in order, with a summary
 	  printf '%-18s %-4s %5d s  %s\n' $$target $$verdict $$seconds "$$figure" | tee -a $(OWNCHECK_DIR)/summary.txt; \
 	done; \
 	! grep -q '^[a-z-]* *FAIL' $(OWNCHECK_DIR)/summary.txt
+
+.PHONY: report-spine-top
+report-spine-top: ## routed track use across the top's spine, from the final DEF
+	python3 scripts/spine_tracks.py $(TOP_RESULTS)/6_final.def

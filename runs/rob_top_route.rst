@@ -97,6 +97,30 @@ The spine report of the final run::
     beside_south      309.6  Metal4      618     831  74.4%
     beside_north     1404.0  Metal4      575     831  69.2%
 
+The report counts route guides. The wires that detailed routing laid down use
+more Metal4 and less Metal2 than the guides: at the foot 90.0% of the Metal4
+tracks against 78.3%, and 56.0% of Metal2 against 66.5%. From the routed DEF of
+the same run (``make report-spine-top``, which counts the distinct vertical wire tracks
+that cross each line between the slices)::
+
+    line           layer       y (um)     used
+    foot           Metal2      211.68  465 (56.0%)
+    foot           Metal4      211.68  748 (90.0%)
+    beside_south   Metal2      311.68  327 (39.4%)
+    beside_south   Metal4      311.68  769 (92.5%)
+    channel        Metal2     1272.89  240 (28.9%)
+    channel        Metal4     1272.89  668 (80.4%)
+    beside_north   Metal2     1404.10  273 (32.9%)
+    beside_north   Metal4     1404.10  704 (84.7%)
+
+The 831 tracks include those under the Metal4 supply straps in the spine, so
+Metal4 beside the south slices is close to full. That is where the next change
+of the top would hurt first: a wider lane bus or more crossbar logic at the foot
+must move to Metal2, which still has about 500 free tracks there, or widen the
+spine. The routed picture (``doc/images/rob_top_routed.png``) shows the
+horizontal wiring densest in the south half of the spine and at the foot, where
+the channel registers and the crossbar's lane registers sit.
+
 Recovery and removal
 --------------------
 
