@@ -146,6 +146,26 @@ and about 1,928,000 um2.
      - 481,467
      - 22.3
      - 25.0
+   * - slice_place_density_080
+     - detailed placement
+     - +0.66
+     - 0
+     - -0.61
+     - 0
+     - not routed
+     - 348,430
+     - 50.1
+     - 53.5
+   * - slice_place_density_062
+     - detailed placement
+     - +0.80
+     - 0
+     - -0.65
+     - 0
+     - not routed
+     - 349,597
+     - 50.3
+     - 53.7
    * - top_route
      - GDS (top)
      - +0.50
@@ -169,7 +189,7 @@ the keep-outs of the placement record, since that run reported only the plan's
 figure.
 
 Records: ``rob_slice_place_plan.rst`` (the first and last rows of placement),
-``rob_slice_place_tall.rst`` and ``rob_slice_route.rst`` (the routed rows). The
+``rob_slice_place_tall.rst``, ``rob_slice_density.rst`` (the two density rows, placed at 4 threads) and ``rob_slice_route.rst`` (the routed rows). The
 row top_groute, the top through global routing on a slice abstract from the
 slice's placed database, is recorded in ``top_floorplan.rst``; its WNS and TNS
 are those of ``clk`` at placement.

@@ -55,8 +55,9 @@ export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(SLICE_SCRIPTS)/scan_stitch.tcl
 export SLICE_SCAN_CHAINS = 4
 export SLICE_SCAN_SYNC_FIRST = *stage1*
 
-# The netlist fills 78% of the free core at placement, so the density target sits
-# above that. At the planned 53% it would be 0.62.
+# The placed cells fill about 54% of the free core. A target of 0.80 packs each
+# unit tighter than that: against 0.62 it gave 9% less global-route wire, no
+# congestion either way, and 0.14 ns less setup slack with 0.66 ns left.
 export PLACE_DENSITY = 0.80
 export TNS_END_PERCENT = 100
 
