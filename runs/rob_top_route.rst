@@ -26,7 +26,7 @@ then looked 1.6 ns short.
 
 The tree step now leaves repair to a hook that sets ``::clock_tree_built``,
 reads the constraints again, and only then repairs setup and hold
-(``flow/scripts/top_cts.tcl``). With the slices' timing views loaded, the tree
+(``flow/scripts/tree_repair.tcl``). With the slices' timing views loaded, the tree
 builder also sees the slices' own insertion delay. Hold repair at the tree then
 finds 112 endpoints and adds 110 buffers.
 

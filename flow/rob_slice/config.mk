@@ -80,8 +80,8 @@ export SLICE_CTS_MAX_SKEW = 0.2
 # Timing repair waits until the port budgets have been read again against the
 # built tree, so the tree step's own repair is off and the hook does it.
 export SKIP_CTS_REPAIR_TIMING = 1
-export POST_CTS_TCL = $(SLICE_SCRIPTS)/slice_cts.tcl
-export SLICE_CONSTRAINTS = $(SDC_FILE)
+export POST_CTS_TCL = $(SLICE_SCRIPTS)/tree_repair.tcl
+export LAYOUT_CONSTRAINTS = $(SDC_FILE)
 
 # Routing
 export MIN_ROUTING_LAYER = Metal2

@@ -73,8 +73,8 @@ export TOP_CTS_MAX_SKEW = 0.2
 
 # Timing repair waits for the port budgets to be read again on the built tree.
 export SKIP_CTS_REPAIR_TIMING = 1
-export POST_CTS_TCL = $(TOP_SCRIPTS)/top_cts.tcl
-export TOP_CONSTRAINTS = $(SDC_FILE)
+export POST_CTS_TCL = $(TOP_SCRIPTS)/tree_repair.tcl
+export LAYOUT_CONSTRAINTS = $(SDC_FILE)
 export HOLD_SLACK_MARGIN = 0.05
 
 # Routing

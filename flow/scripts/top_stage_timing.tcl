@@ -7,7 +7,7 @@ source $::env(SCRIPTS_DIR)/read_liberty.tcl
 set stage $::env(TOP_STAGE)
 read_db $::env(RESULTS_DIR)/$stage.odb
 set ::clock_tree_built 1
-read_sdc $::env(TOP_CONSTRAINTS)
+read_sdc $::env(LAYOUT_CONSTRAINTS)
 source $::env(PLATFORM_DIR)/setRC.tcl
 set_propagated_clock [all_clocks]
 if {[file exists $::env(RESULTS_DIR)/$stage.spef]} {

@@ -2,7 +2,7 @@
 # The constraints place the port delays at the registers' mean clock arrival,
 # which exists only once the tree is built, so they are read again here.
 set ::clock_tree_built 1
-source $::env(TOP_CONSTRAINTS)
+source $::env(LAYOUT_CONSTRAINTS)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
