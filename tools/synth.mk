@@ -19,7 +19,7 @@ SYNTH_LIBS := --lib $(KIT_LIB)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C
 SLICE_SYNTH := $(BUILD)/rob_slice/synth
 TOP_SYNTH := $(BUILD)/rob_top/synth
 
-.PHONY: synth-slice synth-top prove-slice prove-top prove-slice-placed
+.PHONY: synth-slice synth-top prove-slice prove-top prove-slice-placed prove-slice-placed-fails
 
 synth-slice: $(SLICE_SYNTH)/rob_slice.v ## synthesize rob_slice
 
@@ -50,10 +50,29 @@ prove-top: $(TOP_SYNTH)/rob_top.v ## prove the top's own netlist equal to its RT
 SLICE_PLACED_DEF ?= $(BUILD)/rob_slice/flow/results/ihp-sg13g2/rob_slice/base/3_place.def
 SLICE_PLACED := $(BUILD)/rob_slice/placed_netlist
 
-prove-slice-placed: $(SLICE_SYNTH)/rob_slice.v $(SLICE_PLACED_DEF) ## prove the placed slice with its scan chains equal to its RTL
+# The netlist and reference are written anew on each call, since SLICE_PLACED_DEF
+# may name another layout whose file is older than the last netlist.
+define slice_placed_netlist
 	rm -rf $(SLICE_PLACED)
 	mkdir -p $(SLICE_PLACED)
 	PDK_ROOT=$(PDK_ROOT) FLOW_HOME=$(FLOW_HOME) DEF=$(SLICE_PLACED_DEF) NETLIST=$(SLICE_PLACED)/placed.v openroad -no_init -exit scripts/def_netlist.tcl > $(SLICE_PLACED)/netlist.log 2>&1 || { tail -n 20 $(SLICE_PLACED)/netlist.log; exit 1; }
 	python3 tools/cut_port.py $(SLICE_PLACED)/placed.v scan_out > $(SLICE_PLACED)/rob_slice.v
-	gatesyn ref --top rob_slice $(SYNTH_LIBS) --remove-port scan_out -o $(SLICE_PLACED)/reference.v $(call design_files,rob_slice) > $(SLICE_PLACED)/reference.log 2>&1 || { tail -n 20 $(SLICE_PLACED)/reference.log; exit 1; }
+	gatesyn ref --top rob_slice $(SYNTH_LIBS) --remove-port scan_out --findings $(SLICE_PLACED)/reference.findings -o $(SLICE_PLACED)/reference.v $(call design_files,rob_slice) > $(SLICE_PLACED)/reference.log 2>&1 || { tail -n 20 $(SLICE_PLACED)/reference.log; exit 1; }
+endef
+
+# The placed proofs take seconds, and CI's time is short, so they get 5 minutes at most.
+prove-slice-placed prove-slice-placed-fails: EQCHECK_WALL = 300
+
+prove-slice-placed: $(SLICE_SYNTH)/rob_slice.v $(SLICE_PLACED_DEF) ## prove the placed slice with its scan chains equal to its RTL
+	$(slice_placed_netlist)
 	$(EQCHECK) rob_slice $(SLICE_PLACED)/rob_slice.v $(SLICE_PLACED)/reference.v $(SLICE_SYNTH)/stages $(BUILD)/rob_slice/eqcheck_placed clk
+
+# One NAND2 before a flop becomes a NOR2. Only a found difference (exit 1) counts,
+# because an undecided run shows nothing about the check.
+prove-slice-placed-fails: $(SLICE_SYNTH)/rob_slice.v $(SLICE_PLACED_DEF) ## the placed proof finds one changed gate
+	$(slice_placed_netlist)
+	python3 tests/cases/change_gate.py $(SLICE_PLACED)/rob_slice.v $(SLICE_PLACED)/changed.v
+	status=0; $(EQCHECK) rob_slice $(SLICE_PLACED)/changed.v $(SLICE_PLACED)/reference.v $(SLICE_SYNTH)/stages $(SLICE_PLACED)/changed_proof clk || status=$$?; \
+	if [ $$status -eq 1 ]; then echo "prove-slice-placed-fails: the changed gate was found, as it must be"; \
+	elif [ $$status -eq 0 ]; then echo "prove-slice-placed-fails: the proof passed a netlist with a changed gate"; exit 1; \
+	else echo "prove-slice-placed-fails: no decision on the changed gate (exit $$status)"; exit 1; fi
