@@ -38,6 +38,7 @@ function_group=$!
   step check-placed-slice make --no-print-directory check-placed-slice
   step check-floorplan-slice make --no-print-directory check-floorplan-slice
   step prove-slice-placed make --no-print-directory prove-slice-placed
+  step prove-slice-placed-fails make --no-print-directory prove-slice-placed-fails
   step early-slice make --no-print-directory early-slice
   step scan-shift-slice make --no-print-directory scan-shift-slice
 ) &
