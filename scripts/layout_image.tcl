@@ -1,19 +1,10 @@
 # Layout picture from a stage DEF
-set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
-set sram $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef
-read_lef $platform/lef/sg13g2_tech.lef
-read_lef $platform/lef/sg13g2_stdcell.lef
-read_lef $sram/RM_IHPSG13_2P_512x32_c2_bm_bist.lef
-read_lef $sram/RM_IHPSG13_2P_512x16_c2_bm_bist.lef
-read_def $::env(IMAGE_DEF)
+source [file join [file dirname [info script]] .. flow scripts layout_picture.tcl]
+read_layout [sram_lefs]
 
 # Cells, macros and pins, without the supply grid
-set options {}
-foreach {control visible} {
-  Nets/Power false Nets/Ground false
-  Layers/Metal1 false Layers/Metal2 false Layers/Metal4 false Layers/Metal5 false
-  Layers/Via1 false Layers/Via2 false Layers/Via3 false Layers/Via4 false Layers/TopVia1 false
-} {
-  lappend options -display_option [list $control $visible]
+save_picture {
+  Nets/Power Nets/Ground
+  Layers/Metal1 Layers/Metal2 Layers/Metal4 Layers/Metal5
+  Layers/Via1 Layers/Via2 Layers/Via3 Layers/Via4 Layers/TopVia1
 }
-save_image -resolution $::env(IMAGE_RESOLUTION) {*}$options $::env(IMAGE_FILE)

@@ -2,17 +2,7 @@
 
 import re
 
-
-class InputError(Exception):
-    pass
-
-
-def read_text(path):
-    try:
-        with open(path) as handle:
-            return handle.read()
-    except OSError as error:
-        raise InputError(f"missing input {path} ({error.strerror})")
+from input_files import InputError, read_text
 
 
 # Liberty

@@ -1,9 +1,6 @@
 # Picture of a stage DEF of the top: slices, cells and placement regions
-
-read_lef $::env(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef
-read_lef $::env(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef
-read_lef $::env(TOP_SLICE_LEF)
-read_def $::env(IMAGE_DEF)
+source [file join [file dirname [info script]] layout_picture.tcl]
+read_layout [list $::env(TOP_SLICE_LEF)]
 
 # Wires and the grid hide the cells at this scale
 set options {}

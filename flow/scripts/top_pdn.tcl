@@ -1,4 +1,5 @@
 # Top power grid
+source [file join [file dirname [info script]] top_spine.tcl]
 
 add_global_connection -net VDD -pin_pattern {^VDD$} -power
 add_global_connection -net VSS -pin_pattern {^VSS$} -ground
@@ -16,17 +17,7 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set core [$block getCoreArea]
-set spine_west [$core xMin]
-set spine_east [$core xMax]
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] ne "rob_slice"} { continue }
-  set box [$inst getBBox]
-  if {[$box xMax] < ([$core xMin] + [$core xMax]) / 2} {
-    set spine_west [expr {max($spine_west, [$box xMax])}]
-  } else {
-    set spine_east [expr {min($spine_east, [$box xMin])}]
-  }
-}
+lassign [spine_edges $block] spine_west spine_east
 define_pdn_grid -name top -voltage_domains CORE -pins TopMetal2
 add_pdn_stripe -grid top -layer Metal1 -width 0.44 -followpins
 

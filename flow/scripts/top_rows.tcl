@@ -1,4 +1,5 @@
 # Rows round the slices
+source [file join [file dirname [info script]] top_spine.tcl]
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -10,19 +11,7 @@ set core [$block getCoreArea]
 # either side, where the band's wires turn in. The rows there are taken out, so
 # that no cells, rails or supply via stacks take the Metal2 to Metal5 tracks that
 # the turning wires need.
-set spine_west [$core xMin]
-set spine_east [$core xMax]
-set south_bottom [$core yMax]
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] ne "rob_slice"} { continue }
-  set box [$inst getBBox]
-  if {[$box xMax] < ([$core xMin] + [$core xMax]) / 2} {
-    set spine_west [expr {max($spine_west, [$box xMax])}]
-  } else {
-    set spine_east [expr {min($spine_east, [$box xMin])}]
-  }
-  set south_bottom [expr {min($south_bottom, [$box yMin])}]
-}
+lassign [spine_edges $block] spine_west spine_east south_bottom
 set foot_west [expr {$spine_west - round($::env(TOP_FOOT_MARGIN) * $dbu)}]
 set foot_east [expr {$spine_east + round($::env(TOP_FOOT_MARGIN) * $dbu)}]
 foreach bterm [$block getBTerms] {

@@ -1,4 +1,5 @@
 # Top scan chains by location
+source [file join [file dirname [info script]] scan_chains.tcl]
 
 # First placement for the chain order, inside the placement regions
 if {[all_pins_placed]} {
@@ -8,41 +9,14 @@ if {[all_pins_placed]} {
 }
 
 set block [ord::get_db_block]
-set dbu [$block getDbUnitsPerMicron]
 
-# Clock domain of each flop
-# A domain is the port at the root of the clock net, traced back through clock
-# gates and buffers. The slices' flops are on their own chains already.
-proc clock_root {net} {
-  foreach bterm [$net getBTerms] {
-    return [$bterm getName]
+# Flops by clock domain
+# The slices' flops are on their own chains already.
+set domains [dict merge {clk {} pclk {}} [scan_flops $block]]
+dict for {root flops} $domains {
+  if {$root ni {clk pclk}} {
+    utl::error FLW 141 "Scan flop [[lindex $flops 0 0] getName] is clocked from $root, not from clk or pclk."
   }
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      set driver [$iterm getInst]
-      foreach pin {CLK A} {
-        set input [$driver findITerm $pin]
-        if {$input ne "NULL" && [$input getNet] ne "NULL"} {
-          return [clock_root [$input getNet]]
-        }
-      }
-      return [$driver getName]
-    }
-  }
-  return "none"
-}
-
-set domains [dict create clk {} pclk {}]
-foreach inst [$block getInsts] {
-  if {[$inst findITerm SCD] eq "NULL"} {
-    continue
-  }
-  set root [clock_root [[$inst findITerm CLK] getNet]]
-  if {![dict exists $domains $root]} {
-    utl::error FLW 141 "Scan flop [$inst getName] is clocked from $root, not from clk or pclk."
-  }
-  set box [$inst getBBox]
-  dict lappend domains $root [list $inst [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}]]
 }
 
 # Order
@@ -68,21 +42,7 @@ proc run_south_and_back {flops} {
       lappend order [lindex $item 2]
     }
   }
-
-  # A synchronizer's first stage may not end a chain, so it trades places with
-  # the nearest flop before it that is not one.
-  set last [expr {[llength $order] - 1}]
-  for {set i $last} {$i >= 0} {incr i -1} {
-    if {![string match $::env(TOP_SCAN_SYNC_FIRST) [[lindex $order $i 0] getName]]} {
-      break
-    }
-  }
-  if {$i >= 0 && $i != $last} {
-    set flop [lindex $order $i]
-    set order [lreplace $order $i $i [lindex $order $last]]
-    set order [lreplace $order $last $last $flop]
-  }
-  return $order
+  return [keep_sync_first_inside $order $::env(TOP_SCAN_SYNC_FIRST)]
 }
 
 # The core flops are cut into strips of equal count from west to east, one for
@@ -100,72 +60,11 @@ foreach chain $::env(TOP_SCAN_CORE_CHAINS) {
 lappend chains $::env(TOP_SCAN_APB_CHAIN) pclk [run_south_and_back [dict get $domains pclk]]
 
 # Stitching
-# The tie that held scan_out low in the netlist is removed with its buffers.
-proc drop_dead_driver {net} {
-  if {[llength [$net getBTerms]] > 0} {
-    return
-  }
-  foreach iterm [$net getITerms] {
-    if {[$iterm isInputSignal]} {
-      return
-    }
-  }
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      set driver [$iterm getInst]
-      set inputs {}
-      foreach pin [$driver getITerms] {
-        if {[$pin isInputSignal] && [$pin getNet] ne "NULL"} {
-          lappend inputs [$pin getNet]
-        }
-      }
-      odb::dbInst_destroy $driver
-      foreach input $inputs {
-        drop_dead_driver $input
-      }
-      break
-    }
-  }
-  odb::dbNet_destroy $net
-}
-
 foreach {chain root order} $chains {
   if {![llength $order]} {
     utl::error FLW 142 "No flops for chain $chain in $root."
   }
-  set port [$block findBTerm "scan_in\[$chain\]"]
-  set previous [$port getNet]
-  if {$previous eq "NULL"} {
-    set previous [odb::dbNet_create $block "scan_in\[$chain\]"]
-    $port connect $previous
-  }
-  foreach flop $order {
-    set inst [lindex $flop 0]
-    [$inst findITerm SCD] connect $previous
-    set output [$inst findITerm Q]
-    set previous [$output getNet]
-    if {$previous eq "NULL"} {
-      set previous [odb::dbNet_create $block "scan_net_[$inst getName]"]
-      $output connect $previous
-    }
-  }
-
-  set port [$block findBTerm "scan_out\[$chain\]"]
-  set old [$port getNet]
-  $port disconnect
-  if {$old ne "NULL"} {
-    drop_dead_driver $old
-  }
-  # The last Q may already drive a port of its own, so scan_out gets a buffer.
-  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_2] "scan_out_buffer_$chain"]
-  [$buffer findITerm A] connect $previous
-  set out_net [odb::dbNet_create $block "scan_out_net_$chain"]
-  [$buffer findITerm X] connect $out_net
-  $port connect $out_net
-  set box [[lindex $order end 0] getBBox]
-  $buffer setLocation [$box xMin] [$box yMin]
-  $buffer setPlacementStatus PLACED
-
+  stitch_chain $block $chain $order
   set first [lindex $order 0 0]
   set last [lindex $order end 0]
   utl::info FLW 143 "Chain $chain in $root: [llength $order] flops, [$first getName] to [$last getName]"
