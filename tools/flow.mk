@@ -34,7 +34,7 @@ $(SLICE_RESULTS)/1_2_yosys.sdc: $(SLICE_SDC)
 	rm -f $(SLICE_RESULTS)/1_synth.odb $(SLICE_RESULTS)/1_synth.sdc
 
 .PHONY: floorplan-slice place-slice check-floorplan-slice check-floorplan-slice-fails report-place-slice run-slice image-place-slice clean-slice
-.PHONY: cts-slice groute-slice route-slice gds-slice views-slice image-route-slice report-route-slice
+.PHONY: cts-slice groute-slice route-slice gds-slice views-slice spef-slice image-route-slice report-route-slice
 floorplan-slice: $(SLICE_RESULTS)/1_2_yosys.v $(SLICE_RESULTS)/1_2_yosys.sdc ## slice floorplan, macros, pins and power grid
 	$(SLICE_MAKE) floorplan
 	$(call SLICE_SAVE_DEF,2_floorplan)
@@ -96,12 +96,18 @@ gds-slice: route-slice ## slice final DEF, extraction and merged GDS
 SLICE_VIEW_SDC = $(SLICE_RESULTS)/rob_slice.views.sdc
 SLICE_VIEW = $(SLICE_MAKE_LATE) run RUN_SCRIPT=$(abspath flow/scripts/slice_views.tcl) SLICE_VIEW_SDC=$(SLICE_VIEW_SDC)
 
-views-slice: gds-slice ## slice LEF abstract and Liberty views at the slow, typical and fast corners
+views-slice: spef-slice ## slice LEF abstract and Liberty views at the slow, typical and fast corners
 	grep -v '^set_driving_cell' $(SLICE_SDC) > $(SLICE_VIEW_SDC)
 	$(SLICE_VIEW) CORNERS=slow RUN_LOG_NAME_STEM=7_views_slow > /dev/null
 	$(SLICE_VIEW) CORNERS=typ RUN_LOG_NAME_STEM=7_views_typ SLICE_VIEW_LEF=$(SLICE_RESULTS)/rob_slice.lef > /dev/null
 	$(SLICE_VIEW) CORNERS=fast RUN_LOG_NAME_STEM=7_views_fast > /dev/null
 	ls -l $(SLICE_RESULTS)/rob_slice.lef $(SLICE_RESULTS)/rob_slice_slow.lib $(SLICE_RESULTS)/rob_slice_typ.lib $(SLICE_RESULTS)/rob_slice_fast.lib
+
+SLICE_SPEF = $(SLICE_MAKE_LATE) run RUN_SCRIPT=$(abspath flow/scripts/spef_corners.tcl) RUN_LOG_NAME_STEM=7_spef_corners
+
+spef-slice: gds-slice ## slice parasitics at the slow, typical and fast corners
+	$(SLICE_SPEF) > /dev/null
+	ls -l $(SLICE_RESULTS)/rob_slice_slow.spef $(SLICE_RESULTS)/rob_slice_typ.spef $(SLICE_RESULTS)/rob_slice_fast.spef
 
 report-route-slice: ## routed slice timing at each corner on extracted wires, a session for each
 	for corner in slow fast; do \

@@ -54,7 +54,7 @@ $(TOP_SLICE_VIEWS)/rob_slice_merge.gds: $(TOP_SLICE_VIEWS)/6_final.gds flow/scri
 	$${PYTHON_EXE:-python3} flow/scripts/top_slice_gds.py $< $@ $(TOP_KIT_GDS)
 
 $(TOP_RESULTS)/1_2_yosys.v: $(TOP_NETLIST) $(addprefix $(TOP_SLICE_VIEWS)/,$(TOP_SLICE_FILES)) $(TOP_SLICE_GDS) \
-  flow/rob_top/config.mk $(wildcard flow/scripts/top_*.tcl) flow/scripts/scan_swap.tcl
+  flow/rob_top/config.mk $(wildcard flow/scripts/top_*.tcl) flow/scripts/scan_swap.tcl flow/scripts/scan_chains.tcl
 	mkdir -p $(@D)
 	cp $(TOP_NETLIST) $@
 	rm -f $(TOP_RESULTS)/1_synth.odb $(TOP_RESULTS)/1_synth.sdc
@@ -64,7 +64,7 @@ $(TOP_RESULTS)/1_2_yosys.sdc: $(TOP_SDC) $(wildcard constraints/rob_top*.sdc)
 	echo 'source $(abspath $(TOP_SDC))' > $@
 	rm -f $(TOP_RESULTS)/1_synth.odb $(TOP_RESULTS)/1_synth.sdc
 
-.PHONY: floorplan-top place-top cts-top groute-top route-top gds-top report-top image-route-top clean-top
+.PHONY: floorplan-top place-top cts-top groute-top route-top gds-top spef-top views-top report-top image-route-top clean-top
 floorplan-top: $(TOP_RESULTS)/1_2_yosys.v $(TOP_RESULTS)/1_2_yosys.sdc ## top floorplan: slices, pins, scan flops and power grid
 	$(TOP_MAKE) floorplan
 	$(call TOP_SAVE_DEF,2_floorplan)
@@ -97,6 +97,28 @@ gds-top: route-top ## top final DEF, extraction and GDS merged with the slices'
 
 clean-top:
 	rm -rf $(TOP_WORK)
+
+TOP_SPEF = $(TOP_MAKE_LATE) run RUN_SCRIPT=$(abspath flow/scripts/spef_corners.tcl) RUN_LOG_NAME_STEM=7_spef_corners
+
+spef-top: gds-top ## top parasitics at the slow, typical and fast corners
+	$(TOP_SPEF) > /dev/null
+	ls -l $(TOP_RESULTS)/rob_top_slow.spef $(TOP_RESULTS)/rob_top_typ.spef $(TOP_RESULTS)/rob_top_fast.spef
+
+# Each corner's view is written in a session of its own, on that corner's
+# parasitics, from the flow's constraints without the driving cell, which would
+# otherwise be counted into every arc. The typical session reads the slice's
+# typical view, which the flow itself never loads.
+TOP_VIEW_SDC = $(abspath $(BUILD))/views/work/rob_top.views.sdc
+TOP_VIEW = $(TOP_MAKE_LATE) run RUN_SCRIPT=$(abspath flow/scripts/top_views.tcl) TOP_VIEW_SDC=$(TOP_VIEW_SDC)
+
+views-top: spef-top ## top LEF abstract and Liberty views at the slow, typical and fast corners
+	mkdir -p $(dir $(TOP_VIEW_SDC))
+	{ grep -v '^set_driving_cell' constraints/rob_top.sdc; grep -v '^source ' $(TOP_SDC); } > $(TOP_VIEW_SDC)
+	$(TOP_VIEW) CORNERS=slow RUN_LOG_NAME_STEM=7_views_slow > /dev/null
+	$(TOP_VIEW) CORNERS=typ ADDITIONAL_TYP_LIBS=$(abspath $(TOP_SLICE_VIEWS))/rob_slice_typ.lib \
+	  TOP_VIEW_LEF=$(TOP_RESULTS)/rob_top.lef RUN_LOG_NAME_STEM=7_views_typ > /dev/null
+	$(TOP_VIEW) CORNERS=fast RUN_LOG_NAME_STEM=7_views_fast > /dev/null
+	ls -l $(TOP_RESULTS)/rob_top.lef $(TOP_RESULTS)/rob_top_slow.lib $(TOP_RESULTS)/rob_top_typ.lib $(TOP_RESULTS)/rob_top_fast.lib
 
 # Each corner is timed in a session of its own on the stage's database
 TOP_STAGE ?= 5_1_grt
