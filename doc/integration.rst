@@ -5,7 +5,8 @@ Integration notes
 Quickstep-ROB is delivered as one hardened block, ``rob_top``, which contains
 four placed copies of the hardened slice ``rob_slice``. The chip sees only the
 ports of ``rob_top``. The slice views are delivered as well, because the top's
-own build and checks read them. Every port, register and rule seen from outside
+own build and checks read them, and because flat timing of the block needs the
+slice's netlist and parasitics. Every port, register and rule seen from outside
 is specified in the interface specification. These notes collect what chip
 integration needs from it and from the plan.
 
@@ -15,52 +16,153 @@ Hand-off views
 
 Both levels are delivered twice, from the frozen databases and after the
 kit-update ECO. The ECO views are the ones to integrate, because they contain no
-banned cell and are timed at the raised wire capacitance.
+banned cell and are timed at the raised wire capacitance. Each file is named
+after its level and, where there is more than one, its corner or mode.
 
 .. list-table::
    :header-rows: 1
-   :widths: 18 82
+   :widths: 18 30 52
 
    * - View
+     - Files
      - Contents
    * - GDS
+     - ``LEVEL.gds``
      - The full layout. The top's GDS contains the slices and the SRAM macros.
    * - LEF
+     - ``LEVEL.lef``
      - Abstract with the outline, signal pins, supply pins and obstructions.
    * - Liberty
-     - Timing views at the slow (1.08 V, 125 C), typical (1.20 V, 25 C) and
-       fast (1.32 V, -40 C) corners, one file for each corner.
+     - ``LEVEL_slow.lib``, ``LEVEL_typ.lib``, ``LEVEL_fast.lib``
+     - Timing model at the slow (1.08 V, 125 C), typical (1.20 V, 25 C) and
+       fast (1.32 V, -40 C) corners.
    * - Netlist
-     - The routed Verilog netlist with its scan chains.
+     - ``LEVEL.v``
+     - The routed Verilog netlist with its scan chains, without supply pins.
+       The top's netlist holds four instances of ``rob_slice``, whose own
+       netlist is the slice's ``rob_slice.v``.
    * - SPEF
-     - Parasitics of the routed database, for each corner.
+     - ``LEVEL_slow.spef``, ``LEVEL_typ.spef``, ``LEVEL_fast.spef``
+     - Parasitics of the routed database at each corner.
    * - SDC
-     - Constraints for the ``func`` and ``shift`` modes.
+     - ``LEVEL.func.sdc``, ``LEVEL.shift.sdc``
+     - Constraints of the functional and the scan shift mode.
 
-``make views`` builds the views of the frozen databases into
-``build/rob_slice/views/`` and ``build/rob_top/views/``, and ``make eco-views``
-builds those after the ECO into ``build/rob_slice/eco/views/`` and
-``build/rob_top/eco/views/``. The updated kit views that the ECO needs are made
-from the installed kit during the build.
+``make views`` builds whatever is out of date in both levels' layouts and views
+and collects the frozen views into ``build/views/frozen/rob_slice/`` and
+``build/views/frozen/rob_top/``. ``make views-frozen`` only collects them, and
+``make views-eco`` collects the views after the ECO into ``build/views/eco/``
+with the same names, once the ECO's own build has written them. Either
+collection fails if a file is missing or empty, and then removes that level's
+folder, so that only complete sets are left to hand off.
 
-The Liberty view of ``rob_top`` times paths from its ports to its first
-registers and from its last registers to its ports. The paths inside the block
-are covered by the block's own sign-off.
+Liberty
+-------
+
+Each corner's model is written in a session that loads only that corner. The
+fast model then carries the fast clock-to-output of the slices and of the top.
+With several corners loaded, each model got the slow figures, which would hide
+hold misses in the chip. The models are written from the layout flow's
+constraints, in which both clocks run at their functional periods and
+``scan_en`` and ``test_mode`` are free. The scan ports therefore have arcs too.
+The driving cell of the inputs is left out, because it would otherwise be
+counted into the arcs.
+
+The top's models are timed on their own corner's SPEF. The slice's models,
+which the top's build reads, are timed on the nominal SPEF at every corner. A
+slow model of the frozen slice written on the slow SPEF gave up to 0.08 ns more
+clock-to-output (``scan_out[3]``, 2.20 ns against 2.12 ns). Paths through a
+slice can therefore be up to that much optimistic in the slow models.
+
+The model of ``rob_top`` times paths from its ports to its first registers and
+from its last registers to its ports, including those that start or end in a
+slice, through the slice's own model. The scan chains of the slices are an
+example, since ``scan_in[3]`` reaches the first register of chain 3 in
+``u_slice0`` through an input buffer only. The paths inside the block are
+covered by the block's own sign-off. The clock pins carry the insertion delay
+of the block's tree, and the source latency is 0, so the chip adds its own.
+
+The table gives a few figures of the frozen top's models, at the smallest slew
+and load of each table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 18 18 18
+
+   * - Arc
+     - Slow
+     - Typical
+     - Fast
+   * - ``clk`` insertion delay, late
+     - 2.19 ns
+     - 1.37 ns
+     - 0.92 ns
+   * - ``pclk`` insertion delay, late
+     - 0.66 ns
+     - 0.41 ns
+     - 0.28 ns
+   * - ``clk`` to ``ch_ready[0]``
+     - 3.04 ns
+     - 1.87 ns
+     - 1.23 ns
+   * - ``clk`` to ``scan_out[3]`` (from ``u_slice0``)
+     - 3.66 ns
+     - 2.29 ns
+     - 1.49 ns
+
+Note that the model cannot hold path exceptions that end on a clock or pass
+through a pin. It therefore keeps setup and hold checks of ``scan_en`` and
+``test_mode`` against ``pclk``, which the constraints leave untimed. Both
+inputs are static in either mode, and the chip can waive those checks.
+``apb_pwdata[31:16]`` have no arcs, because no register reads them.
+
+SPEF
+----
+
+The kit has one set of extraction rules, made with a reference extractor, and
+it holds a single model, the nominal one. The flow, the kit's own flow set-up
+and sign-off all extract with it. The kit also carries open-tool rule sets for
+minimum, nominal and maximum wires. They differ from the reference set by far
+and the kit does not use them, and neither do we.
+
+We extract each level once with the reference rules and write the nominal
+result as the typical SPEF. The slow and fast SPEF are the same extraction
+with all capacitance scaled through the file's capacitance unit, by 1.12 and
+0.88, which is how sign-off times those corners. Resistance stays nominal.
+The top's SPEF covers the top's own nets only. For flat timing, each slice's
+SPEF is read for its instance (``read_spef -path u_slice0`` and so on).
+
+SDC
+---
+
+Each mode's file has the level's shared constraints written in, so it stands
+alone. The port budgets count from the mean clock arrival at the block's
+registers, which the files find with the procedure ``at_mean_arrival`` from
+the sign-off installation (``/opt/signoff/sdc.tcl``). A timer without it
+must give ``-reference_pin`` with the clock pin of a port register near that
+mean. As an example, a ``ch_data`` bit must arrive within 3.8 ns of the clock
+edge at the registers, which at the slow corner is about 6 ns after the edge at
+the ``clk`` pin.
 
 
 Outline and pins
 ================
 
 ``rob_top`` is 3,260 x 2,490 um. The channel streams, their ready bits, the
-credits and ``pt_out`` are on the south edge (936 pins). The host port, the
-completions, APB, ``pt_in``, the clocks, the resets and the scan ports are on
-the north edge (375 pins). The block routes signals on Metal1 to Metal5 and
-carries its supply grid on TopMetal1 and TopMetal2, with its supply pins on
-TopMetal2. It uses every layer of the stack, so no chip wiring can cross it.
+credits and ``pt_out`` are on the south edge (936 pins, from x = 957 um to
+x = 2,303 um at a pitch of 1.44 um). The host port, the completions, APB,
+``pt_in``, the clocks, the resets and the scan ports are on the north edge (375
+pins, from x = 1,450 um to x = 1,809 um at a pitch of 0.96 um). Both rows are
+centred on the spine, and neighbouring pins alternate between Metal2 and
+Metal4, so that pins on one layer are two pitches apart. Each pin is
+0.2 x 0.72 um. The block routes signals on Metal2 to Metal5 and carries its
+supply grid on TopMetal1 and TopMetal2. Its abstract blocks all layers up to
+TopMetal2 over the whole outline, which means that no chip wiring can cross
+it.
 
 Inside, the slices sit in two columns around a 400 um spine of top logic. The
 west slices are placed R0 and the east slices MY, so that the ports of every
-slice face the spine.
+slice face the spine. The positions are those of the frozen top.
 
 .. list-table::
    :header-rows: 1
@@ -69,27 +171,56 @@ slice face the spine.
    * - Instance
      - Position
      - Orientation
-     - Lower-left corner (um, about)
+     - Lower-left corner (um)
    * - ``u_slice0``
      - south-west
      - R0
-     - (10, 210)
+     - (10.08, 211.68)
    * - ``u_slice1``
      - south-east
      - MY
-     - (1,829, 210)
+     - (1,829.28, 211.68)
    * - ``u_slice2``
      - north-west
      - R0
-     - (10, 1,303)
+     - (10.08, 1,304.10)
    * - ``u_slice3``
      - north-east
      - MY
-     - (1,829, 1,303)
+     - (1,829.28, 1,304.10)
 
-The specification's static drop of 3% a rail is shared as 1.5% in the slices
-and 1.5% in the top, counted from the top's TopMetal2 supply pins. The chip's
-drop up to those pins comes on top of it.
+``rob_slice`` is 1,420 x 1,030 um. Its 319 pins are on Metal3 along the east
+edge, between y = 246 um and y = 782 um, in the window between the two rows of
+SRAMs. It routes signals on Metal2 to Metal5 and leaves TopMetal2 free, which
+the top's grid crosses.
+
+
+Supply
+======
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 16 70
+
+   * - Level
+     - Pins
+     - Grid
+   * - ``rob_top``
+     - ``VDD``, ``VSS`` on TopMetal2
+     - TopMetal2 stripes 6 um wide across the whole width, 41 of ``VDD`` and
+       42 of ``VSS`` at a 60 um pitch for each net, 30 um apart. TopMetal1
+       straps feed the Metal1 rails of the top's own rows, and TopMetal2 drops
+       onto the slices' TopMetal1 pins.
+   * - ``rob_slice``
+     - ``VDD``, ``VSS`` on TopMetal1
+     - 20 straps of each net, 2.2 um wide, at a 75.6 um pitch, running
+       north to south. Over the bank SRAMs, Metal5 straps join the SRAMs'
+       Metal4 supply pins to them.
+
+The chip joins the block on its TopMetal2 pins. The specification's static drop
+of 3% a rail is shared as 1.5% in the slices and 1.5% in the top, counted from
+those pins. The chip's drop up to them comes on top of it. The whole sign-off
+run of the frozen top measured 0.91% in the top.
 
 
 Clocks and resets
@@ -116,21 +247,28 @@ Clocks and resets
      - async
      - APB reset, active low, released inside through a synchronizer.
 
-The two clocks are asynchronous and need no phase relation. No port uses a
-divided or generated clock. Each reset can be asserted at any time and must
-last at least 100 ns with both clocks running. The resets may be released in
-either order. The flash back-end's credit counters and the receiver of the host
-stream must be reset with ``rst_n``, because a core reset loses the sectors in
-flight and can cut a sector off at the host port.
+Both clocks have 0.25 ns of setup and 0.05 ns of hold uncertainty in the
+constraints. The two clocks are asynchronous and need no phase relation. No
+port uses a divided or generated clock. Each reset can be asserted at any time
+and must last at least 100 ns with both clocks running. The resets may be
+released in either order. Their paths are bounded to 8.47 ns from the pin and
+have no hold check. The flash back-end's credit counters and the receiver of
+the host stream must be reset with ``rst_n``, because a core reset loses the
+sectors in flight and can cut a sector off at the host port.
 
-The port budgets are the specification's, counted from the mean clock arrival
-at the block's port registers:
+
+Port budgets
+============
+
+The budgets are the specification's, counted from the mean clock arrival at
+the block's port registers. Inputs are timed with a ``sg13g2_buf_4`` driver
+and outputs with a load of 20 fF, and the minimum delays are 0 ns.
 
 .. list-table::
    :header-rows: 1
    :widths: 40 20 20 20
 
-   * - Ports
+   * - ``rob_top`` ports
      - Clock
      - Input delay
      - Output delay
@@ -146,13 +284,25 @@ at the block's port registers:
      - ``clk``
      - 3.4 ns
      - 3.4 ns
+   * - ``scan_*`` (chains 0 to 19), ``scan_en``, ``test_mode``
+     - ``clk``
+     - 3.4 ns
+     - 3.4 ns
+   * - ``scan_in[20]``, ``scan_out[20]``
+     - ``pclk``
+     - 3.4 ns
+     - 3.4 ns
    * - ``apb_*``
      - ``pclk``
      - 8 ns
      - 8 ns
 
-Every input is timed with a ``sg13g2_buf_4`` driver and every output with a
-load of 20 fF. The minimum delays are 0 ns.
+In shift mode every port keeps its functional budget against the 40 ns clocks.
+
+Each port of ``rob_slice`` has a register on both sides, the slice's own at
+the pin and the top's across the spine. The 8.47 ns period less 0.25 ns of
+uncertainty leaves 8.22 ns between the two. A slice port gets 4.2 ns outside
+for input and output alike, and the slice keeps the rest.
 
 
 Firmware
@@ -234,3 +384,25 @@ stage sits next to ``pt_in`` and the second next to ``pt_out``, with only wire
 and buffers between them, so each end meets the 3.4 ns budget with a short
 path. The stages have no reset, and the bus keeps moving while the core is in
 reset. In shift mode its registers are part of the top's core chains.
+
+
+Kit-update ECO
+==============
+
+The kit's late release bans some standard cells and raises the capacitance of
+the routing layers. We take it into both hardened levels as an ECO on the
+frozen databases, and the frozen RTL, netlists and scripts stay as they are.
+The ECO changes the following:
+
+* Every instance of a banned cell (``sg13g2_buf_1``, ``sg13g2_inv_1``,
+  ``sg13g2_mux4_1``, ``sg13g2_dlygate4sd1_1`` and ``sg13g2_dlygate4sd2_1``) is
+  replaced by an allowed cell of the same function, and the touched nets are
+  routed again.
+* The wire capacitance of Metal2 to Metal5 is raised by 12% in the extraction
+  rules, and timing is repaired against it. The corners of the ECO's SPEF
+  are scaled from the raised rules in the same way as above.
+
+The outline, the pins, the supply pins and the placement of the macros and
+slices are unchanged. A chip floorplan made with the frozen LEF stays valid.
+The ECO has its own sign-off configuration with the frozen design's limits. Its
+figures will be given here once its views are built.

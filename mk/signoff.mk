@@ -2,7 +2,7 @@
 SLICE_BASE = $(BUILD)/rob_slice/flow/results/ihp-sg13g2/rob_slice/base
 TOP_BASE = $(BUILD)/rob_top/flow/results/ihp-sg13g2/rob_top/base
 
-.PHONY: signoff views
+.PHONY: signoff views views-frozen views-eco
 signoff: ## both levels from the netlist to GDS, then the sign-off command and the own checks; every failure is listed
 	$(MAKE) --no-print-directory views-slice
 	$(MAKE) --no-print-directory gds-top
@@ -12,16 +12,67 @@ signoff: ## both levels from the netlist to GDS, then the sign-off command and t
 	$(MAKE) --no-print-directory owncheck || status=1; \
 	exit $$status
 
-views: ## hand-off views of both levels into build/LEVEL/views
-	rm -rf $(BUILD)/rob_slice/views $(BUILD)/rob_top/views
-	mkdir -p $(BUILD)/rob_slice/views $(BUILD)/rob_top/views
-	cp $(SLICE_BASE)/6_final.gds $(BUILD)/rob_slice/views/rob_slice.gds
-	cp $(SLICE_BASE)/rob_slice.lef $(SLICE_BASE)/rob_slice_slow.lib $(SLICE_BASE)/rob_slice_typ.lib $(SLICE_BASE)/rob_slice_fast.lib $(BUILD)/rob_slice/views/
-	cp $(SLICE_BASE)/6_final.v $(BUILD)/rob_slice/views/rob_slice.v
-	cp $(SLICE_BASE)/6_final.spef $(BUILD)/rob_slice/views/rob_slice.spef
-	cp constraints/rob_slice.sdc constraints/rob_slice.func.sdc constraints/rob_slice.shift.sdc $(BUILD)/rob_slice/views/
-	cp $(TOP_BASE)/6_final.gds $(BUILD)/rob_top/views/rob_top.gds
-	cp $(TOP_BASE)/6_final.v $(BUILD)/rob_top/views/rob_top.v
-	cp $(TOP_BASE)/6_final.spef $(BUILD)/rob_top/views/rob_top.spef
-	cp constraints/rob_top.sdc constraints/rob_top.func.sdc constraints/rob_top.shift.sdc $(BUILD)/rob_top/views/
-	ls -l $(BUILD)/rob_slice/views $(BUILD)/rob_top/views
+# Hand-off views
+# Every level's views are named after the level and their corner or mode. The
+# mode constraints get the shared file written in where they source it, so that
+# each stands alone. A folder with a missing or empty view is removed, so that
+# only complete sets are left to hand off.
+VIEW_CORNERS = slow typ fast
+VIEW_MODES = func shift
+view_files = $(1).gds $(1).lef $(1).v \
+  $(foreach corner,$(VIEW_CORNERS),$(1)_$(corner).lib $(1)_$(corner).spef) \
+  $(foreach mode,$(VIEW_MODES),$(1).$(mode).sdc)
+
+# collect_views LEVEL RESULTS CONSTRAINTS FOLDER
+define collect_views
+	rm -rf $(4)
+	mkdir -p $(4)
+	for pair in 6_final.gds:$(1).gds 6_final.v:$(1).v $(1).lef:$(1).lef \
+	  $(foreach corner,$(VIEW_CORNERS),$(1)_$(corner).lib:$(1)_$(corner).lib $(1)_$(corner).spef:$(1)_$(corner).spef); do \
+	  from=$(2)/$${pair%%:*}; \
+	  test ! -e $$from || cp $$from $(4)/$${pair#*:}; \
+	done
+	for mode in $(VIEW_MODES); do \
+	  test ! -e $(3)/$(1).$$mode.sdc || \
+	  awk -v shared=$(3)/$(1).sdc '/^source .*info script/ { while ((getline line < shared) > 0) print line; next } { print }' \
+	    $(3)/$(1).$$mode.sdc > $(4)/$(1).$$mode.sdc; \
+	done
+	status=0; \
+	for file in $(call view_files,$(1)); do \
+	  test -s $(4)/$$file || { echo "missing or empty: $(4)/$$file"; status=1; }; \
+	done; \
+	if grep -l 'info script' $(4)/*.sdc 2> /dev/null; then echo "constraints still source a neighbour"; status=1; fi; \
+	if test $$status -ne 0; then rm -rf $(4); exit 1; fi
+	ls -l $(4)
+endef
+
+# Frozen views
+# The slice's views are written again only when its layout is newer than they
+# are, because new slice views make the top's layout run again.
+VIEWS_FROZEN = $(BUILD)/views/frozen
+SLICE_VIEW_FILES = rob_slice.lef rob_slice_slow.lib rob_slice_typ.lib rob_slice_fast.lib
+
+views: ## hand-off views of the frozen slice and top, built as needed, into build/views/frozen
+	$(MAKE) --no-print-directory gds-slice
+	for view in $(SLICE_VIEW_FILES); do \
+	  test $(SLICE_BASE)/$$view -nt $(SLICE_BASE)/6_final.odb || { $(MAKE) --no-print-directory views-slice; break; }; \
+	done
+	$(MAKE) --no-print-directory spef-slice
+	$(MAKE) --no-print-directory views-top
+	$(MAKE) --no-print-directory views-frozen
+
+views-frozen: ## collect the frozen views from the results of both levels, building nothing
+	$(call collect_views,rob_slice,$(SLICE_BASE),constraints,$(VIEWS_FROZEN)/rob_slice)
+	$(call collect_views,rob_top,$(TOP_BASE),constraints,$(VIEWS_FROZEN)/rob_top)
+
+# ECO views
+# The ECO's results folders hold the same file names as the flow's results, with
+# every corner's SPEF and Liberty beside them. This part builds nothing.
+ECO_SLICE_RESULTS ?= $(BUILD)/rob_slice/eco
+ECO_TOP_RESULTS ?= $(BUILD)/rob_top/eco
+ECO_CONSTRAINTS ?= constraints
+VIEWS_ECO = $(BUILD)/views/eco
+
+views-eco: ## collect the hand-off views after the kit-update ECO into build/views/eco
+	$(call collect_views,rob_slice,$(ECO_SLICE_RESULTS),$(ECO_CONSTRAINTS),$(VIEWS_ECO)/rob_slice)
+	$(call collect_views,rob_top,$(ECO_TOP_RESULTS),$(ECO_CONSTRAINTS),$(VIEWS_ECO)/rob_top)

@@ -5,7 +5,7 @@
 source $::env(SCRIPTS_DIR)/load.tcl
 set ::clock_tree_built 1
 load_design 6_final.odb [file tail $::env(SLICE_VIEW_SDC)]
-read_spef $::env(RESULTS_DIR)/6_final.spef
+read_spef $::env(RESULTS_DIR)/rob_slice_$::env(CORNERS).spef
 set_propagated_clock [all_clocks]
 
 # The top adds its own source latency
