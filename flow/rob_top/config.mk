@@ -38,6 +38,7 @@ export POST_FLOORPLAN_TCL = $(TOP_SCRIPTS)/scan_swap.tcl
 export MACRO_PLACEMENT_TCL = $(TOP_SCRIPTS)/top_macros.tcl
 export POST_MACRO_PLACE_TCL = $(TOP_SCRIPTS)/top_pins.tcl
 export TAPCELL_TCL = $(TOP_SCRIPTS)/top_rows.tcl
+export POST_PDN_TCL = $(TOP_SCRIPTS)/top_pdn_foot.tcl
 export TOP_SOUTH_BAND = 200
 export TOP_SLICE_CHANNEL = 60
 export TOP_SLICE_HALO = 10

@@ -144,7 +144,7 @@ fence passthrough_south [find_registers u_passthrough.south_q*] [list \
   [list $south_west [$core yMin] $south_east $south_depth]]
 
 # Channel registers in the south band, beside the foot of the spine
-# The foot itself has no rows (see the rows script). The crossbar is left free:
+# The foot itself is under a placement blockage (see the rows script). The crossbar is left free:
 # held in the band, it spread its lane registers along it, and the 784 lanes
 # then crowded into the foot from both sides. Free, its lane registers settle
 # just above the foot, from where the lanes run straight up. A strip along the
