@@ -203,8 +203,8 @@ module rob_tb;
       copy = channel_copy[c];
       if (copy == null) begin
         ch_valid[c] <= 1'b0;
-      end else if (channel_beat[c] == copy.pause_beat && channel_pause[c] > 0) begin
-        channel_pause[c]--;
+      end else if (channel_beat[c] == copy.pause_beat && (channel_pause[c] > 0 || cycle < copy.resume_cycle)) begin
+        if (channel_pause[c] > 0) channel_pause[c]--;
         ch_valid[c] <= 1'b0;
       end else if (copy.gap_percent > 0 && channel_beat[c] > 0 && traffic_random.chance(copy.gap_percent)) begin
         ch_valid[c] <= 1'b0;
@@ -353,6 +353,9 @@ module rob_tb;
         if (cpl_valid !== 1'b1) fail("cpl_valid fell before cpl_ready");
         else if (cpl_data !== cpl_held) fail("cpl_data changed while it waited for cpl_ready");
       end
+      if (host_tvalid !== 1'b1 && host_tready === 1'b1 && model.host_beat != 0) begin
+        fail($sformatf("host_tvalid low on beat %0d of a sector while host_tready was high", model.host_beat));
+      end
       host_stalled = host_tvalid === 1'b1 && host_tready !== 1'b1;
       host_held = {host_tdata, host_tlast, host_tid, host_tuser};
       cpl_stalled = cpl_valid === 1'b1 && cpl_ready !== 1'b1;
@@ -383,6 +386,7 @@ module rob_tb;
 
   function automatic void apb_finish(apb_request request);
     request.done = 1'b1;
+    request.end_ns = $realtime;
     if (verbose) begin
       $display("%0t cycle %0d: APB %s %h data %h error %b aborted %b, %0d waits", $time, cycle, request.write ? "write" : "read",
                request.address, request.write ? request.wdata : request.rdata, request.error, request.aborted, request.waits);
@@ -403,6 +407,7 @@ module rob_tb;
     end
     apb_current = apb_queue.pop_front();
     apb_current.setup_cycle = cycle;
+    apb_current.setup_ns = $realtime;
     apb_idle = 0;
     apb_psel <= 1'b1;
     apb_penable <= 1'b0;
@@ -588,8 +593,11 @@ module rob_tb;
     end
   endtask
 
+  real reset_asserted_ns = -1.0;
+
   task automatic pulse_resets(bit core, bit apb, real length_ns = RESET_NS);
     if (verbose) $display("%0.1f ns cycle %0d: reset asserted (core %b, APB %b)", $realtime, cycle, core, apb);
+    reset_asserted_ns = $realtime;
     if (core) rst_n = 1'b0;
     if (apb) presetn = 1'b0;
     #(length_ns);
@@ -599,6 +607,30 @@ module rob_tb;
       core_release_cycle = cycle;
     end
     if (verbose) $display("%0.1f ns cycle %0d: reset released", $realtime, cycle);
+  endtask
+
+  // Phase of the next access against clk
+  real last_clk_rise = 0.0;
+
+  always @(posedge clk) last_clk_rise = $realtime;
+
+  // Waits for the pclk edge after which an access queued LEAD pclk cycles later starts 4 to 8 ns
+  // before a clk edge. Its open then crosses into the core at the same clk edge after the setup
+  // phase every time, so a sweep of channel timings against the open moves one cycle a step.
+  task automatic wait_open_phase(int lead);
+    real ahead;
+    real to_edge;
+    do begin
+      @(posedge pclk);
+      ahead = $realtime + PCLK_NS * lead - last_clk_rise;
+      to_edge = period_ns - (ahead - period_ns * $floor(ahead / period_ns));
+    end while (to_edge < 0.47 * period_ns || to_edge >= 0.95 * period_ns);
+  endtask
+
+  task automatic open_after_phase(apb_request request, int lead);
+    repeat (lead - 1) @(posedge pclk);
+    #(1.0);
+    apb_access(request);
   endtask
 
   task automatic power_on();
@@ -715,6 +747,18 @@ module rob_tb;
     power_on();
     host_ready_mode = READY_ALWAYS;
     cpl_ready_mode = READY_ALWAYS;
+
+    // A row's first use after the scoreboard clear, whose run stops at every offset of two words,
+    // one written by each port of the clear. Each sector comes after the one before has been
+    // picked, so a run that reached past a missing sector would pick it before it is there.
+    for (int slice = 0; slice < SLICES; slice++) begin
+      longint start;
+      open_settled(tag_of(command_rows - 1, slice), 32);
+      start = cycle + 4;
+      for (int o = 0; o < 32; o++) send(make_copy(tag_of(command_rows - 1, slice), o, 0, 2 * slice + o % 2, start + 72 * o));
+      wait_idle();
+    end
+
     worst = 0;
     index = 0;
     for (int slice = 0; slice < SLICES; slice++) begin
@@ -814,6 +858,26 @@ module rob_tb;
 
   // Last host beat after the last channel beat of a lone sector, measured by each run that needs it
   int release_span = -1;
+
+  // Reopen sweeps. Each lead is a whole number of pclk cycles whose clk edge count does not
+  // depend on the phase that wait_open_phase leaves, and the first steps put the reopen's own
+  // cycle inside each window (a stale copy ends 0 to 6 cycles after the setup phase).
+  localparam int STALE_STEPS = 7;
+  localparam int STALE_LEAD = 30;
+  localparam int STALE_FIRST = 17;
+  localparam int OPEN_STEPS = 10;
+  localparam int OPEN_LEAD = 2;
+  localparam int OPEN_FIRST = 2;
+  longint stale_earliest = 0;
+  longint stale_latest = 0;
+  int open_boundary = -1;
+
+  // Scanner races, in cycles against the release span. They put a scanner read on the head's
+  // clear, a set on the second scoreboard port just after a read, and a clear on the second port
+  // behind an arrival's set.
+  localparam int COLLIDE_SHIFT = -9;
+  localparam int PORT_B_GAP = 4;
+  localparam int CLEAR_SHIFT = -70;
 
   // Error cases
   task automatic run_errors();
@@ -964,25 +1028,136 @@ module rob_tb;
       wait_idle();
     end
 
-    // Copy of the previous use ending around the cycle the reopen reaches the slice
-    for (int step = 0; step < 72; step++) begin
-      sector_copy slow;
-      bit ok;
-      tag = tag_of(16 + step % 4, step / 2 % SLICES);
-      open_settled(tag, 1);
-      send(make_copy(tag, 0, 0, 2 * (step / 2 % 4) + 1 - step % 2));
-      slow = make_copy(tag, 0, 1, 2 * ((step / 2 + 1) % 4) + step % 2);
-      slow.pause_beat = 10;
-      slow.pause_cycles = 80 + step / 2;
-      send(slow, 1'b0);
-      wait_closed(tag);
-      open_command(tag, 1, ok);
-      if (!ok) fail($sformatf("reopening tag %h ended with pslverr", tag));
-      wait_arrival(slow);
-      wait_cycles(OPEN_SETTLE_CYCLES);
-      send(make_copy(tag, 0, 0, 4));
+    // Copy of the previous use whose last beat reaches the check around the cycle of the reopen,
+    // on every slice and lane. It is dropped at every step: before the reopen because the command
+    // is closed, and from the reopen's cycle on because its slot went stale. In the same cycle the
+    // next sector of a partner row ends on the other lane. Its index differs from the reopened
+    // row's in one bit only, and it is taken at every step.
+    for (int slice = 0; slice < SLICES; slice++) begin
+      for (int lane = 0; lane < 2; lane++) begin
+        int partner;
+        partner = tag_of((command_rows - 16) ^ (command_rows / 2), slice);
+        open_settled(partner, STALE_STEPS);
+        for (int step = 0; step < STALE_STEPS; step++) begin
+          sector_copy slow;
+          apb_request request;
+          tag = tag_of(command_rows - 16, slice);
+          open_settled(tag, 1);
+          send(make_copy(tag, 0, 0, 2 * slice + 1 - lane));
+          slow = make_copy(tag, 0, 1, 2 * slice + lane);
+          slow.pause_beat = 10;
+          slow.resume_cycle = cycle + 100000;
+          send(slow, 1'b0);
+          wait_closed(tag);
+          request = new(1'b1, REG_CMD_OPEN, {16'd0, 8'd1, 8'(tag)});
+          wait_open_phase(STALE_LEAD);
+          slow.resume_cycle = cycle + STALE_FIRST + step;
+          send(make_copy(partner, step, 0, 2 * slice + 1 - lane, slow.resume_cycle - slow.pause_beat));
+          open_after_phase(request, STALE_LEAD);
+          if (request.error) fail($sformatf("reopening tag %h ended with pslverr", tag));
+          model.start_command(tag, 1);
+          wait_arrival(slow);
+          if (slice == 0 && lane == 0 && step == 0) stale_earliest = slow.arrival_cycle - request.setup_cycle;
+          stale_latest = slow.arrival_cycle - request.setup_cycle;
+          wait_cycles(OPEN_SETTLE_CYCLES);
+          send(make_copy(tag, 0, 0, 2 * slice + 1 - lane));
+          wait_closed(tag);
+        end
+        wait_idle();
+      end
+    end
+    $display("errors: stale copies ended %0d to %0d cycles after the reopen's setup phase", stale_earliest, stale_latest);
+
+    // A new use's sector whose first beat reaches the slice around the cycle of its open. Before
+    // the open it is stale and dropped, and from the open's own cycle on it is taken. The write
+    // reaches every slice, and every channel its slice, along paths of equal length, so every
+    // slice and lane must take its first sector at the same step of the sweep.
+    for (int slice = 0; slice < SLICES; slice++) begin
+      for (int lane = 0; lane < 2; lane++) begin
+        int first_taken;
+        first_taken = -1;
+        for (int step = 0; step < OPEN_STEPS; step++) begin
+          apb_request request;
+          tag = tag_of(17, slice);
+          request = new(1'b1, REG_CMD_OPEN, {16'd0, 8'd1, 8'(tag)});
+          model.start_command(tag, 1);
+          wait_open_phase(OPEN_LEAD);
+          copy = make_copy(tag, 0, 0, 2 * slice + lane, cycle + OPEN_FIRST + step);
+          send(copy);
+          open_after_phase(request, OPEN_LEAD);
+          if (request.error) fail($sformatf("opening tag %h ended with pslverr", tag));
+          wait_arrival(copy);
+          wait_cycles(release_span + 20);
+          if (model.commands[tag].next_offset == 0) begin
+            if (first_taken >= 0) fail($sformatf("slice %0d lane %0d: first beat at step %0d dropped after step %0d was taken", slice, lane, step, first_taken));
+            model.expected_drops++;
+            model.commands[tag].arrival[0] = -1;
+            send(make_copy(tag, 0, 1, 2 * slice + lane));
+          end else if (first_taken < 0) begin
+            first_taken = step;
+          end
+          wait_idle();
+        end
+        if (first_taken <= 0) fail($sformatf("slice %0d lane %0d: the sweep around the open has no step %s", slice, lane, first_taken < 0 ? "taken" : "dropped"));
+        if (open_boundary < 0) open_boundary = first_taken;
+        else if (first_taken != open_boundary) fail($sformatf("slice %0d lane %0d takes its first sector from step %0d, others from step %0d", slice, lane, first_taken, open_boundary));
+      end
+    end
+    $display("errors: a first beat is taken from step %0d after the open's setup phase", open_boundary);
+
+    // A stale copy on lane 0 ending in the same cycle as the new use's sector on lane 1, and one
+    // cycle either side. The stale copy is dropped and lane 1 is taken, although lane 0 wins ties.
+    for (int slice = 0; slice < SLICES; slice++) begin
+      for (int shift = -1; shift <= 1; shift++) begin
+        sector_copy slow;
+        sector_copy fresh;
+        longint start;
+        tag = tag_of(18, slice);
+        open_settled(tag, 1);
+        send(make_copy(tag, 0, 0, 2 * slice + 1));
+        slow = make_copy(tag, 0, 1, 2 * slice);
+        slow.pause_beat = 10;
+        slow.resume_cycle = cycle + 100000;
+        send(slow, 1'b0);
+        wait_closed(tag);
+        open_settled(tag, 1);
+        start = cycle + 4;
+        fresh = make_copy(tag, 0, 0, (2 * slice + 3) % CHANNELS, start);
+        slow.resume_cycle = start + slow.pause_beat + shift;
+        send(fresh);
+        wait_arrival(fresh);
+        wait_arrival(slow);
+        if (slow.arrival_cycle - fresh.arrival_cycle != shift) fail($sformatf("stale copy ended %0d cycles after the new sector, not %0d", slow.arrival_cycle - fresh.arrival_cycle, shift));
+        wait_idle();
+      end
+    end
+
+    // A drop in every slot of every pool, and a duplicate of a held sector in every slot from both
+    // lanes. A first beat takes the lowest free slot, so one channel walks its pool: a sector of a
+    // closed tag, then offset k and a copy of it, which is dropped in the next slot. The full pool
+    // then sees copies of all its sectors from the other lane, and one more copy of the last
+    // sector takes the first slot that the release frees.
+    for (int lane = 0; lane < 2; lane++) begin
+      sector_copy held[SLICES];
+      for (int slice = 0; slice < SLICES; slice++) open_settled(tag_of(30, slice), POOL_SLOTS + 1);
+      for (int slice = 0; slice < SLICES; slice++) begin
+        send(make_copy(tag_of(31, slice), 0, 0, 2 * slice + lane), 1'b0);
+        for (int o = 1; o <= POOL_SLOTS; o++) begin
+          held[slice] = make_copy(tag_of(30, slice), o, 0, 2 * slice + lane);
+          send(held[slice]);
+          if (o < POOL_SLOTS) send(make_copy(tag_of(30, slice), o, 1, 2 * slice + lane), 1'b0);
+        end
+      end
+      foreach (held[i]) wait_arrival(held[i]);
+      for (int slice = 0; slice < SLICES; slice++) begin
+        tag = tag_of(30, slice);
+        for (int o = 1; o <= POOL_SLOTS; o++) send(make_copy(tag, o, 2, 2 * slice + 1 - lane), 1'b0);
+        send(make_copy(tag, 0, 0, 2 * slice + 1 - lane));
+        send(make_copy(tag, POOL_SLOTS, 3, 2 * slice + lane), 1'b0);
+      end
       wait_idle();
     end
+    check_credits();
 
     // Duplicate on the same lane, a few cycles behind the first copy
     for (int shift = 1; shift <= 8; shift++) begin
@@ -1002,10 +1177,14 @@ module rob_tb;
       wait_idle();
     end
 
-    // Error ahead of the final sector on every row, then a clean use of the row
+    // Error ahead of the final sector on every row, then a clean use of the row. The final sector
+    // lands on the other lane while the first is being released, so it extends the run without
+    // the idle bypass.
     for (int row = 0; row < command_rows; row++) begin
       for (int pass = 0; pass < 2; pass++) begin
+        longint start;
         for (int slice = 0; slice < SLICES; slice++) open_settled(tag_of(row, slice), 2 - pass);
+        start = cycle + 12;
         for (int slice = 0; slice < SLICES; slice++) begin
           copy = make_copy(tag_of(row, slice), 0, 0, 2 * slice + (row + pass) % 2);
           if (pass == 0) begin
@@ -1013,7 +1192,7 @@ module rob_tb;
             if (row % 2 == 1) copy.bad_guard = 1'b1;
           end
           send(copy);
-          if (pass == 0) send(make_copy(tag_of(row, slice), 1, 0, (2 * slice + row + 1) % CHANNELS));
+          if (pass == 0) send(make_copy(tag_of(row, slice), 1, 0, (2 * slice + row + 1) % CHANNELS, start));
         end
         wait_idle();
       end
@@ -1156,6 +1335,30 @@ module rob_tb;
       wait_idle();
     end
 
+    // A release's clear that the write queue drains through the scoreboard's second port, behind
+    // the set of an arrival in the same cycle. A filler sector moves the queue on by two entries a
+    // turn, so the clear takes each odd entry once. A clear that got lost would leave its bit set,
+    // and the tag's next use would count a sector that is not there.
+    for (int slice = 0; slice < SLICES; slice++) begin
+      for (int turn = 0; turn < 5; turn++) begin
+        int released;
+        int arriving;
+        sector_copy head;
+        released = tag_of(20, slice);
+        arriving = tag_of(21, slice);
+        open_settled(tag_of(22, slice), 1);
+        send(make_copy(tag_of(22, slice), 0, 0, 2 * slice));
+        wait_idle();
+        open_settled(released, 1);
+        open_settled(arriving, 1);
+        head = make_copy(released, 0, 0, 2 * slice, cycle + 2);
+        send(head);
+        wait_arrival(head);
+        send(make_copy(arriving, 0, 0, 2 * slice + 1, head.arrival_cycle + release_span + CLEAR_SHIFT));
+        wait_idle();
+      end
+    end
+
     // Arrival from well before to after a head advance, inside a word and across a word boundary
     for (int shift = -14; shift <= 5; shift++) begin
       int tag;
@@ -1212,6 +1415,48 @@ module rob_tb;
         send(head);
         wait_idle();
       end
+    end
+
+    // The run's word read in the cycle the head's clear is written to it, while the sector behind
+    // the arriving one already waits. The read is retried and must find the waiting sector. The
+    // arriving sector starts COLLIDE_SHIFT cycles off the release span, which puts the read on the
+    // clear. The first eight rows are each taken in two slices.
+    for (int k = 0; k < 16; k++) begin
+      int tag;
+      sector_copy head;
+      sector_copy waiting;
+      tag = tag_of(7 - k % 8, (k % 8 + 2 * (k / 8)) % SLICES);
+      open_settled(tag, 3);
+      waiting = make_copy(tag, 2, 0, 5);
+      send(waiting);
+      wait_arrival(waiting);
+      head = make_copy(tag, 0, 0, 0, cycle + 2);
+      send(head);
+      send(make_copy(tag, 1, 0, 2, head.start_cycle + release_span + COLLIDE_SHIFT));
+      wait_idle();
+    end
+
+    // Offsets 1 and 0 end on the two lanes in consecutive cycles, so neither takes the fast path,
+    // and PORT_B_GAP cycles later offset 2 ends on lane 1 together with another row's sector on
+    // lane 0. Offset 2's set then goes through the scoreboard's second port just after the
+    // scanner read its word, and only that write sends the scanner back. Each lane's two channels
+    // start together and share the lane, so their ends keep the gap of their starts.
+    for (int k = 0; k < 16; k++) begin
+      int slice;
+      int tag;
+      int other;
+      longint start;
+      slice = (k % 8 + 2 * (k / 8)) % SLICES;
+      tag = tag_of(8 + k % 8, slice);
+      other = tag_of(16, slice);
+      open_settled(tag, 3);
+      open_settled(other, 1);
+      start = cycle + 4;
+      send(make_copy(tag, 1, 0, 1, start));
+      send(make_copy(tag, 0, 0, 0, start));
+      send(make_copy(tag, 2, 0, 3, start + 1 + PORT_B_GAP));
+      send(make_copy(other, 0, 0, 2, start + PORT_B_GAP));
+      wait_idle();
     end
 
     // Both lanes finish offsets n+1 and n in one cycle, inside a word and across a boundary
@@ -1442,16 +1687,29 @@ module rob_tb;
     check_counters();
   endtask
 
+  // An access whose setup phase ends after a reset was asserted must fail, and one that ended
+  // before it must not. Either outcome is allowed for a reset that falls inside the access.
+  function automatic void check_reset_outcome(apb_request request, string what);
+    bit failed;
+    failed = request.error || request.aborted;
+    if (reset_asserted_ns < request.setup_ns + PCLK_NS && !failed) begin
+      fail($sformatf("%s whose setup phase ended %0.1f ns after the reset was asserted did not end with pslverr",
+                     what, request.setup_ns + PCLK_NS - reset_asserted_ns));
+    end
+    if (reset_asserted_ns > request.end_ns && failed) begin
+      fail($sformatf("%s that ended %0.1f ns before the reset ended with pslverr", what, reset_asserted_ns - request.end_ns));
+    end
+  endfunction
+
   task automatic open_crossing(bit core, bit apb, int step, int index);
     int tag;
     bit ok;
     sector_copy copy;
+    apb_request request;
     tag = tag_of(index, step % SLICES);
+    request = new(1'b1, REG_CMD_OPEN, {16'd0, 8'd1, 8'(tag)});
     fork
-      begin
-        bit error;
-        apb_write(REG_CMD_OPEN, {16'd0, 8'd1, 8'(tag)}, error);
-      end
+      apb_access(request);
       begin
         @(apb_setup_event);
         repeat (step) @(posedge clk);
@@ -1459,6 +1717,7 @@ module rob_tb;
         reset_pulse_checked(core, apb, 1'b0, step % 2);
       end
     join
+    check_reset_outcome(request, "CMD_OPEN");
     wait_cycles(OPEN_SETTLE_CYCLES);
     model.start_command(tag, 1);
     copy = make_copy(tag, 0);
@@ -1487,11 +1746,11 @@ module rob_tb;
 
   task automatic read_crossing(bit core, bit apb, int step);
     int unsigned expected;
+    apb_request request;
     expected = model.sectors_seen;
+    request = new(1'b0, REG_SECTOR_COUNT, 32'd0);
     fork
       begin
-        apb_request request;
-        request = new(1'b0, REG_SECTOR_COUNT, 32'd0);
         apb_access(request);
         if (!request.aborted && !request.error && request.rdata !== expected) begin
           fail($sformatf("SECTOR_COUNT read %0d across a reset, expected %0d or pslverr", request.rdata, expected));
@@ -1504,6 +1763,7 @@ module rob_tb;
         reset_pulse_checked(core, apb, 1'b0, 1 - step % 2);
       end
     join
+    check_reset_outcome(request, "SECTOR_COUNT read");
     wait_cycles(10);
     check_counters();
   endtask

@@ -158,6 +158,7 @@ package rob_tb_pkg;
     int gap_percent;
     int pause_beat;
     int pause_cycles;
+    longint resume_cycle;
     bit expect_drop;
 
     longint first_cycle;
@@ -175,6 +176,7 @@ package rob_tb_pkg;
       gap_percent = 0;
       pause_beat = -1;
       pause_cycles = 0;
+      resume_cycle = -1;
       expect_drop = 0;
       first_cycle = -1;
       arrival_cycle = -1;
@@ -422,6 +424,8 @@ package rob_tb_pkg;
     bit done;
     int waits;
     longint setup_cycle;
+    real setup_ns;
+    real end_ns;
 
     function new(bit write, logic [11:0] address, logic [31:0] wdata);
       this.write = write;
@@ -433,6 +437,8 @@ package rob_tb_pkg;
       done = 0;
       waits = 0;
       setup_cycle = -1;
+      setup_ns = -1.0;
+      end_ns = -1.0;
     endfunction
   endclass
 
