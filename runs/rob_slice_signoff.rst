@@ -50,3 +50,23 @@ The mutants fail because the slice's own bench entry lists only the workload
 run, so directed cases for duplicates, stale copies, framing errors and resets
 do not count there. The survivors (for example a held duplicate on the same lane
 and the frame bit of a reused row) are the next work of the bench.
+
+Rebuild from a clean checkout
+-----------------------------
+
+The slice was built again from a clean checkout of commit ``d4d6793`` and judged
+by a whole sign-off run at ``-j 6`` (17 minutes). Its layout figures are those of
+the first run to the last digit: setup +0.832 ns, hold +0.0355 ns, 363,412 um2 of
+cells, 1,271,755 um of wire, IR drop 0.047%. DRC and LVS pass. Two checks do not:
+
+::
+
+    OPEN  mutants      1 of 2 items passed, 995 s
+            fail all: 83.333 % (at least 85), 25 of 30 caught (3 others proved equivalent)
+    FAIL  record       14 of 16 items passed, 0 s
+            fail listed: 1 figures are not in runs/signoff.csv (--record writes them): bench_release_latency_cycles
+            fail power_mw: 11.713, recorded as 9.4023 (within 0.188)
+
+Power moved although the layout did not. Its activity comes from the bench,
+which changed after the recorded run, and the cause was not examined further.
+The next whole run is made with ``--record``.

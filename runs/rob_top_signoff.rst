@@ -49,3 +49,47 @@ failure was the 16 write-data bits above bit 15, which no register takes; they
 are now listed with their reason. The mutants ran on the bench before its new
 cases; survivors 21 and 27 have no catching case yet. The level check fails
 because the slice's own whole run fails on its mutants.
+
+Rebuilt top with the foot under a blockage
+------------------------------------------
+
+The top was built again from a clean checkout of commit ``d4d6793`` (``make
+views-slice`` and ``make gds-top`` at 8 threads, 2 and 3 minutes) and judged by a
+whole sign-off run at ``-j 8``, which took 75 minutes. Two things changed since
+the first run: the spine's foot keeps its rows under a placement blockage
+instead of having them cut out, and the slice's Liberty views now read the
+parasitics of their own corner (the slow view's wire capacitance is 12% above
+nominal, as sign-off times it).
+
+::
+
+    PASS  placement    3 of 3 items passed, 161 s
+    PASS  slack        45 of 45 items passed, 234 s
+    PASS  drc          3 of 3 items passed, 4462 s
+    ERROR lvs          10 of 11 items passed, 966 s
+            error inside/rob_slice: nothing shows that this macro is clean: give its SPICE as netlist, or give its gds and sign that off first
+    OPEN  mutants      1 of 2 items passed, 1366 s
+    SIGNOFF FAIL rob_top (not signed off): 27 passed; failed: lvs; open: mutants, levels, record
+
+The placement check now gives its verdict and passes, so the foot's rows were
+the trigger of its stop, as the small case in ``tests/cases/cut_rows_region.tcl``
+shows. The LVS error is one of order: in that clean checkout the slice had not
+yet had its own sign-off run, which ``make signoff`` makes first. The slice's run
+that followed passed LVS.
+
+=====================  ==================  ==================
+figure                 first run           rebuilt
+=====================  ==================  ==================
+setup, func slow       +0.49 ns            +0.028 ns
+hold, func fast        +0.072 ns           +0.030 ns
+cell area              478,007 um2         476,478 um2
+IR drop                0.91%               0.94%
+DRC time               about 9 minutes     74 minutes
+=====================  ==================  ==================
+
+Setup fell to 28 ps of margin. The worst paths have not been read yet. The slow
+slice views are the likely cause, since every path through a slice port now
+sees 12% more wire capacitance inside the slice, and a trial build with the
+blockage alone on the old views gave +0.34 ns. The DRC run took seven times as
+long as before, with 8.6 GB against 1.5 GB for its main table, and the checked
+GDS grew from 147 to 178 MB. That is not explained yet either.

@@ -176,6 +176,36 @@ and about 1,928,000 um2.
      - 478,007
      - 22.2
      - 24.8
+   * - slice_rebuild
+     - GDS, whole sign-off
+     - +0.83
+     - 0
+     - +0.036
+     - 0
+     - 0
+     - 363,412
+     - 52.2
+     - 55.8
+   * - top_foot_blockage
+     - GDS, whole sign-off (top)
+     - +0.03
+     - 0
+     - +0.030
+     - 0
+     - 0
+     - 476,478
+     - 22.1
+     - 24.7
+   * - eco_slice
+     - ECO, GDS, whole sign-off
+     - +0.84
+     - 0
+     - +0.103
+     - 0
+     - 0
+     - 375,296
+     - 54.0
+     - 57.6
 
 From ``slice_route_64_first`` on, runs go through ``make views-slice`` or as far
 as the stage given. Their setup and hold are at global route after repair
@@ -189,7 +219,7 @@ the keep-outs of the placement record, since that run reported only the plan's
 figure.
 
 Records: ``rob_slice_place_plan.rst`` (the first and last rows of placement),
-``rob_slice_place_tall.rst``, ``rob_slice_density.rst`` (the two density rows, placed at 4 threads) and ``rob_slice_route.rst`` (the routed rows). The
+``rob_slice_place_tall.rst``, ``rob_slice_density.rst`` (the two density rows, placed at 4 threads) and ``rob_slice_route.rst`` (the routed rows). The rows slice_rebuild and top_foot_blockage are whole sign-off runs of both levels built from a clean checkout of commit ``d4d6793``, recorded in ``rob_slice_signoff.rst`` and ``rob_top_signoff.rst``. The row eco_slice is the kit-update ECO of the slice, judged at the raised capacitance and recorded in ``rob_slice_eco.rst``. The
 row top_groute, the top through global routing on a slice abstract from the
 slice's placed database, is recorded in ``top_floorplan.rst``; its WNS and TNS
 are those of ``clk`` at placement.
