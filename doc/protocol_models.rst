@@ -195,8 +195,9 @@ First beat in the cycle of the open marked stale (``FIRST_BEAT_IN_OPEN_CYCLE_IS_
     Tag 0 is opened in cycle 1 and lane 1 starts its sector 0 in the same cycle. If that slot were
     marked stale, the sector would be dropped at its last beat in cycle 2 with no copy to stand in
     for it, and tag 0 would never complete. This is why the RTL marks only slots whose first beat
-    came before the open. No testbench case starts a sector in the cycle its open reaches the slice.
-    Every case waits for the open to settle first, so a directed case is still needed.
+    came before the open. Testbench case: errors, "A new use's sector whose first beat reaches the slice
+    around the cycle of its open", sweeps the first beat across the open's cycle on every slice
+    and lane and checks that it is dropped before the open and taken from the open's own cycle on.
 
 Set landing after the scanner's read (``RESCAN_ON_WRITE``)
     Tags 0 and 1 are opened in cycles 1 and 2, and the open's rescan flag sends the scanner to
@@ -235,8 +236,10 @@ Stale copy winning a tie (``TIE_SKIPS_STALE_LANE0``)
     checked in cycle 12. The stale copy is dropped, and if lane 1 lost the tie to lane 0 regardless,
     the new sector would be dropped too and tag 0 would never complete. Lane 1 therefore loses a tie
     only to a lane 0 arrival that is not stale. Testbench case: errors, "One sector on both lanes,
-    ending in one cycle: lane 0 wins", covers the tie with both copies current. No case yet ends a
-    stale copy on lane 0 in the same cycle as the new use's sector on lane 1.
+    ending in one cycle: lane 0 wins", covers the tie with both copies current. The case "A stale
+    copy on lane 0 ending in the same cycle as the new use's sector on lane 1" in the same run
+    ends them in one cycle and one cycle either side, and checks that the stale copy is dropped
+    and lane 1 is taken.
 
 Framing error dropped (message model)
     The plan's data flow drops a sector with a wrong or missing ``ch_last``. With every sector on lane
