@@ -211,3 +211,23 @@ target.
      - The pipeline model, and ``test=races`` with arrivals in each cycle
        between a scan read and its result.
      - partly: races passes, but its timing is swept, not confirmed
+   * - DR16
+     - medium
+     - A stale copy of a tag's previous use on lane 0 ends in the same cycle
+       as the new use's sector on lane 1. If lane 0 won that tie regardless,
+       the new sector would be dropped as a duplicate and the command would
+       never complete. Found by the pipeline model.
+     - A tie goes to lane 0 only when its arrival is not stale.
+     - The pipeline model, and ``test=errors`` with the stale copy ending in
+       the same cycle as the new sector and one cycle either side, on every
+       slice.
+     - covered (errors); its mutant effect is not yet measured by a whole run
+   * - DR17
+     - medium
+     - A sector whose first beat reaches the slice in the very cycle its
+       command is opened is marked stale and dropped with no copy to stand
+       in for it. Found by the pipeline model.
+     - An open marks stale only slots whose first beat came before it.
+     - The pipeline model, and ``test=errors`` sweeping the first beat across
+       the open's cycle on every slice and lane.
+     - covered (errors); its mutant effect is not yet measured by a whole run
