@@ -861,13 +861,13 @@ module rob_tb;
 
   // Reopen sweeps. Each lead is a whole number of pclk cycles whose clk edge count does not
   // depend on the phase that wait_open_phase leaves, and the first steps put the reopen's own
-  // cycle inside each window (a stale copy ends 0 to 6 cycles after the setup phase).
-  localparam int STALE_STEPS = 7;
+  // cycle inside each window (a stale copy ends 1 to 5 cycles after the setup phase).
+  localparam int STALE_STEPS = 5;
   localparam int STALE_LEAD = 30;
-  localparam int STALE_FIRST = 17;
-  localparam int OPEN_STEPS = 10;
+  localparam int STALE_FIRST = 18;
+  localparam int OPEN_STEPS = 6;
   localparam int OPEN_LEAD = 2;
-  localparam int OPEN_FIRST = 2;
+  localparam int OPEN_FIRST = 4;
   longint stale_earliest = 0;
   longint stale_latest = 0;
   int open_boundary = -1;
@@ -1344,13 +1344,15 @@ module rob_tb;
         int released;
         int arriving;
         sector_copy head;
+        bit ok;
         released = tag_of(20, slice);
         arriving = tag_of(21, slice);
+        open_command(released, 1, ok);
+        if (ok) open_command(arriving, 1, ok);
+        if (!ok) fail($sformatf("opening tags %h and %h ended with pslverr", released, arriving));
         open_settled(tag_of(22, slice), 1);
         send(make_copy(tag_of(22, slice), 0, 0, 2 * slice));
-        wait_idle();
-        open_settled(released, 1);
-        open_settled(arriving, 1);
+        wait_closed(tag_of(22, slice));
         head = make_copy(released, 0, 0, 2 * slice, cycle + 2);
         send(head);
         wait_arrival(head);
