@@ -87,9 +87,22 @@ IR drop                0.91%               0.94%
 DRC time               about 9 minutes     74 minutes
 =====================  ==================  ==================
 
-Setup fell to 28 ps of margin. The worst paths have not been read yet. The slow
-slice views are the likely cause, since every path through a slice port now
-sees 12% more wire capacitance inside the slice, and a trial build with the
-blockage alone on the old views gave +0.34 ns. The DRC run took seven times as
+Setup fell to 28 ps of margin. The worst path is the crossbar's known one, from
+``u_crossbar.free_count`` through a lane's grant to a channel register's
+enable, and it does not pass through a slice. Two weak gates with long loads
+take most of it::
+
+    Startpoint: u_crossbar.free_count[13]$_DFF_PP0_
+    Endpoint: u_channel_reg.g_channel[5].u_buffer.main_data[27]$_DFFE_PP0P_
+    5.2812 -> 6.6861   _18074_/Y (sg13g2_a221oi_1)
+    6.6861 -> 8.3086   _22082_/Y (sg13g2_nand4_1)
+    0.0280   slack (MET)
+
+Why repair left these two gates at their smallest size in this build, where the
+first build met by 0.49 ns, is not yet known. The foot's blockage is the one
+change of the top's own layout between the two builds. Upsizing them in the
+top's ECO, or a setup margin in the top's repair, is the next step; the path is
+not yet fixed.
+The DRC run took seven times as
 long as before, with 8.6 GB against 1.5 GB for its main table, and the checked
 GDS grew from 147 to 178 MB. That is not explained yet either.
