@@ -14,3 +14,19 @@ rob_slice,setup_slack_ns,0.832448
 rob_slice,synth_cells,17026
 rob_slice,timed_endpoints,13750
 rob_slice,wire_length_um,1.27176e+06
+rob_top,bench_merge_wait_grants,3
+rob_top,bench_release_latency_cycles,10
+rob_top,bench_sector_cycles,64
+rob_top,cell_area_um2,476478
+rob_top,core_area_um2,8.00848e+06
+rob_top,die_area_um2,8.1174e+06
+rob_top,excepted_endpoints,5416
+rob_top,exceptions,14
+rob_top,hold_slack_ns,0.030053
+rob_top,max_delays_ns,8.47
+rob_top,period_ns,8.47
+rob_top,power_mw,81.5601
+rob_top,setup_slack_ns,0.027993
+rob_top,synth_cells,18213
+rob_top,timed_endpoints,24986
+rob_top,wire_length_um,4.02668e+06
