@@ -192,3 +192,60 @@ owncheck: ## every own check in order, with a summary
 .PHONY: report-spine-top
 report-spine-top: ## routed track use across the top's spine, from the final DEF
 	python3 scripts/spine_tracks.py $(TOP_RESULTS)/6_final.def
+
+# Own checks on the kit-update ECO
+# The same checks and scripts as above, on the ECO's layouts and sign-off runs,
+# with their work in a folder of their own.
+ECO_OWNCHECK_DIR := $(BUILD)/owncheck/eco
+ECO_SLICE_RUN ?= $(BUILD)/signoff/rob_slice_eco
+ECO_TOP_RUN ?= $(BUILD)/signoff/eco_top
+ECO_OWN = $(MAKE) --no-print-directory OWNCHECK_DIR=$(ECO_OWNCHECK_DIR) \
+  SLICE_LAYOUT_DEF=$(ECO_SLICE_RESULTS)/6_final.def TOP_LAYOUT_DEF=$(ECO_TOP_RESULTS)/6_final.def \
+  SCAN_SLICE_LEF=$(ECO_TOP_VIEWS)/rob_slice.lef PASSTHROUGH_NETLIST=$(ECO_TOP_RESULTS)/6_final.v \
+  SLICE_REPORT=$(ECO_SLICE_RUN)/report.json TOP_REPORT=$(ECO_TOP_RUN)/report.json \
+  FLAT_SLICE_RUN=$(ECO_SLICE_RUN) FLAT_TOP_RUN=$(ECO_TOP_RUN)
+
+.PHONY: check-hold-buffers-eco check-channels-eco check-passthrough-eco check-ir-sum-eco flat-timing-eco \
+  scan-shift-slice-eco scan-shift-top-eco check-utilization-eco check-utilization-eco-fails owncheck-eco
+
+check-hold-buffers-eco: ## hold buffers under 10% of the standard-cell area of the ECO slice and top
+	@$(ECO_OWN) check-hold-buffers
+
+check-channels-eco: ## plain channels between the ECO top's slices no wider than 80 um
+	@$(ECO_OWN) check-channels
+
+check-passthrough-eco: ## two flops and only buffers from pt_in to pt_out in the ECO top's netlist
+	@$(ECO_OWN) check-passthrough
+
+check-ir-sum-eco: ## static IR drop of the ECO slice and top added within 3% on each rail
+	@$(ECO_OWN) check-ir-sum
+
+flat-timing-eco: ## the ECO top and its ECO slices timed flat at the raised capacitance, both modes, slow and fast
+	@$(ECO_OWN) flat-timing
+
+scan-shift-slice-eco: ## shift through each chain of the ECO slice's netlist
+	@$(ECO_OWN) scan-shift-slice
+
+scan-shift-top-eco: ## shift through the 21 chains of the ECO top and its ECO slices
+	@$(ECO_OWN) scan-shift-top
+
+# Utilization
+# The slice is sized for 53% at RTL freeze, and the plan lets the ECO add 2% of
+# cell area to it, which makes 54.1%.
+ECO_UTILIZATION = python3 eco/check_utilization.py --config flow/rob_slice/config.mk --limit 54.1 \
+  --lef $(OWN_CELL_LEF) $(OWN_SRAM_LEFS)
+
+check-utilization-eco: ## ECO slice's cells over its core less the SRAMs, within the 53% of the plan and the ECO's 2%
+	@$(ECO_UTILIZATION) --def $(ECO_SLICE_RESULTS)/6_final.def
+
+check-utilization-eco-fails: ## the utilization check rejects the ECO slice with every buffer turned into a delay cell
+	@mkdir -p $(ECO_OWNCHECK_DIR)
+	@python3 tests/cases/hold_heavy_def.py $(ECO_SLICE_RESULTS)/6_final.def $(ECO_OWNCHECK_DIR)/utilization_heavy.def
+	@$(call expect_fail,$(ECO_UTILIZATION) --def $(ECO_OWNCHECK_DIR)/utilization_heavy.def,utilization_heavy)
+
+# Every ECO check, in the summary loop of the frozen checks
+ECO_OWNCHECK_TARGETS := check-eco-lef check-eco-banned check-utilization-eco check-hold-buffers-eco check-channels-eco \
+  check-passthrough-eco check-ir-sum-eco scan-shift-slice-eco scan-shift-top-eco flat-timing-eco
+
+owncheck-eco: ## every own check on the ECO's layouts and sign-off runs, with a summary
+	@$(MAKE) --no-print-directory owncheck OWNCHECK_DIR=$(ECO_OWNCHECK_DIR) OWNCHECK_TARGETS="$(ECO_OWNCHECK_TARGETS)"
