@@ -106,3 +106,19 @@ not yet fixed.
 The DRC run took seven times as
 long as before, with 8.6 GB against 1.5 GB for its main table, and the checked
 GDS grew from 147 to 178 MB. That is not explained yet either.
+
+Recorded run
+------------
+
+A second whole run on the same layout, from commit ``1d0d4a9`` with the bench's
+directed cases and ``--record`` at ``-j 12`` (70 minutes, DRC 25 of them), wrote
+the top's figures into ``runs/signoff.csv``::
+
+    PASS  mutants      2 of 2 items passed, 1045 s
+    PASS  lvs          10 of 10 items passed, 1360 s
+    PASS  drc          3 of 3 items passed, 1476 s
+    OPEN  levels       0 of 1 items passed, 0 s
+    SIGNOFF OPEN rob_top (not signed off): 29 passed; open: levels; not applicable: frozen, rebuilt, faults, record
+
+The level check reads the slice's last verdict, which failed only on the pending
+row that its own recorded run made stale.
