@@ -108,7 +108,7 @@ spef-top: gds-top ## top parasitics at the slow, typical and fast corners
 # parasitics, from the flow's constraints without the driving cell, which would
 # otherwise be counted into every arc. The typical session reads the slice's
 # typical view, which the flow itself never loads.
-TOP_VIEW_SDC = $(abspath $(BUILD))/views/work/rob_top.views.sdc
+TOP_VIEW_SDC = $(TOP_RESULTS)/rob_top.views.sdc
 TOP_VIEW = $(TOP_MAKE_LATE) run RUN_SCRIPT=$(abspath flow/scripts/top_views.tcl) TOP_VIEW_SDC=$(TOP_VIEW_SDC)
 
 views-top: spef-top ## top LEF abstract and Liberty views at the slow, typical and fast corners
