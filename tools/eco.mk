@@ -8,11 +8,7 @@ ECO_THREADS ?= 4
 
 # The slice's own flow settings with a work folder of the ECO's, so that the frozen
 # results are only read. The raised rules replace the platform's for the final report.
-ECO_SLICE_MAKE = env HOME=$${HOME:-/tmp} $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
-  DESIGN_CONFIG=$(abspath flow/rob_slice/config.mk) \
-  WORK_HOME=$(abspath $(ECO_SLICE_WORK)) \
-  OPENROAD_EXE=$(ROUTER) \
-  NUM_CORES=$(ECO_THREADS) \
+ECO_SLICE_MAKE = $(call flow_make,rob_slice,$(ECO_SLICE_WORK),$(ECO_THREADS)) \
   SLICE_NETLIST=$(abspath $(SLICE_NETLIST)) \
   SLICE_SDC=$(abspath $(SLICE_SDC)) \
   RCX_RULES=$(abspath $(KIT_UPDATE))/rcx_patterns.rules \
@@ -58,11 +54,7 @@ ECO_TOP_START := $(BUILD)/rob_top/flow/results/ihp-sg13g2/rob_top/base
 
 # The top's own flow settings with a work folder of the ECO's, reading the ECO
 # slice's views in place of the frozen slice's.
-ECO_TOP_MAKE = env HOME=$${HOME:-/tmp} $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
-  DESIGN_CONFIG=$(abspath flow/rob_top/config.mk) \
-  WORK_HOME=$(abspath $(ECO_TOP_WORK)) \
-  OPENROAD_EXE=$(ROUTER) \
-  NUM_CORES=$(ECO_THREADS) \
+ECO_TOP_MAKE = $(call flow_make,rob_top,$(ECO_TOP_WORK),$(ECO_THREADS)) \
   TOP_NETLIST=$(abspath $(TOP_NETLIST)) \
   TOP_SDC=$(abspath $(TOP_SDC)) \
   TOP_SLICE_LEF=$(abspath $(ECO_TOP_VIEWS))/rob_slice.lef \

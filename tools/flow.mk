@@ -11,11 +11,15 @@ SRAM_LEF = $${PDK_ROOT:-/opt/pdk}/ihp-sg13g2/libs.ref/sg13g2_sram/lef
 # The netlist and constraints are copied in by hand, and make is told that they are
 # old, so that it never starts synthesis of its own. A new copy drops the stage
 # databases behind it.
-SLICE_MAKE = env HOME=$${HOME:-/tmp} $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
-  DESIGN_CONFIG=$(abspath flow/rob_slice/config.mk) \
-  WORK_HOME=$(abspath $(SLICE_WORK)) \
+# flow_make LEVEL WORK THREADS: the stock flow's make on a level's settings, with
+# its work in a folder of the project's build; the ECO stages call it too.
+flow_make = env HOME=$${HOME:-/tmp} $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(abspath flow/$(1)/config.mk) \
+  WORK_HOME=$(abspath $(2)) \
   OPENROAD_EXE=$(ROUTER) \
-  NUM_CORES=$(THREADS) \
+  NUM_CORES=$(3)
+
+SLICE_MAKE = $(call flow_make,rob_slice,$(SLICE_WORK),$(THREADS)) \
   SLICE_NETLIST=$(abspath $(SLICE_NETLIST)) \
   SLICE_SDC=$(abspath $(SLICE_SDC)) \
   -o $(SLICE_RESULTS)/1_2_yosys.v -o $(SLICE_RESULTS)/1_2_yosys.sdc

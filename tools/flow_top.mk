@@ -19,11 +19,7 @@ TOP_REPORTS = $(abspath $(TOP_WORK))/reports/ihp-sg13g2/rob_top/base
 # file sources its neighbours, so the flow gets a one-line file that sources it
 # where it stands. A new netlist, abstract or setting drops the stage databases
 # behind it.
-TOP_MAKE = env HOME=$${HOME:-/tmp} $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
-  DESIGN_CONFIG=$(abspath flow/rob_top/config.mk) \
-  WORK_HOME=$(abspath $(TOP_WORK)) \
-  OPENROAD_EXE=$(ROUTER) \
-  NUM_CORES=$(THREADS) \
+TOP_MAKE = $(call flow_make,rob_top,$(TOP_WORK),$(THREADS)) \
   TOP_NETLIST=$(abspath $(TOP_NETLIST)) \
   TOP_SDC=$(TOP_RESULTS)/1_2_yosys.sdc \
   TOP_SLICE_LEF=$(abspath $(TOP_SLICE_LEF)) \
