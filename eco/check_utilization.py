@@ -7,7 +7,7 @@ import sys
 from pathlib import Path
 
 sys.path.insert(0, str(Path(__file__).resolve().parent.parent / "scripts"))
-from def_reading import InputError, read_def, read_lef_macros  # noqa: E402
+from def_reading import InputError, read_def, read_lef_macros, standard_cells  # noqa: E402
 
 parser = argparse.ArgumentParser(description=__doc__)
 parser.add_argument("--def", dest="def_file", required=True)
@@ -31,25 +31,9 @@ if not core:
 x0, y0, x1, y1 = (float(value) for value in core.groups())
 core_area = (x1 - x0) * (y1 - y0)
 
-cell_area = 0.0
-block_area = 0.0
-cells = 0
-unknown = set()
-for component in layout["components"]:
-    macro = macros.get(component["master"])
-    if macro is None:
-        unknown.add(component["master"])
-        continue
-    area = macro["width"] * macro["height"]
-    if macro["class"].startswith("BLOCK"):
-        block_area += area
-        continue
-    if not macro["class"].startswith("CORE") or macro["class"] in ("CORE SPACER", "CORE WELLTAP"):
-        continue
-    if re.match(r"sg13g2_(fill|decap)_", component["master"]):
-        continue
-    cell_area += area
-    cells += 1
+found, block_area, unknown = standard_cells(layout, macros)
+cell_area = sum(area for _, area in found)
+cells = len(found)
 
 if unknown:
     print(f"utilization: FAIL, no LEF for {', '.join(sorted(unknown))}")

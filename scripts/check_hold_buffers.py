@@ -5,7 +5,7 @@ import argparse
 import fnmatch
 import sys
 
-from def_reading import InputError, read_def, read_lef_macros
+from def_reading import InputError, read_def, read_lef_macros, standard_cells
 
 parser = argparse.ArgumentParser()
 parser.add_argument("--def", dest="def_file", required=True)
@@ -25,23 +25,11 @@ except InputError as error:
 
 # Cell area
 # Fill, decap and tap cells are left out, as are macros and hardened blocks.
-cell_area = 0.0
+cells, _, unknown = standard_cells(layout, macros, arguments.block)
+cell_area = sum(area for _, area in cells)
 hold_area = 0.0
 hold_cells = 0
-unknown = set()
-for component in layout["components"]:
-    if component["master"] in arguments.block:
-        continue
-    macro = macros.get(component["master"])
-    if macro is None:
-        unknown.add(component["master"])
-        continue
-    if not macro["class"].startswith("CORE") or macro["class"] in ("CORE SPACER", "CORE WELLTAP"):
-        continue
-    if any(word in component["master"] for word in ("fill", "decap", "tap")):
-        continue
-    area = macro["width"] * macro["height"]
-    cell_area += area
+for component, area in cells:
     is_hold = any(fnmatch.fnmatchcase(component["master"], pattern) for pattern in arguments.hold_master) \
         or any(fnmatch.fnmatchcase(component["name"], pattern) for pattern in arguments.hold_name)
     if is_hold:

@@ -68,6 +68,32 @@ def read_def(path):
     }
 
 
+def standard_cells(layout, macros, blocks=()):
+    """The layout's standard cells, each with its area, less fill, decap, spacer and
+    tap cells; the area of macros apart; and the masters that no LEF gives.
+    Components whose master is in blocks are passed over."""
+    cells = []
+    block_area = 0.0
+    unknown = set()
+    for component in layout["components"]:
+        if component["master"] in blocks:
+            continue
+        macro = macros.get(component["master"])
+        if macro is None:
+            unknown.add(component["master"])
+            continue
+        area = macro["width"] * macro["height"]
+        if macro["class"].startswith("BLOCK"):
+            block_area += area
+            continue
+        if not macro["class"].startswith("CORE") or macro["class"] in ("CORE SPACER", "CORE WELLTAP"):
+            continue
+        if any(word in component["master"] for word in ("fill", "decap", "tap")):
+            continue
+        cells.append((component, area))
+    return cells, block_area, unknown
+
+
 def outline(component, macro):
     # A quarter turn swaps width and height
     width, height = macro["width"], macro["height"]
