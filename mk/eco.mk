@@ -34,7 +34,7 @@ check-eco-banned-fails: kit-update ## the banned-cell count must reject the froz
 # must have the frozen slice's outline and the same pins in the same places.
 ECO_LEF_CHECK = python3 eco/compare_lef.py --macro rob_slice $(TOP_SLICE_LEF)
 
-check-eco-lef: ## the ECO slice's outline and pins equal those of the slice that the frozen top was built with
+check-eco-lef: $(ECO_SLICE_RESULTS)/rob_slice.lef ## the ECO slice's outline and pins equal those of the slice that the frozen top was built with
 	$(ECO_LEF_CHECK) $(ECO_SLICE_RESULTS)/rob_slice.lef
 
 check-eco-lef-fails: ## the LEF comparison must reject the ECO slice's LEF with one pin moved a track

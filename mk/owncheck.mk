@@ -198,7 +198,7 @@ report-spine-top: ## routed track use across the top's spine, from the final DEF
 # with their work in a folder of their own.
 ECO_OWNCHECK_DIR := $(BUILD)/owncheck/eco
 ECO_SLICE_RUN ?= $(BUILD)/signoff/rob_slice_eco
-ECO_TOP_RUN ?= $(BUILD)/signoff/eco_top
+ECO_TOP_RUN ?= $(BUILD)/signoff/rob_top_eco
 ECO_OWN = $(MAKE) --no-print-directory OWNCHECK_DIR=$(ECO_OWNCHECK_DIR) \
   SLICE_LAYOUT_DEF=$(ECO_SLICE_RESULTS)/6_final.def TOP_LAYOUT_DEF=$(ECO_TOP_RESULTS)/6_final.def \
   SCAN_SLICE_LEF=$(ECO_TOP_VIEWS)/rob_slice.lef PASSTHROUGH_NETLIST=$(ECO_TOP_RESULTS)/6_final.v \

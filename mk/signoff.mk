@@ -3,13 +3,24 @@ SLICE_BASE = $(BUILD)/rob_slice/flow/results/ihp-sg13g2/rob_slice/base
 TOP_BASE = $(BUILD)/rob_top/flow/results/ihp-sg13g2/rob_top/base
 
 .PHONY: signoff views views-frozen views-eco
-signoff: ## both levels from the netlist to GDS, then the sign-off command and the own checks; every failure is listed
-	$(MAKE) --no-print-directory views-slice
-	$(MAKE) --no-print-directory gds-top
-	status=0; \
-	signoff run signoff/rob_slice.toml -j $(SIGNOFF_J) || status=1; \
-	signoff run signoff/rob_top.toml -j $(SIGNOFF_J) || status=1; \
+
+# The four configurations in the order that their level checks read each other:
+# each top reads the last verdict of its slice.
+SIGNOFF_CONFIGS := rob_slice rob_top rob_slice_eco rob_top_eco
+# SIGNOFF_FLAGS passes --record or --release to every run.
+SIGNOFF_FLAGS ?=
+SIGNOFF_SUMMARY := $(BUILD)/signoff/summary.txt
+
+signoff: ## both levels and both kit-update ECOs built to GDS and views, then the sign-off command on all four configurations and every own check; every failure is listed
+	$(MAKE) --no-print-directory views
+	mkdir -p $(dir $(SIGNOFF_SUMMARY)); rm -f $(SIGNOFF_SUMMARY); status=0; \
+	for config in $(SIGNOFF_CONFIGS); do \
+	  signoff run signoff/$$config.toml -j $(SIGNOFF_J) $(SIGNOFF_FLAGS) > $(BUILD)/signoff/$$config.log 2>&1 || status=1; \
+	  tail -n 1 $(BUILD)/signoff/$$config.log | tee -a $(SIGNOFF_SUMMARY); \
+	done; \
 	$(MAKE) --no-print-directory owncheck || status=1; \
+	$(MAKE) --no-print-directory owncheck-eco || status=1; \
+	echo "sign-off verdicts:"; cat $(SIGNOFF_SUMMARY); \
 	exit $$status
 
 # Hand-off views
@@ -52,7 +63,7 @@ endef
 VIEWS_FROZEN = $(BUILD)/views/frozen
 SLICE_VIEW_FILES = rob_slice.lef rob_slice_slow.lib rob_slice_typ.lib rob_slice_fast.lib
 
-views: ## hand-off views of the frozen slice and top, built as needed, into build/views/frozen
+views: ## hand-off views of the frozen slice and top and of both after the kit-update ECO, built as needed, into build/views
 	$(MAKE) --no-print-directory gds-slice
 	for view in $(SLICE_VIEW_FILES); do \
 	  test $(SLICE_BASE)/$$view -nt $(SLICE_BASE)/6_final.odb || { $(MAKE) --no-print-directory views-slice; break; }; \
@@ -60,6 +71,8 @@ views: ## hand-off views of the frozen slice and top, built as needed, into buil
 	$(MAKE) --no-print-directory spef-slice
 	$(MAKE) --no-print-directory views-top
 	$(MAKE) --no-print-directory views-frozen
+	$(MAKE) --no-print-directory eco-top-views
+	$(MAKE) --no-print-directory views-eco
 
 views-frozen: ## collect the frozen views from the results of both levels, building nothing
 	$(call collect_views,rob_slice,$(SLICE_BASE),constraints,$(VIEWS_FROZEN)/rob_slice)
