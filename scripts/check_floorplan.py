@@ -112,7 +112,9 @@ def read_def(path):
         match = re.search(r"- (\S+)", entry)
         if not match:
             continue
-        terms = re.findall(r"\( (\S+) (\S+) \)", entry)
+        # A routed net's wiring follows its connections, after the first option
+        connections = re.split(r"\s\+\s", entry, maxsplit=1)[0]
+        terms = re.findall(r"\( (\S+) (\S+) \)", connections)
         design["nets"][match.group(1).replace("\\", "")] = [
             (owner.replace("\\", ""), pin.replace("\\", "")) for owner, pin in terms]
     return design
