@@ -14,6 +14,21 @@ rob_slice,setup_slack_ns,0.832448
 rob_slice,synth_cells,17026
 rob_slice,timed_endpoints,13750
 rob_slice,wire_length_um,1.27176e+06
+rob_slice_eco,bench_merge_wait_grants,3
+rob_slice_eco,bench_release_latency_cycles,10
+rob_slice_eco,bench_sector_cycles,64
+rob_slice_eco,cell_area_um2,375296
+rob_slice_eco,core_area_um2,1.38671e+06
+rob_slice_eco,die_area_um2,1.4626e+06
+rob_slice_eco,excepted_endpoints,0
+rob_slice_eco,exceptions,4
+rob_slice_eco,hold_slack_ns,0.103157
+rob_slice_eco,period_ns,8.47
+rob_slice_eco,power_mw,11.8772
+rob_slice_eco,setup_slack_ns,0.84269
+rob_slice_eco,synth_cells,17026
+rob_slice_eco,timed_endpoints,13750
+rob_slice_eco,wire_length_um,1.289e+06
 rob_top,bench_merge_wait_grants,3
 rob_top,bench_release_latency_cycles,10
 rob_top,bench_sector_cycles,64
@@ -30,3 +45,19 @@ rob_top,setup_slack_ns,0.027993
 rob_top,synth_cells,18213
 rob_top,timed_endpoints,24986
 rob_top,wire_length_um,4.02668e+06
+rob_top_eco,bench_merge_wait_grants,3
+rob_top_eco,bench_release_latency_cycles,10
+rob_top_eco,bench_sector_cycles,64
+rob_top_eco,cell_area_um2,501832
+rob_top_eco,core_area_um2,8.00848e+06
+rob_top_eco,die_area_um2,8.1174e+06
+rob_top_eco,excepted_endpoints,5416
+rob_top_eco,exceptions,14
+rob_top_eco,hold_slack_ns,0.078516
+rob_top_eco,max_delays_ns,8.47
+rob_top_eco,period_ns,8.47
+rob_top_eco,power_mw,36.2347
+rob_top_eco,setup_slack_ns,0.270391
+rob_top_eco,synth_cells,18213
+rob_top_eco,timed_endpoints,24986
+rob_top_eco,wire_length_um,4.07513e+06
