@@ -48,11 +48,11 @@ after its level and, where there is more than one, its corner or mode.
      - ``LEVEL.func.sdc``, ``LEVEL.shift.sdc``
      - Constraints of the functional and the scan shift mode.
 
-``make views`` builds whatever is out of date in both levels' layouts and views
-and collects the frozen views into ``build/views/frozen/rob_slice/`` and
-``build/views/frozen/rob_top/``. ``make views-frozen`` only collects them, and
-``make views-eco`` collects the views after the ECO into ``build/views/eco/``
-with the same names, once the ECO's own build has written them. Either
+``make views`` builds whatever is out of date in both levels' layouts, runs
+both kit-update ECO stages, and collects the frozen views into
+``build/views/frozen/rob_slice/`` and ``build/views/frozen/rob_top/`` and the
+views after the ECO into ``build/views/eco/`` with the same names.
+``make views-frozen`` and ``make views-eco`` only collect them. Either
 collection fails if a file is missing or empty, and then removes that level's
 folder, so that only complete sets are left to hand off.
 
