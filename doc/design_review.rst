@@ -95,7 +95,9 @@ target.
      - ``test=latency``, with ``FIGURE release_latency_cycles`` for every slice
        and lane and the head sector arriving last into an idle block, on the RTL
        and on the netlists.
-     - covered on the RTL (10 cycles); not yet run on a netlist
+     - covered on the RTL (10 cycles), and on the synthesized and routed
+       netlists by sign-off's gate-level runs of ``test=latency``, which fail
+       above 14 cycles; the figure itself comes from the RTL run
    * - DR6
      - high
      - At 1,420 x 980 um the slice reaches 53% only with no core margin at all.
@@ -221,7 +223,8 @@ target.
      - The pipeline model, and ``test=errors`` with the stale copy ending in
        the same cycle as the new sector and one cycle either side, on every
        slice.
-     - covered (errors); its mutant effect is not yet measured by a whole run
+     - covered (errors), which passes on the RTL and both netlists in every
+       whole sign-off run of the top
    * - DR17
      - medium
      - A sector whose first beat reaches the slice in the very cycle its
@@ -230,4 +233,5 @@ target.
      - An open marks stale only slots whose first beat came before it.
      - The pipeline model, and ``test=errors`` sweeping the first beat across
        the open's cycle on every slice and lane.
-     - covered (errors); its mutant effect is not yet measured by a whole run
+     - covered (errors), which passes on the RTL and both netlists in every
+       whole sign-off run of the top

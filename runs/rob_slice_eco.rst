@@ -120,7 +120,7 @@ the ECO slice (``make scan-shift-slice`` with ``SCAN_SLICE_DEF`` set to its
 DEF), and ``make check-eco-banned`` counts no banned instance in its netlist and
 DEF.
 
-The whole run fails only on mutants and record::
+The first whole run failed only on mutants and record::
 
     FAIL  mutants      1 of 2 items passed, 1363 s
             fail all: 83.333 % (at least 85), 25 of 30 caught (3 others proved equivalent)
@@ -130,6 +130,32 @@ The whole run fails only on mutants and record::
 
 The mutants are the slice's open item, unchanged by a layout ECO. The run was
 made without ``--record``, so the record check has no row to compare with yet.
+
+Release run
+-----------
+
+The slice's figures were recorded first by a run of the figure checks alone
+(``--only bench,size,placement,routing,power,slack,constrained,exceptions
+--record``, 5 minutes), since a release run compares with the record and
+cannot write it. ``make signoff SIGNOFF_J=8 SIGNOFF_FLAGS=--release`` on a clean
+checkout of commit ``03b8733`` then ran the ECO on the slice that the same run
+had just rebuilt. The ECO's DEF is byte-identical to the one above apart from
+the five SRAMs, which now keep their FIXED status (``eco/eco_procs.tcl``
+restores every held cell's status after the ECO). Sign-off took 16 minutes::
+
+    PASS  frozen       5 of 5 items passed, 470 s
+            note: placement: frozen.except allows 3370 changes
+    PASS  drc          3 of 3 items passed, 784 s
+    PASS  lvs          11 of 11 items passed, 799 s
+    PASS  mutants      2 of 2 items passed, 939 s
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF PASS rob_slice_eco: 31 passed; not applicable: rebuilt, levels, faults
+
+Setup +0.843 ns, hold +0.103 ns, 375,296 um2 of cells, IR drop 0.047%, power
+11.88 mW, clock skew 0.139 ns and port skew 0.079 ns, all at the raised
+capacitance. Mutants caught 29 of 30 and 16 of 20 in control logic, with the
+frozen slice's survivors. The kit's extra DRC rules and metal density were not
+checked, as at the frozen slice.
 
 Not checked
 -----------

@@ -70,3 +70,65 @@ cells, 1,271,755 um of wire, IR drop 0.047%. DRC and LVS pass. Two checks do not
 Power moved although the layout did not. Its activity comes from the bench,
 which changed after the recorded run, and the cause was not examined further.
 The next whole run is made with ``--record``.
+
+A whole run with ``--record`` on commit ``b347484``, with the bench's directed
+cases, passed 29 checks, mutants among them (29 of 30, and 16 of 20 in control
+logic), and renewed the slice's row of ``runs/signoff.csv``. It failed only on
+the pending row for the record that it made stale, and that row was removed.
+
+Release run
+-----------
+
+``make signoff SIGNOFF_J=8 SIGNOFF_FLAGS=--release`` on a clean checkout of
+commit ``03b8733`` (``build/`` empty) rebuilt the slice to GDS and its views
+in about 15 minutes, and its sign-off run took 14 minutes::
+
+    PASS  drc          3 of 3 items passed, 653 s
+    PASS  lvs          11 of 11 items passed, 666 s
+    PASS  mutants      2 of 2 items passed, 835 s
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF PASS rob_slice: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+Its routed DEF is byte-identical to that of the rebuild above, and so are its
+figures: setup +0.832 ns, hold +0.0355 ns, 363,412 um2 of cells, IR drop 0.047%,
+power 11.71 mW, clock skew 0.096 ns, port skew 0.050 ns. Mutants caught 29 of
+30 (96.7%) and 16 of 20 in control logic (80%). The survivors are 29, 95, 99,
+101 and 106, listed with their reasons in the bench's record.
+
+Not checked in this run: the kit's extra DRC rules, which a release of over
+10,000 cells leaves out, metal density, and the insides of the SRAM macros,
+which DRC and LVS take as black boxes. The equivalence of the routed netlist
+with the RTL rests on random simulation for 25 of 10,485 compare points (the
+CRC register bits), as the rtl check notes.
+
+The five survivors, with what a catching case would need as we read them:
+
+.. list-table::
+   :header-rows: 1
+
+   * - mutant
+     - change
+     - reading
+   * - 29
+     - lane 1's command bit 5 held at 1 in the same-cycle open compare
+     - Only a lane 1 sector that ends in the very cycle its command is opened
+       again loses its stale mark. The bench's sweep of the open's cycle does
+       not catch it, and why is not yet known.
+   * - 95
+     - slot 15 never freed
+     - The slice then works with 15 slots. A case must fill all 16 slots after
+       slot 15 has been used once and check that the sixteenth sector is taken.
+   * - 99
+     - the output register loads only while the host is ready
+     - ``out_valid`` then waits for ``out_ready``, which the stream protocol
+       forbids. A case must hold ``out_ready`` low before the first beat and
+       check that ``out_valid`` still rises.
+   * - 101
+     - a collided scan read may still extend a run
+     - The collided read is always scanned again, so the run is extended from
+       an old word at most one scan early. Not analysed further.
+   * - 106
+     - slot 15's guard is also loaded at allocation
+     - The guard is read only after the arrival loads it again, so we take this
+       one to be equivalent in function. Sign-off's mutant check did not prove
+       it.

@@ -213,7 +213,7 @@ sign-off runs, and every one passes:
        modes); the first ECO read -0.124 ns setup here
 
 The utilization check is new (``eco/check_utilization.py``), because the
-floorplan check reads placed DEFs only. It counts the standard cells without
+floorplan check holds a placed DEF to a band meant for placement. It counts the standard cells without
 fill, decap and taps over the core less the macros, as the plan defines it, and
 ``make check-utilization-eco-fails`` shows it rejecting the ECO slice with every
 buffer turned into a delay cell (56.11%). Flat hold with the ports is -0.020 ns

@@ -98,14 +98,92 @@ take most of it::
     6.6861 -> 8.3086   _22082_/Y (sg13g2_nand4_1)
     0.0280   slack (MET)
 
-Why repair left these two gates at their smallest size in this build, where the
-first build met by 0.49 ns, is not yet known. The foot's blockage is the one
-change of the top's own layout between the two builds. Upsizing them in the
-top's ECO, or a setup margin in the top's repair, is the next step; the path is
-not yet fixed.
-The DRC run took seven times as
-long as before, with 8.6 GB against 1.5 GB for its main table, and the checked
-GDS grew from 147 to 178 MB. That is not explained yet either.
+Cause of the setup drop
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Neither gate exists in a larger size in the kit, so repair can only buffer or
+rebuild around them. ``_18074_`` stands just east of the foot and drives
+252 um of net (82.5 fF at sign-off), and ``_22082_`` drives 317 um (70.4 fF)
+with 1.65 ns of slew at its input::
+
+    2   82.5337   1.6515   1.4049   6.6861 ^ _18074_/Y (sg13g2_a221oi_1)
+    2   70.3561   1.3698   1.6226   8.3086 v _22082_/Y (sg13g2_nand4_1)
+
+The flow and sign-off extract the same capacitance (68.7 fF on ``_18074_``'s net
+in both), but sign-off's slow corner scales every capacitance by 1.12 and the
+flow's does not. With sign-off's slow SPEF set back to 1.00 times the
+capacitance, the same path reads +0.51 ns, which is the flow's own final figure
+(+0.50 ns). The scale takes 0.34 to 0.48 ns from each build's worst path, and
+the most where weak gates drive long nets. Every setup repair of the top runs
+with a margin of zero, so the repair after global routing stopped once this
+endpoint read +0.21 ns. On the way it removed the inverter that had buffered
+``_22082_``'s load, and no setup repair follows the antenna hook's final route.
+
+The flow is deterministic: a trial rebuild of the first layout gave a
+byte-identical database. Each build's worst path, timed again on its own
+databases (func, slow corner, ns):
+
+.. list-table::
+   :header-rows: 1
+
+   * - build
+     - after the tree
+     - after global route
+     - flow final
+     - sign-off at 1.00 x C
+     - sign-off
+   * - first (rows cut)
+     - 1.56
+     - 0.83
+     - 0.80
+     - 0.84
+     - 0.49
+   * - foot blockage, old slice views
+     - 1.75
+     - 1.14
+     - 0.73
+     - 0.74
+     - 0.34
+   * - rebuilt (foot blockage, new slice views)
+     - 1.57
+     - 1.08
+     - 0.50
+     - 0.51
+     - 0.028
+
+Each row is that build's own worst path, so the rows are three different paths.
+The blockage did not lengthen these nets. It changed only the last detailed
+placement step (325 um of wire in 3.7 m), and the slice's new slow and fast
+views, which now read their corner's parasitics, changed the top's repair from
+the floorplan on (1,324 failing endpoints at the tree instead of 574). Each
+reshuffled a grant cone whose paths sit 0.5 to 0.8 ns from failing at the
+flow's capacitance, and in the rebuild one path came out with two unbuffered
+weak stages in series. The split of the drop between the blockage (about
+0.15 ns) and the views (about 0.31 ns) is an estimate, since no build with cut
+rows and the new views exists.
+
+The fix would be a setup margin of about 0.5 ns in the top's repairs
+(``SETUP_SLACK_MARGIN``), which covers the scale, or timing the flow at
+sign-off's slow capacitance. We tried the margin once, in a work folder of its
+own (``make gds-top TOP_WORK=build/rob_top/margin_trial THREADS=4
+SETUP_SLACK_MARGIN=0.5``, about 3.5 minutes), and judged it with sign-off's
+slack and electrical checks. Setup rose to +0.684 ns and hold stayed at
++0.045 ns, but the electrical check failed on the ``pclk`` port, which then
+drives 9 pins against the fanout limit of 8::
+
+    FAIL  electrical   13 of 19 items passed, 194 s
+            fail fanout/func/slow_1p08V_125C: 1 pins over; worst pclk 9 (at most 8)
+    PASS  slack        45 of 45 items passed, 195 s
+    figures: period_ns=8.47 setup_slack_ns=0.68443 hold_slack_ns=0.04525
+
+The margin is therefore not in the frozen top, which meets setup as built, and
+the APB clock's fanout under it is not yet looked into. The top's kit-update ECO
+already repairs at the raised and scaled capacitance with a margin of 0.4 ns.
+
+The DRC run of that first rebuilt run took seven times as long as before, with
+8.6 GB against 1.5 GB for its main table, and the checked GDS grew from 147 to
+178 MB. The later runs on the same GDS took 25 minutes, and the cause of the
+slow one is not known.
 
 Recorded run
 ------------
@@ -122,3 +200,63 @@ the top's figures into ``runs/signoff.csv``::
 
 The level check reads the slice's last verdict, which failed only on the pending
 row that its own recorded run made stale.
+
+Release run
+-----------
+
+``make signoff SIGNOFF_J=8 SIGNOFF_FLAGS=--release`` on a clean checkout of
+commit ``03b8733`` rebuilt the top on the slice of the same run, and the top's
+sign-off run took 25 minutes, DRC being the last check to end::
+
+    PASS  lvs          10 of 10 items passed, 1321 s
+    PASS  mutants      2 of 2 items passed, 1432 s
+    PASS  drc          3 of 3 items passed, 1467 s
+    PASS  levels       1 of 1 items passed, 0 s
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF PASS rob_top: 31 passed; not applicable: frozen, rebuilt, faults
+
+The routed DEF is byte-identical to the rebuilt one, and the figures are the
+same: setup +0.028 ns, hold +0.030 ns, 476,478 um2 of cells, IR drop 0.94%,
+power 81.56 mW (each slice counted with its own 11.71 mW), clock skew 0.278 ns,
+port skew 0.114 ns. Mutants caught 26 of 30 (86.7%) and 18 of 20 in control
+logic (90%).
+
+.. list-table::
+   :header-rows: 1
+
+   * - mutant
+     - change
+     - reading
+   * - 0
+     - one bit of a written row's compare held at 0 in the command table
+     - The row's write is seen one scan late, so the command is scanned again
+       and completes the same. Only extra scans result.
+   * - 4
+     - slot 11's offset loaded at allocation instead of at arrival
+     - Every beat of a sector carries the same offset, so the slot keeps the
+       right one.
+   * - 10
+     - a slice's ``stat_ready`` not reset
+     - Only the first cycles after reset differ, inside the bounds that the
+       specification gives for ``READY``.
+   * - 21
+     - the APB reset synchronizer's first stage not reset
+     - Only the first cycles after reset differ, inside the specified bounds
+       for the reset's release.
+   * - 91
+     - a written row's compare held at 1
+     - Like mutant 0, it only sends commands back to the scanner.
+   * - 108
+     - the scoreboard's drain treated as always writing a set bit
+     - It sends commands back to the scanner more often, which costs only
+       scans.
+
+These readings are ours and the mutant check did not prove any of them
+equivalent. A case that counted rescans or the cycle of ``READY`` exactly would
+catch 0, 10, 21, 91 and 108.
+
+Not checked in this run: the kit's extra DRC rules, which a release of over
+10,000 cells leaves out, metal density, and the slices' insides, which DRC and
+LVS take as black boxes that passed in the slice's run of the same release.
+The top is timed on the slices' Liberty views, not flat; flat timing is the
+project's own check.

@@ -206,6 +206,16 @@ and about 1,928,000 um2.
      - 375,296
      - 54.0
      - 57.6
+   * - eco_top
+     - ECO, GDS, whole sign-off (top)
+     - +0.27
+     - 0
+     - +0.079
+     - 0
+     - 0
+     - 501,832
+     - 23.3
+     - 26.0
 
 From ``slice_route_64_first`` on, runs go through ``make views-slice`` or as far
 as the stage given. Their setup and hold are at global route after repair
@@ -219,7 +229,15 @@ the keep-outs of the placement record, since that run reported only the plan's
 figure.
 
 Records: ``rob_slice_place_plan.rst`` (the first and last rows of placement),
-``rob_slice_place_tall.rst``, ``rob_slice_density.rst`` (the two density rows, placed at 4 threads) and ``rob_slice_route.rst`` (the routed rows). The rows slice_rebuild and top_foot_blockage are whole sign-off runs of both levels built from a clean checkout of commit ``d4d6793``, recorded in ``rob_slice_signoff.rst`` and ``rob_top_signoff.rst``. The row eco_slice is the kit-update ECO of the slice, judged at the raised capacitance and recorded in ``rob_slice_eco.rst``. The
+``rob_slice_place_tall.rst``, ``rob_slice_density.rst`` (the two density rows, placed at 4 threads) and ``rob_slice_route.rst`` (the routed rows). The rows slice_rebuild and top_foot_blockage are whole sign-off runs of both levels built from a clean checkout of commit ``d4d6793``, recorded in ``rob_slice_signoff.rst`` and ``rob_top_signoff.rst``. The rows eco_slice and eco_top are the kit-update ECOs of the slice and of the top on the ECO slices, judged at the raised capacitance and recorded in ``rob_slice_eco.rst`` and ``rob_top_eco.rst``. The
 row top_groute, the top through global routing on a slice abstract from the
 slice's placed database, is recorded in ``top_floorplan.rst``; its WNS and TNS
 are those of ``clk`` at placement.
+
+The release run, ``make signoff SIGNOFF_FLAGS=--release`` on a clean checkout
+of commit ``03b8733``, rebuilt both levels and both ECOs with DEFs
+byte-identical to those that the rows eco_slice and eco_top and the pictures
+were made from, and its figures equal those of the rows slice_rebuild,
+top_foot_blockage, eco_slice and eco_top, so it adds no row of its own. Its four sign-off runs are recorded
+at the end of ``rob_slice_signoff.rst``, ``rob_top_signoff.rst``,
+``rob_slice_eco.rst`` and ``rob_top_eco.rst``.
