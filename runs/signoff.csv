@@ -56,7 +56,7 @@ rob_top_eco,exceptions,14
 rob_top_eco,hold_slack_ns,0.078516
 rob_top_eco,max_delays_ns,8.47
 rob_top_eco,period_ns,8.47
-rob_top_eco,power_mw,36.2347
+rob_top_eco,power_mw,83.7434
 rob_top_eco,setup_slack_ns,0.270391
 rob_top_eco,synth_cells,18213
 rob_top_eco,timed_endpoints,24986
