@@ -78,6 +78,11 @@ export POST_CTS_TCL = $(TOP_SCRIPTS)/tree_repair.tcl
 export LAYOUT_CONSTRAINTS = $(SDC_FILE)
 export HOLD_SLACK_MARGIN = 0.05
 
+# Setup is repaired to 0.3 ns. Sign-off's slow corner scales every capacitance by
+# 1.12, and flat with the slices the top's paths read up to 0.17 ns worse, so with
+# no margin the crossbar's grant path kept 28 ps at sign-off and missed flat.
+export SETUP_SLACK_MARGIN = 0.3
+
 # Routing
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
