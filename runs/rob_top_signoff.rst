@@ -176,9 +176,51 @@ drives 9 pins against the fanout limit of 8::
     PASS  slack        45 of 45 items passed, 195 s
     figures: period_ns=8.47 setup_slack_ns=0.68443 hold_slack_ns=0.04525
 
-The margin is therefore not in the frozen top, which meets setup as built, and
-the APB clock's fanout under it is not yet looked into. The top's kit-update ECO
-already repairs at the raised and scaled capacitance with a margin of 0.4 ns.
+The tree builder had hung the command FIFO's eight clock gates on the port
+itself, beside the root buffer.
+
+The release run below then showed what the 28 ps meant: the project's flat
+timing of the top with its slices missed by 0.144 ns on the same path, while
+sign-off passed on the slices' views::
+
+    flat timing func slow: registers setup -0.144 ns, hold 0.159 ns; with ports setup -0.144 ns, hold -0.027 ns FAIL
+
+We built the top twice more with smaller margins, each in its own work folder
+at 4 threads, and judged each by the same two sign-off checks and by flat
+timing:
+
+.. list-table::
+   :header-rows: 1
+
+   * - setup margin (ns)
+     - sign-off setup (ns)
+     - sign-off hold (ns)
+     - electrical
+     - flat setup, func slow (ns)
+   * - 0 (as built)
+     - +0.028
+     - +0.030
+     - pass
+     - -0.144
+   * - 0.2
+     - +0.732
+     - +0.063
+     - pass
+     - not run
+   * - 0.3
+     - +0.774
+     - +0.073
+     - pass
+     - +0.525
+   * - 0.5
+     - +0.684
+     - +0.045
+     - fail (pclk drives 9 pins)
+     - +0.500
+
+The top now repairs setup to 0.3 ns (``SETUP_SLACK_MARGIN`` in its settings).
+The top's kit-update ECO already repaired at the raised and scaled capacitance
+with a margin of 0.4 ns.
 
 The DRC run of that first rebuilt run took seven times as long as before, with
 8.6 GB against 1.5 GB for its main table, and the checked GDS grew from 147 to
