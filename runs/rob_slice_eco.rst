@@ -157,6 +157,11 @@ capacitance. Mutants caught 29 of 30 and 16 of 20 in control logic, with the
 frozen slice's survivors. The kit's extra DRC rules and metal density were not
 checked, as at the frozen slice.
 
+The signed-off run, ``make signoff SIGNOFF_J=8 SIGNOFF_FLAGS=--record`` on a
+clean checkout of commit ``c668c39``, judged the same ECO slice again and gave
+SIGNOFF PASS with 30 checks, the record check being not applicable while it is
+written. Its figures are those above.
+
 Not checked
 -----------
 

@@ -132,3 +132,18 @@ The five survivors, with what a catching case would need as we read them:
      - The guard is read only after the arrival loads it again, so we take this
        one to be equivalent in function. Sign-off's mutant check did not prove
        it.
+
+Signed-off run
+--------------
+
+``make signoff SIGNOFF_J=8 SIGNOFF_FLAGS=--record`` on a clean checkout of
+commit ``c668c39`` rebuilt and judged the slice again, with the same layout and
+figures::
+
+    PASS  lvs          11 of 11 items passed, 738 s
+    PASS  drc          3 of 3 items passed, 764 s
+    PASS  mutants      2 of 2 items passed, 975 s
+    SIGNOFF PASS rob_slice: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+The record check is not applicable in a run that writes the record, which is
+why 29 checks pass here against 30 in the release run.

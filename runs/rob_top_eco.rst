@@ -221,6 +221,31 @@ at the fast corner, where the flat mean clock arrival takes in the slices'
 registers, as the record "Flat timing across the hierarchy" explains. The check
 judges register paths and leaves the port budgets to sign-off.
 
+Release run of the first ECO
+----------------------------
+
+The figures of the ECO top were recorded first by a run of the figure checks
+alone (``--only bench,size,placement,routing,power,slack,constrained,exceptions
+--record``). The release run of commit ``03b8733`` then passed every check of
+the ECO top but the record::
+
+    PASS  frozen       5 of 5 items passed, 866 s
+            note: placement: frozen.except allows 5858 changes
+    PASS  drc          3 of 3 items passed, 1365 s
+    PASS  levels       1 of 1 items passed, 0 s
+    FAIL  record       17 of 18 items passed, 0 s
+            fail power_mw: 83.743, recorded as 36.235 (within 0.725)
+    SIGNOFF FAIL rob_top_eco (not signed off): 31 passed; failed: record; not applicable: rebuilt, faults
+
+The recorded power left the slices out. Sign-off counts each hardened slice
+with the power of the slice's own whole run, and a run of the figure checks
+alone finds no such run, so it records the top's own 36.2 mW. Counted with the
+slices, as in a whole run, the ECO top takes 83.7 mW. A record for a top
+therefore has to come from a whole run made after its slice's. In the same
+release run the project's flat timing of the frozen top failed (-0.144 ns),
+which led to the top's setup margin and a new frozen top, so this ECO top is
+superseded.
+
 Not checked
 -----------
 

@@ -243,8 +243,8 @@ the top's figures into ``runs/signoff.csv``::
 The level check reads the slice's last verdict, which failed only on the pending
 row that its own recorded run made stale.
 
-Release run
------------
+First release run
+-----------------
 
 ``make signoff SIGNOFF_J=8 SIGNOFF_FLAGS=--release`` on a clean checkout of
 commit ``03b8733`` rebuilt the top on the slice of the same run, and the top's
@@ -302,3 +302,56 @@ Not checked in this run: the kit's extra DRC rules, which a release of over
 LVS take as black boxes that passed in the slice's run of the same release.
 The top is timed on the slices' Liberty views, not flat; flat timing is the
 project's own check.
+
+In the same run the project's flat timing of this top failed by 0.144 ns (see
+above), so this top was replaced by one that repairs setup to 0.3 ns.
+
+Signed-off run
+--------------
+
+``make signoff SIGNOFF_J=8 SIGNOFF_FLAGS=--record`` on a clean checkout of
+commit ``c668c39`` rebuilt the top with the 0.3 ns margin and judged it after
+the slice of the same run::
+
+    PASS  lvs          10 of 10 items passed, 1434 s
+    PASS  drc          3 of 3 items passed, 1519 s
+    PASS  mutants      2 of 2 items passed, 1530 s
+    PASS  levels       1 of 1 items passed, 0 s
+    SIGNOFF PASS rob_top: 30 passed; not applicable: frozen, rebuilt, faults, record
+
+The record check is not applicable in a run that writes the record.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - no margin
+     - 0.3 ns margin
+   * - setup, func slow (ns)
+     - +0.028
+     - +0.774
+   * - hold, func fast (ns)
+     - +0.030
+     - +0.073
+   * - placed cells
+     - 27,340
+     - 28,266
+   * - cell area (um2)
+     - 476,478
+     - 488,932
+   * - wire length (m)
+     - 4.03
+     - 4.13
+   * - clock skew, port skew (ns)
+     - 0.278, 0.114
+     - 0.225, 0.099
+   * - IR drop
+     - 0.94%
+     - 0.92%
+   * - power (mW, slices counted)
+     - 81.56
+     - 82.31
+
+Mutants caught 26 of 30 and 18 of 20 in control logic, with the same survivors
+as above.
+

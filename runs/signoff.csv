@@ -32,32 +32,32 @@ rob_slice_eco,wire_length_um,1.289e+06
 rob_top,bench_merge_wait_grants,3
 rob_top,bench_release_latency_cycles,10
 rob_top,bench_sector_cycles,64
-rob_top,cell_area_um2,476478
+rob_top,cell_area_um2,488932
 rob_top,core_area_um2,8.00848e+06
 rob_top,die_area_um2,8.1174e+06
 rob_top,excepted_endpoints,5416
 rob_top,exceptions,14
-rob_top,hold_slack_ns,0.030053
+rob_top,hold_slack_ns,0.073288
 rob_top,max_delays_ns,8.47
 rob_top,period_ns,8.47
-rob_top,power_mw,81.5601
-rob_top,setup_slack_ns,0.027993
+rob_top,power_mw,82.3089
+rob_top,setup_slack_ns,0.773929
 rob_top,synth_cells,18213
 rob_top,timed_endpoints,24986
-rob_top,wire_length_um,4.02668e+06
+rob_top,wire_length_um,4.13419e+06
 rob_top_eco,bench_merge_wait_grants,3
 rob_top_eco,bench_release_latency_cycles,10
 rob_top_eco,bench_sector_cycles,64
-rob_top_eco,cell_area_um2,501832
+rob_top_eco,cell_area_um2,506766
 rob_top_eco,core_area_um2,8.00848e+06
 rob_top_eco,die_area_um2,8.1174e+06
 rob_top_eco,excepted_endpoints,5416
 rob_top_eco,exceptions,14
-rob_top_eco,hold_slack_ns,0.078516
+rob_top_eco,hold_slack_ns,0.077725
 rob_top_eco,max_delays_ns,8.47
 rob_top_eco,period_ns,8.47
-rob_top_eco,power_mw,83.7434
-rob_top_eco,setup_slack_ns,0.270391
+rob_top_eco,power_mw,84.4729
+rob_top_eco,setup_slack_ns,0.50103
 rob_top_eco,synth_cells,18213
 rob_top_eco,timed_endpoints,24986
-rob_top_eco,wire_length_um,4.07513e+06
+rob_top_eco,wire_length_um,4.17689e+06
