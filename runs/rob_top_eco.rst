@@ -246,6 +246,17 @@ release run the project's flat timing of the frozen top failed (-0.144 ns),
 which led to the top's setup margin and a new frozen top, so this ECO top is
 superseded.
 
+Signed-off run
+--------------
+
+The ECO on the top with the 0.3 ns setup margin replaced 8,918 banned cells,
+added 165 and moved 5,924. ``make signoff SIGNOFF_FLAGS=--record`` on a clean
+checkout of commit ``c668c39`` gave SIGNOFF PASS with 31 checks: setup
++0.501 ns, hold +0.078 ns, 506,766 um2 of cells (+3.6%), IR drop 0.82%, power
+84.47 mW with the ECO slices counted. ``make owncheck-eco`` passed, with flat
+timing at +0.270 ns setup and +0.035 ns hold on register paths and hold buffers
+at 3.99%.
+
 Not checked
 -----------
 
