@@ -216,6 +216,26 @@ and about 1,928,000 um2.
      - 501,832
      - 23.3
      - 26.0
+   * - top_setup_margin
+     - GDS, whole sign-off (top)
+     - +0.77
+     - 0
+     - +0.073
+     - 0
+     - 0
+     - 488,932
+     - 22.7
+     - 25.4
+   * - eco_top_margin
+     - ECO, GDS, whole sign-off (top)
+     - +0.50
+     - 0
+     - +0.078
+     - 0
+     - 0
+     - 506,766
+     - 23.5
+     - 26.3
 
 From ``slice_route_64_first`` on, runs go through ``make views-slice`` or as far
 as the stage given. Their setup and hold are at global route after repair
@@ -238,6 +258,10 @@ The release run, ``make signoff SIGNOFF_FLAGS=--release`` on a clean checkout
 of commit ``03b8733``, rebuilt both levels and both ECOs with DEFs
 byte-identical to those that the rows eco_slice and eco_top and the pictures
 were made from, and its figures equal those of the rows slice_rebuild,
-top_foot_blockage, eco_slice and eco_top, so it adds no row of its own. Its four sign-off runs are recorded
+top_foot_blockage, eco_slice and eco_top, so it adds no row of its own. That run also showed the top missing flat timing by
+0.144 ns. The rows top_setup_margin and eco_top_margin are the top with a 0.3 ns
+setup margin and its ECO, from the signed-off run, ``make signoff
+SIGNOFF_FLAGS=--record`` on a clean checkout of commit ``c668c39``, recorded at
+the end of ``rob_top_signoff.rst`` and ``rob_top_eco.rst``. Its four sign-off runs are recorded
 at the end of ``rob_slice_signoff.rst``, ``rob_top_signoff.rst``,
 ``rob_slice_eco.rst`` and ``rob_top_eco.rst``.
