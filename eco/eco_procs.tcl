@@ -1,6 +1,6 @@
 # Procedures shared by the kit-update ECO of the slice and of the top. Each ECO
-# script reads its database and sets block, db, report, rc_spread, antenna_diode
-# and antenna_margin before it sources this file.
+# script reads its database and sets block, db, report, rc_spread, setup_margin,
+# hold_margin, antenna_diode and antenna_margin before it sources this file.
 
 # Banned cells
 # The kit update's list; every banned cell but the mux4 has a drop-in replacement
@@ -180,6 +180,31 @@ proc route_touched {} {
     detailed_placement
     detailed_route -output_drc $::env(REPORTS_DIR)/6_eco_drc.rpt -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1
     incr pass
+  }
+}
+
+# Rounds of repair and routing
+# The first round repairs on the old wires with new estimates for the nets it
+# changes, and a later one starts from an extraction of the routed round. The
+# caller's test on setup and hold ends them early.
+proc repair_rounds {rounds done_test {after_repair {}}} {
+  hold_start 1
+  for {set round 1} {$round <= $rounds} {incr round} {
+    detailed_placement
+    check_placement -verbose
+    repair_design -slew_margin 10 -cap_margin 10
+    repair_timing -setup -hold -setup_margin $::setup_margin -hold_margin $::hold_margin -repair_tns 100 \
+      -skip_pin_swap -skip_gate_cloning -verbose
+    if {$after_repair ne ""} { $after_repair }
+    detailed_placement
+    check_placement -verbose
+    route_touched
+    extract_corners 6_eco_round$round
+    set setup [worst_slack -max -corner slow]
+    set hold [worst_slack -min -corner fast]
+    puts $::report [format "round %d: setup %.3f ns, hold %.3f ns" $round $setup $hold]
+    if $done_test break
+    if {$round < $rounds} { global_route -start_incremental }
   }
 }
 

@@ -40,25 +40,7 @@ global_route -start_incremental
 
 replace_banned
 
-# Rounds of repair and routing
-# The first round repairs on the old wires with new estimates for the nets it
-# changes; a later one starts from an extraction of the routed round.
-hold_start 1
-for {set round 1} {$round <= $rounds} {incr round} {
-  detailed_placement
-  check_placement -verbose
-  repair_design -slew_margin 10 -cap_margin 10
-  repair_timing -setup -hold -setup_margin $setup_margin -hold_margin $hold_margin -repair_tns 100 \
-    -skip_pin_swap -skip_gate_cloning -verbose
-  detailed_placement
-  check_placement -verbose
-  route_touched
-  extract_corners 6_eco_round$round
-  set setup [worst_slack -max -corner slow]
-  set hold [worst_slack -min -corner fast]
-  puts $report [format "round %d: setup %.3f ns, hold %.3f ns" $round $setup $hold]
-  if {min([worst_slack -max], [worst_slack -min]) >= 0} break
-  if {$round < $rounds} { global_route -start_incremental }
-}
+# Repair and routing, ended early once setup and hold are met
+repair_rounds $rounds {min([worst_slack -max], [worst_slack -min]) >= 0}
 
 finish_eco

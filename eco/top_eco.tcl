@@ -107,27 +107,10 @@ proc add_slice_diodes {} {
   global_connect
 }
 
-# Rounds of repair and routing
-# The first round repairs on the old wires with new estimates for the nets it
-# changes, which gains little setup. The second starts from an extraction of the
-# routed first round.
-hold_start 1
-for {set round 1} {$round <= $rounds} {incr round} {
-  detailed_placement
-  check_placement -verbose
-  repair_design -slew_margin 10 -cap_margin 10
-  repair_timing -setup -hold -setup_margin $setup_margin -hold_margin $hold_margin -repair_tns 100 \
-    -skip_pin_swap -skip_gate_cloning -verbose
-  add_slice_diodes
-  detailed_placement
-  check_placement -verbose
-  route_touched
-  extract_corners 6_eco_round$round
-  set setup [worst_slack -max -corner slow]
-  set hold [worst_slack -min -corner fast]
-  puts $report [format "round %d: setup %.3f ns, hold %.3f ns" $round $setup $hold]
-  if {$setup >= $setup_margin && $hold >= 0} break
-  if {$round < $rounds} { global_route -start_incremental }
-}
+# Repair and routing
+# The first round gains little setup, since it repairs on the old wires. New
+# buffers may need slice diodes, and the rounds end early once setup keeps its
+# margin and hold is met.
+repair_rounds $rounds {$setup >= $::setup_margin && $hold >= 0} add_slice_diodes
 
 finish_eco
