@@ -107,3 +107,8 @@ eco-top-views: eco-top-spef ## LEF and Liberty views of the ECO top at the slow,
 	$(ECO_TOP_VIEW) CORNERS=fast RUN_LOG_NAME_STEM=7_views_fast > /dev/null
 	ls -l $(ECO_TOP_RESULTS)/rob_top.lef $(ECO_TOP_RESULTS)/rob_top_slow.lib \
 	  $(ECO_TOP_RESULTS)/rob_top_typ.lib $(ECO_TOP_RESULTS)/rob_top_fast.lib
+
+# Split of the mux4 by the ECO's procedure on a small netlist, run by laypnr,
+# and both netlists simulated by poppy on the kit's cell models
+MUX4_SPLIT_ROUTER = $(ROUTER) -exit -no_init -threads 2
+MUX4_SPLIT_SIM = poppy sim --timescale 1ns/1ps -nospecify --top mux4_split_tb --seed 1 --threads 1 --build-threads 2
