@@ -41,3 +41,45 @@ check-eco-lef-fails: ## the LEF comparison must reject the ECO slice's LEF with 
 	python3 tests/cases/moved_pin_lef.py $(ECO_SLICE_RESULTS)/rob_slice.lef $(ECO_TOP_WORK)/bad/rob_slice.lef "cmd_index[0]" 0.42
 	! $(ECO_LEF_CHECK) $(ECO_TOP_WORK)/bad/rob_slice.lef > $(ECO_TOP_WORK)/bad/compare.log
 	grep "pin cmd_index\[0\] shapes" $(ECO_TOP_WORK)/bad/compare.log
+
+# Mux4 split
+# Neither netlist of the design holds a mux4, so split_mux4 runs here on three
+# mux4 of a small netlist, and the netlists before and after the split are
+# simulated side by side over every input combination.
+MUX4_SPLIT_DIR := $(BUILD)/eco_test/mux4_split
+MUX4_SPLIT_PLATFORM = $(FLOW_HOME)/platforms/ihp-sg13g2
+MUX4_SPLIT_MODELS := $${PDK_ROOT:-/opt/pdk}/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
+
+.PHONY: check-mux4-split check-mux4-split-fails
+
+# mux4_split FOLDER FAULT: the split, then the simulation, whose exit status is
+# kept in FOLDER/sim.status
+define mux4_split
+	@mkdir -p $(MUX4_SPLIT_DIR)/$(1)
+	@SPLIT_TECH_LEF=$(MUX4_SPLIT_PLATFORM)/lef/sg13g2_tech.lef SPLIT_CELL_LEF=$(MUX4_SPLIT_PLATFORM)/lef/sg13g2_stdcell.lef \
+	  SPLIT_LIBERTY=$(MUX4_SPLIT_PLATFORM)/lib/sg13g2_stdcell_typ_1p20V_25C.lib SPLIT_NETLIST=tests/cases/mux4_split.v \
+	  SPLIT_OUT=$(MUX4_SPLIT_DIR)/$(1) SPLIT_FAULT=$(2) \
+	  $(MUX4_SPLIT_ROUTER) tests/cases/mux4_split.tcl > $(MUX4_SPLIT_DIR)/$(1)/split.log 2>&1; status=$$?; \
+	grep '^mux4 split' $(MUX4_SPLIT_DIR)/$(1)/split.log; \
+	if [ $$status -ne 0 ]; then tail -n 5 $(MUX4_SPLIT_DIR)/$(1)/split.log; \
+	  echo "mux4 split: FAIL, the split did not run (exit $$status), log in $(MUX4_SPLIT_DIR)/$(1)/split.log"; exit 1; fi
+	@$(MUX4_SPLIT_SIM) $(MUX4_SPLIT_MODELS)/sg13g2_udp.v $(MUX4_SPLIT_MODELS)/sg13g2_stdcell.v \
+	  $(MUX4_SPLIT_DIR)/$(1)/before.v $(MUX4_SPLIT_DIR)/$(1)/after.v tests/cases/mux4_split_tb.sv \
+	  > $(MUX4_SPLIT_DIR)/$(1)/sim.log 2>&1; echo $$? > $(MUX4_SPLIT_DIR)/$(1)/sim.status; \
+	grep -E '^(u_|mismatch|MUX4)' $(MUX4_SPLIT_DIR)/$(1)/sim.log; true
+endef
+
+check-mux4-split: ## split_mux4 of the ECO on three mux4 keeps their places and their function over every input combination
+	$(call mux4_split,good,)
+	@if [ "$$(cat $(MUX4_SPLIT_DIR)/good/sim.status)" = 0 ] && grep -q '^MUX4 SPLIT PASS' $(MUX4_SPLIT_DIR)/good/sim.log; then \
+	  echo "check-mux4-split: PASS"; \
+	else tail -n 5 $(MUX4_SPLIT_DIR)/good/sim.log; echo "check-mux4-split: FAIL, logs in $(MUX4_SPLIT_DIR)/good"; exit 1; fi
+
+# The copy of split_mux4 with S0 and S1 traded is made in the split script, which
+# stops if the procedure's text no longer matches.
+check-mux4-split-fails: ## the mux4 split check rejects a split with S0 and S1 traded
+	$(call mux4_split,swapped_selects,swap_selects)
+	@if [ "$$(cat $(MUX4_SPLIT_DIR)/swapped_selects/sim.status)" = 0 ]; then \
+	  echo "check-mux4-split: passed a split with S0 and S1 traded"; exit 1; fi
+	@grep -q '^mismatch' $(MUX4_SPLIT_DIR)/swapped_selects/sim.log && grep -q 'MUX4 SPLIT FAIL' $(MUX4_SPLIT_DIR)/swapped_selects/sim.log \
+	  && echo "check-mux4-split-fails: rejected as it should be"

@@ -29,6 +29,8 @@ step() {
   step early-top make --no-print-directory early-top
   step check-passthrough make --no-print-directory check-passthrough
   step xcheck-top make --no-print-directory xcheck-top
+  step check-mux4-split make --no-print-directory check-mux4-split
+  step check-mux4-split-fails make --no-print-directory check-mux4-split-fails
 ) &
 function_group=$!
 
