@@ -53,7 +53,7 @@ check-ir-sum: ## static IR drop of slice and top added within 3% on each rail
 expect_fail = if $(1) > $(OWNCHECK_DIR)/$(2).log 2>&1; then echo "$(2): passed a bad input"; cat $(OWNCHECK_DIR)/$(2).log; exit 1; \
   else echo "$(2): rejected as it should be"; tail -n 1 $(OWNCHECK_DIR)/$(2).log; fi
 
-owncheck-fails: xcheck-top-fails scan-shift-slice-fails ## every own check rejects a generated bad input
+owncheck-fails: xcheck-top-fails scan-shift-slice-fails check-antenna-strict-fails ## every own check rejects a generated bad input
 	@mkdir -p $(OWNCHECK_DIR)
 	@python3 tests/cases/hold_heavy_def.py $(SLICE_LAYOUT_DEF) $(OWNCHECK_DIR)/hold_heavy.def
 	@$(call expect_fail,$(HOLD_CHECK) --def $(OWNCHECK_DIR)/hold_heavy.def,hold_heavy)
@@ -172,10 +172,47 @@ flat-timing: ## setup and hold of the top and its slices timed flat, both modes,
 	done; done; \
 	if [ $$failed -eq 0 ]; then echo "flat timing: PASS"; else echo "flat timing: FAIL, logs in $(FLAT_DIR)"; exit 1; fi
 
+# Antennas across the slices' edge
+# The router sees a slice only through its abstract, so the merged GDS is checked
+# by a stricter copy of the kit's deck, which counts a diode only from the layer
+# where it is joined. A routed top takes 15 to 50 minutes on one core.
+ANTENNA_DECK := $${PDK_ROOT:-/opt/pdk}/ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks/antenna.drc
+ANTENNA_THREADS ?= 1
+ANTENNA_DIR = $(OWNCHECK_DIR)/antenna
+ANTENNA_TOP_GDS ?= $(OWN_TOP_BASE)/6_final.gds
+ANTENNA_WORK ?= $(ANTENNA_DIR)/rob_top
+ANTENNA_SCRIPT = python3 scripts/check_antenna_strict.py --threads $(ANTENNA_THREADS)
+ANTENNA_CHECK = $(ANTENNA_SCRIPT) $(ANTENNA_DECK)
+
+.PHONY: check-antenna-strict check-antenna-strict-fails
+
+check-antenna-strict: ## no antenna marker in the routed top's merged GDS by the strict copy of the kit's deck
+	@echo "rob_top: $(ANTENNA_TOP_GDS)"
+	@$(ANTENNA_CHECK) $(ANTENNA_TOP_GDS) rob_top $(ANTENNA_WORK)
+
+# The kit's deck passes the inverter whose diode only Metal3 joins, which is shown
+# but not judged.
+ANTENNA_CASES = $(ANTENNA_DIR)/cases
+
+check-antenna-strict-fails: ## the strict antenna check rejects a long gate wire without a diode or with one joined above it
+	@mkdir -p $(ANTENNA_CASES)
+	@$${PYTHON_EXE:-python3} tests/cases/antenna_gate_wire.py $(ANTENNA_CASES)
+	@$(call expect_fail,$(ANTENNA_CHECK) --plain $(ANTENNA_CASES)/bare.gds antenna_case $(ANTENNA_CASES)/bare_plain,antenna_bare_plain)
+	@$(call expect_fail,$(ANTENNA_CHECK) $(ANTENNA_CASES)/bare.gds antenna_case $(ANTENNA_CASES)/bare,antenna_bare)
+	@printf 'antenna_high_diode by the kit deck, not judged: '; \
+	  $(ANTENNA_CHECK) --plain $(ANTENNA_CASES)/high_diode.gds antenna_case $(ANTENNA_CASES)/high_diode_plain | tail -n 1
+	@$(call expect_fail,$(ANTENNA_CHECK) $(ANTENNA_CASES)/high_diode.gds antenna_case $(ANTENNA_CASES)/high_diode,antenna_high_diode)
+	@$(ANTENNA_CHECK) $(ANTENNA_CASES)/low_diode.gds antenna_case $(ANTENNA_CASES)/low_diode > $(OWNCHECK_DIR)/antenna_low_diode.log 2>&1 \
+	  || { cat $(OWNCHECK_DIR)/antenna_low_diode.log; echo "antenna_low_diode: rejected a good input"; exit 1; }
+	@echo "antenna_low_diode: passed as it should be"; tail -n 1 $(OWNCHECK_DIR)/antenna_low_diode.log
+	@sed 's/area(d) > 0.16 ? 1 : 0/area(d) > 0.2 ? 1 : 0/' $(ANTENNA_DECK) > $(ANTENNA_CASES)/changed.drc
+	@$(call expect_fail,$(ANTENNA_SCRIPT) $(ANTENNA_CASES)/changed.drc $(ANTENNA_CASES)/bare.gds antenna_case $(ANTENNA_CASES)/changed,antenna_changed_deck)
+	@grep -q 'no strict deck was made' $(OWNCHECK_DIR)/antenna_changed_deck.log
+
 # All own checks
 # Each runs even when an earlier one fails, and the summary lists every verdict.
 OWNCHECK_TARGETS := xcheck-top scan-shift-slice scan-shift-top check-passthrough check-hold-buffers \
-  check-channels check-ir-sum flat-timing
+  check-channels check-ir-sum flat-timing check-antenna-strict
 
 owncheck: ## every own check in order, with a summary
 	@mkdir -p $(OWNCHECK_DIR); rm -f $(OWNCHECK_DIR)/summary.txt; \
@@ -206,7 +243,8 @@ ECO_OWN = $(MAKE) --no-print-directory OWNCHECK_DIR=$(ECO_OWNCHECK_DIR) \
   FLAT_SLICE_RUN=$(ECO_SLICE_RUN) FLAT_TOP_RUN=$(ECO_TOP_RUN)
 
 .PHONY: check-hold-buffers-eco check-channels-eco check-passthrough-eco check-ir-sum-eco flat-timing-eco \
-  scan-shift-slice-eco scan-shift-top-eco check-utilization-eco check-utilization-eco-fails owncheck-eco
+  scan-shift-slice-eco scan-shift-top-eco check-antenna-strict-eco check-utilization-eco check-utilization-eco-fails \
+  owncheck-eco
 
 check-hold-buffers-eco: ## hold buffers under 10% of the standard-cell area of the ECO slice and top
 	@$(ECO_OWN) check-hold-buffers
@@ -229,6 +267,9 @@ scan-shift-slice-eco: ## shift through each chain of the ECO slice's netlist
 scan-shift-top-eco: ## shift through the 21 chains of the ECO top and its ECO slices
 	@$(ECO_OWN) scan-shift-top
 
+check-antenna-strict-eco: ## no antenna marker in the ECO top's merged GDS by the strict copy of the kit's deck
+	@$(ECO_OWN) check-antenna-strict ANTENNA_TOP_GDS=$(ECO_TOP_RESULTS)/6_final.gds
+
 # Utilization
 # The slice is sized for 53% at RTL freeze, and the plan lets the ECO add 2% of
 # cell area to it, which makes 54.1%.
@@ -245,7 +286,8 @@ check-utilization-eco-fails: ## the utilization check rejects the ECO slice with
 
 # Every ECO check, in the summary loop of the frozen checks
 ECO_OWNCHECK_TARGETS := check-eco-lef check-eco-banned check-utilization-eco check-hold-buffers-eco check-channels-eco \
-  check-passthrough-eco check-ir-sum-eco scan-shift-slice-eco scan-shift-top-eco flat-timing-eco
+  check-passthrough-eco check-ir-sum-eco scan-shift-slice-eco scan-shift-top-eco flat-timing-eco \
+  check-antenna-strict-eco
 
 owncheck-eco: ## every own check on the ECO's layouts and sign-off runs, with a summary
 	@$(MAKE) --no-print-directory owncheck OWNCHECK_DIR=$(ECO_OWNCHECK_DIR) OWNCHECK_TARGETS="$(ECO_OWNCHECK_TARGETS)"

@@ -31,6 +31,7 @@ step() {
   step xcheck-top make --no-print-directory xcheck-top
   step check-mux4-split make --no-print-directory check-mux4-split
   step check-mux4-split-fails make --no-print-directory check-mux4-split-fails
+  step check-antenna-strict-fails make --no-print-directory check-antenna-strict-fails
 ) &
 function_group=$!
 
