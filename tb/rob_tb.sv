@@ -248,8 +248,30 @@ module rob_tb;
     endcase
   endfunction
 
+  // Directed stall: host_tready falls for stall_length cycles from the cycle in which beat
+  // stall_beat of a sector of stall_tag is offered
+  int stall_tag = -1;
+  int stall_beat = 0;
+  int stall_length = 0;
+  int stall_left = 0;
+  int host_position = 0;
+
   always @(posedge clk) begin : ready_drivers
-    host_tready <= draw_ready(host_ready_mode, host_ready_hold);
+    bit taken;
+    taken = host_tvalid === 1'b1 && host_tready === 1'b1;
+    if (!rst_n) host_position = 0;
+    else if (taken) host_position = host_tlast === 1'b1 ? 0 : host_position + 1;
+    if (stall_tag >= 0 && taken && host_tid === 8'(stall_tag) && host_position == stall_beat) begin
+      stall_left = stall_length;
+      stall_tag = -1;
+    end
+
+    if (stall_left > 0) begin
+      stall_left--;
+      host_tready <= 1'b0;
+    end else begin
+      host_tready <= draw_ready(host_ready_mode, host_ready_hold);
+    end
     cpl_ready <= draw_ready(cpl_ready_mode, cpl_ready_hold);
   end
 
@@ -339,11 +361,18 @@ module rob_tb;
   logic cpl_stalled = 1'b0;
   logic [15:0] cpl_held = '0;
 
+  // A ready sector must reach the host register whatever host_tready does, so the port may idle
+  // this long only while the completion FIFO could be full
+  localparam int HOST_IDLE_LIMIT = 2 * BEATS;
+  int host_idle = 0;
+  bit host_idle_reported = 1'b0;
+
   always @(posedge clk) begin : host_side
     if (!rst_n) begin
       model.host_reset();
       host_stalled = 1'b0;
       cpl_stalled = 1'b0;
+      host_idle = 0;
     end else begin
       if (host_stalled) begin
         if (host_tvalid !== 1'b1) fail("host_tvalid fell before host_tready");
@@ -355,6 +384,17 @@ module rob_tb;
       end
       if (host_tvalid !== 1'b1 && host_tready === 1'b1 && model.host_beat != 0) begin
         fail($sformatf("host_tvalid low on beat %0d of a sector while host_tready was high", model.host_beat));
+      end
+      if (host_tvalid !== 1'b1 && model.host_beat == 0 && model.completion_queue.size() < COMPLETION_DEPTH - 1) host_idle++;
+      else host_idle = 0;
+      if (host_idle >= HOST_IDLE_LIMIT && host_idle % HOST_IDLE_LIMIT == 0 && !host_idle_reported) begin
+        int tag;
+        tag = model.ready_since(cycle - HOST_IDLE_LIMIT);
+        if (tag >= 0) begin
+          host_idle_reported = 1'b1;
+          fail($sformatf("host_tvalid low for %0d cycles while offset %0d of tag %h was ready (host_tready %b)", host_idle,
+                         model.commands[tag].next_offset, tag, host_tready));
+        end
       end
       host_stalled = host_tvalid === 1'b1 && host_tready !== 1'b1;
       host_held = {host_tdata, host_tlast, host_tid, host_tuser};
@@ -879,6 +919,9 @@ module rob_tb;
   localparam int PORT_B_GAP = 4;
   localparam int CLEAR_SHIFT = -70;
 
+  // Cycles from a held sector's last beat to the result of the scan that its set starts
+  localparam int SCAN_RETURN = 14;
+
   // Error cases
   task automatic run_errors();
     int tag;
@@ -1215,11 +1258,60 @@ module rob_tb;
     check_counters();
   endtask
 
+  // Host stalls near the end of a sector, while the next sector of its slice arrives. A stall
+  // from beat 60 leaves the last two beats in the merge's buffer, so the slice sees its ready low
+  // while its own output is empty, and its next first beat must still go out.
+  localparam int STALL_FIRST = 58;
+  localparam int STALL_STEPS = 5;
+  localparam int STALL_CYCLES = 160;
+  localparam int STALL_NEXT = 40;
+
+  task automatic host_stalls();
+    host_ready_mode = READY_ALWAYS;
+    cpl_ready_mode = READY_ALWAYS;
+
+    // First beat offered while host_tready is low
+    for (int slice = 0; slice < SLICES; slice++) begin
+      int tag;
+      sector_copy copy;
+      tag = tag_of(1, slice);
+      open_settled(tag, 1);
+      host_ready_mode = READY_NEVER;
+      copy = make_copy(tag, 0, 0, 2 * slice + 1);
+      send(copy);
+      wait_arrival(copy);
+      wait_cycles(2 * LATENCY_LIMIT);
+      if (host_tvalid !== 1'b1) fail($sformatf("slice %0d: host_tvalid still low %0d cycles after a sector arrived, waiting for host_tready", slice, 2 * LATENCY_LIMIT));
+      host_ready_mode = READY_ALWAYS;
+      wait_idle();
+    end
+
+    for (int slice = 0; slice < SLICES; slice++) begin
+      for (int step = 0; step < STALL_STEPS; step++) begin
+        int tag;
+        sector_copy head;
+        tag = tag_of(2, slice);
+        open_settled(tag, 2);
+        head = make_copy(tag, 0, 0, 2 * slice);
+        send(head);
+        wait_arrival(head);
+        stall_beat = STALL_FIRST + step;
+        stall_length = STALL_CYCLES;
+        stall_tag = tag;
+        send(make_copy(tag, 1, 0, (2 * slice + 3) % CHANNELS, head.arrival_cycle + STALL_NEXT));
+        wait_idle();
+        if (stall_tag >= 0) fail($sformatf("slice %0d: the host stall at beat %0d never started", slice, stall_beat));
+        stall_tag = -1;
+      end
+    end
+  endtask
+
   // Backpressure on the host and completion ports
   task automatic run_backpressure();
     int tags[$];
     int held;
     power_on();
+    host_stalls();
     host_ready_mode = READY_ALWAYS;
     cpl_ready_mode = READY_NEVER;
     wait_cycles(4);
@@ -1359,6 +1451,37 @@ module rob_tb;
         send(make_copy(arriving, 0, 0, 2 * slice + 1, head.arrival_cycle + release_span + CLEAR_SHIFT));
         wait_idle();
       end
+    end
+
+    // The same clear on the second port, behind the set of a sector that stays held, and the next
+    // head of the released command when that set's scan comes back. The release side is empty and
+    // no command is ready, so the head must take the idle bypass.
+    for (int slice = 0; slice < SLICES; slice++) begin
+      int tag;
+      int other;
+      int latency;
+      sector_copy first;
+      sector_copy held;
+      sector_copy next;
+      tag = tag_of(23, slice);
+      other = tag_of(24, slice);
+      open_settled(other, 2);
+      open_settled(tag, 2);
+      first = make_copy(tag, 0, 0, 2 * slice, cycle + 2);
+      send(first);
+      wait_arrival(first);
+      held = make_copy(other, 1, 0, 2 * slice + 1, first.arrival_cycle + release_span + CLEAR_SHIFT);
+      next = make_copy(tag, 1, 0, (2 * slice + 2) % CHANNELS, held.start_cycle + SCAN_RETURN);
+      send(held);
+      send(next);
+      wait_arrival(held);
+      wait_arrival(next);
+      wait_cycles(2 * LATENCY_LIMIT);
+      latency = int'(model.commands[tag].first_beat[1] - next.arrival_cycle);
+      if (next.arrival_cycle - held.arrival_cycle != SCAN_RETURN) fail($sformatf("slice %0d: next head ended %0d cycles after the held sector, not %0d", slice, next.arrival_cycle - held.arrival_cycle, SCAN_RETURN));
+      if (model.commands[tag].first_beat[1] < 0 || latency > LATENCY_LIMIT) fail($sformatf("slice %0d: head after a clear on the second port left %0d cycles after its last beat", slice, latency));
+      send(make_copy(other, 0, 0, 2 * slice + 1));
+      wait_idle();
     end
 
     // Arrival from well before to after a head advance, inside a word and across a word boundary

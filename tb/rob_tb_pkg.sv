@@ -663,6 +663,16 @@ package rob_tb_pkg;
       return 0;
     endfunction
 
+    // A tag whose next sector could leave since the given cycle, else -1
+    function int ready_since(longint since);
+      for (int tag = 0; tag < TAGS; tag++) begin
+        longint ready;
+        ready = commands[tag].ready_cycle();
+        if (ready >= 0 && ready <= since && !commands[tag].uncertain) return tag;
+      end
+      return -1;
+    endfunction
+
     function bit any_waiting(longint now);
       for (int s = 0; s < SLICES; s++) begin
         if (slice_waiting(s, now)) return 1;
