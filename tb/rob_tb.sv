@@ -922,6 +922,14 @@ module rob_tb;
   // Cycles from a held sector's last beat to the result of the scan that its set starts
   localparam int SCAN_RETURN = 14;
 
+  // Partner sweep. The scanner serves one read at a time, SCAN_READ_CYCLES apart, and here two
+  // partner rows are read ahead of the head's own row, so the head lands one read later than in
+  // the single-partner case. The block must be quiet for QUIET_CYCLES before the sectors land.
+  localparam int SCAN_READ_CYCLES = 5;
+  localparam int PARTNER_LAG = SCAN_RETURN + SCAN_READ_CYCLES;
+  localparam int QUIET_CYCLES = 4;
+  localparam longint PARKED = 64'h7FFF_FFFF_FFFF_FFFF;
+
   // Error cases
   task automatic run_errors();
     int tag;
@@ -1382,6 +1390,152 @@ module rob_tb;
     foreach (early[i]) wait_arrival(early[i]);
   endtask
 
+  // A copy that sends all but its last beat and then waits on its channel until resume_cycle
+  function automatic sector_copy send_parked(int tag, int offset, int channel);
+    sector_copy copy;
+    copy = make_copy(tag, offset, 0, channel);
+    copy.pause_beat = BEATS - 1;
+    copy.resume_cycle = PARKED;
+    send(copy);
+    return copy;
+  endfunction
+
+  function automatic bit parked(sector_copy copy);
+    return channel_copy[copy.channel] == copy && channel_beat[copy.channel] == copy.pause_beat;
+  endfunction
+
+  // Nothing to release, the host port idle and every busy channel parked
+  function automatic bit block_quiet();
+    for (int c = 0; c < CHANNELS; c++) begin
+      if (channel_copy[c] != null && !parked(channel_copy[c])) return 1'b0;
+    end
+    return model.backend.directed.size() == 0 && model.ready_since(cycle) < 0 && model.host_beat == 0 && host_tvalid !== 1'b1;
+  endfunction
+
+  // Lands the parked held copies in one cycle and the parked head LAG cycles later, once the block
+  // is quiet, and checks the head's latency. Held copies of one cycle on both lanes put their sets
+  // on both scoreboard ports.
+  task automatic land_head(sector_copy head, sector_copy held[$], int lag, string what);
+    int quiet;
+    int latency;
+    longint start;
+    quiet = 0;
+    start = cycle;
+    while (quiet < QUIET_CYCLES) begin
+      @(posedge clk);
+      quiet = block_quiet() ? quiet + 1 : 0;
+      if (cycle - start > 5000) begin
+        fail($sformatf("%s: the block never went quiet before the head landed: %s", what, model.pending_summary(channels_active())));
+        end_run();
+      end
+    end
+
+    foreach (held[i]) held[i].resume_cycle = cycle;
+    head.resume_cycle = cycle + lag;
+    foreach (held[i]) wait_arrival(held[i]);
+    wait_arrival(head);
+    foreach (held[i]) begin
+      if (held[i].arrival_cycle != held[0].arrival_cycle || head.arrival_cycle - held[i].arrival_cycle != lag) begin
+        fail($sformatf("%s: held sector of tag %h ended %0d cycles before the head, not %0d", what, held[i].tag,
+                       head.arrival_cycle - held[i].arrival_cycle, lag));
+      end
+    end
+
+    while (model.commands[head.tag].first_beat[head.offset] < 0 && cycle - head.arrival_cycle <= 4 * LATENCY_LIMIT) @(posedge clk);
+    latency = int'(model.commands[head.tag].first_beat[head.offset] - head.arrival_cycle);
+    if (model.commands[head.tag].first_beat[head.offset] < 0) fail($sformatf("%s had not left %0d cycles after its last beat", what, 4 * LATENCY_LIMIT));
+    else if (latency > LATENCY_LIMIT) fail($sformatf("%s left %0d cycles after its last beat", what, latency));
+  endtask
+
+  // Every row of every slice heads behind sets on both scoreboard ports from each row that differs
+  // in one bit of its index. Shot i puts the partner of bit i on lane 0 and that of bit i+1 on
+  // lane 1, so every partner is tried on both lanes. Held sectors stay until their row's head
+  // comes. Rows go in Gray order, and each row's first head releases what the row before left in
+  // it, so the scanner has just read the head's own row before every shot. Its round-robin then
+  // serves both partner rows first, and a read of the head's row that their sets should not have
+  // started would meet the head's arrival check.
+  task automatic partner_sweep();
+    int bits;
+    int rows;
+    bits = $clog2(command_rows + 1) - 1;
+    rows = 1 << bits;
+    for (int slice = 0; slice < SLICES; slice++) begin
+      int head_offset[];
+      int held_count[];
+      head_offset = new[rows];
+      held_count = new[rows];
+
+      // A row takes one head for each shot and a head and two held sectors for each neighbor's
+      // turn, which also gives its first head unless it is the first row
+      for (int row = 0; row < rows; row++) begin
+        bit ok;
+        head_offset[row] = 0;
+        held_count[row] = 0;
+        open_command(tag_of(row, slice), 4 * bits + (row == 0 ? 1 : 0), ok);
+        if (!ok) fail($sformatf("opening tag %h ended with pslverr", tag_of(row, slice)));
+      end
+      wait_cycles(OPEN_SETTLE_CYCLES);
+
+      for (int step = 0; step < rows; step++) begin
+        int row;
+        int next_row;
+        int flush_channel;
+        sector_copy heads[$];
+        sector_copy none[$];
+        row = step ^ (step >> 1);
+        next_row = (step + 1) ^ ((step + 1) >> 1);
+
+        // The row's heads stream while the partners of the row before are released. They wait
+        // for the partners' heads to take their slots first, or the pools could fill with
+        // sectors that cannot leave.
+        while (model.backend.directed.size() != 0) @(posedge clk);
+        heads.push_back(send_parked(tag_of(row, slice), head_offset[row], 2));
+        for (int shot = 0; shot < bits && shot < CHANNELS - 3; shot++) begin
+          heads.push_back(send_parked(tag_of(row, slice), head_offset[row] + 1 + held_count[row] + shot, 3 + shot));
+        end
+
+        // First head, with the row's held sectors behind it
+        land_head(heads[0], none, 0, $sformatf("slice %0d: first head of row %0d", slice, row));
+        head_offset[row] += 1 + held_count[row];
+        held_count[row] = 0;
+
+        for (int shot = 0; shot < bits; shot++) begin
+          int lane_bit[2];
+          sector_copy held[$];
+          lane_bit[0] = shot;
+          lane_bit[1] = (shot + 1) % bits;
+          for (int lane = 0; lane < 2; lane++) begin
+            int partner;
+            partner = row ^ (1 << lane_bit[lane]);
+            held.push_back(send_parked(tag_of(partner, slice), head_offset[partner] + 1 + held_count[partner], lane));
+            held_count[partner]++;
+          end
+          land_head(heads[shot + 1], held, PARTNER_LAG, $sformatf("slice %0d: head of row %0d behind row %0d on lane 0 and row %0d on lane 1",
+                                                                  slice, row, row ^ (1 << lane_bit[0]), row ^ (1 << lane_bit[1])));
+          head_offset[row]++;
+
+          // With more shots than free channels, a later head takes the channel just freed
+          if (shot + CHANNELS - 3 < bits) begin
+            heads.push_back(send_parked(tag_of(row, slice), head_offset[row] + CHANNELS - 4, heads[shot + 1].channel));
+          end
+        end
+
+        // Release the partners, all but the next row, whose first head does it
+        flush_channel = 0;
+        for (int k = 0; k < bits; k++) begin
+          int partner;
+          partner = row ^ (1 << k);
+          if (held_count[partner] == 0 || (step + 1 < rows && partner == next_row)) continue;
+          send(make_copy(tag_of(partner, slice), head_offset[partner], 0, flush_channel));
+          flush_channel = 1 - flush_channel;
+          head_offset[partner] += 1 + held_count[partner];
+          held_count[partner] = 0;
+        end
+      end
+      wait_idle();
+    end
+  endtask
+
   task automatic run_races();
     int index;
     power_on();
@@ -1738,6 +1892,9 @@ module rob_tb;
         wait_idle();
       end
     end
+
+    // Every row behind its one-bit partners
+    partner_sweep();
 
     check_credits();
     check_counters();
@@ -2153,7 +2310,7 @@ module rob_tb;
     end
     bench_ready = 1'b1;
 
-    time_limit_ns = 3_000_000;
+    time_limit_ns = test_name == "races" ? 2_000_000 + 100_000 * command_rows : 3_000_000;
     #(time_limit_ns * 1.0);
     fail($sformatf("watchdog: run still going after %0d ns; %s", time_limit_ns, model.pending_summary(channels_active())));
     $finish(0);
