@@ -194,6 +194,15 @@ edge, between y = 246 um and y = 782 um, in the window between the two rows of
 SRAMs. It routes signals on Metal2 to Metal5 and leaves TopMetal2 free, which
 the top's grid crosses.
 
+The block's LEF, like any abstract that OpenROAD writes, carries no antenna
+values. The chip's router therefore cannot see how much wire the block's inputs
+may take, and a long chip net into one of them can break the antenna rule in the
+merged GDS while the router's check passes. We place a diode
+(``sg13g2_antennanp``) beside every gate of the top that a slice drives and
+beside every slice input, and the chip should do the same for ``rob_top``'s
+inputs, or check the merged GDS with a deck that counts a diode only from the
+layer where it is joined, as we do for the top.
+
 
 Supply
 ======
@@ -404,5 +413,27 @@ The ECO changes the following:
 
 The outline, the pins, the supply pins and the placement of the macros and
 slices are unchanged. A chip floorplan made with the frozen LEF stays valid.
-The ECO has its own sign-off configuration with the frozen design's limits. Its
-figures will be given here once its views are built.
+The ECO has its own sign-off configuration with the frozen design's limits.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - frozen
+     - after the ECO
+   * - setup, slice and top (ns)
+     - +0.832, +0.774
+     - +0.843, +0.501
+   * - hold, slice and top (ns)
+     - +0.036, +0.073
+     - +0.103, +0.078
+   * - cell area, slice and top (um2)
+     - 363,412, 488,932
+     - 375,296, 506,766
+   * - power with the slices (mW, workload run)
+     - 82.31
+     - 84.47
+
+The figures are those of the release run of commit ``a1703ff``, the ECO's at
+the raised capacitance. Flat timing of the ECO top with its ECO slices on
+register paths is +0.270 ns setup and +0.035 ns hold.

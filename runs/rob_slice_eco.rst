@@ -165,9 +165,24 @@ written. Its figures are those above.
 Not checked
 -----------
 
-No mux4 stood in the slice, so the mux4 split never ran on it. It was tried once
-on a one-cell netlist, where three ``sg13g2_mux2_1`` were proved equal to the
-mux4 and a copy with one select swapped was not. Power is not compared: the ECO
+No mux4 stood in the slice, so the mux4 split never ran on it. The split is
+tested by ``make check-mux4-split`` in CI instead: the ECO's own procedure
+splits three mux4 of a small netlist (one with an open input, one behind
+another), and the netlists before and after are simulated side by side on the
+kit's cell models over every input combination. A copy of the procedure with S0
+and S1 traded fails it (``make check-mux4-split-fails``). The legalization of
+the three new cells is not part of that test. Power is not compared: the ECO
 run read a testbench with changes newer than the frozen run's, and the SRAMs'
 share of power moved with it. The views' own timing was not compared with flat
 timing at the top, which has not taken the ECO slice yet.
+
+Release 1.0
+-----------
+
+The release run, ``make signoff SIGNOFF_J=8 SIGNOFF_FLAGS=--release`` on a clean
+checkout of commit ``a1703ff``, rebuilt the ECO slice byte for byte and gave
+SIGNOFF PASS with 31 checks (``frozen`` 5 of 5, ``record`` 17 of 17): setup
++0.843 ns, hold +0.103 ns, 375,296 um2 of cells, 11.88 mW. Before that run the
+repair rounds of both ECO scripts became one shared procedure; a rebuild from a
+clean checkout gave DEFs and ECO reports byte-identical to the release run of
+commit ``f0ce87b``, which was made with the two loops.

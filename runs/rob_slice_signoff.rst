@@ -147,3 +147,56 @@ figures::
 
 The record check is not applicable in a run that writes the record, which is
 why 29 checks pass here against 30 in the release run.
+
+Release 1.0
+-----------
+
+``make signoff SIGNOFF_J=8 SIGNOFF_FLAGS=--release`` on a clean checkout of
+commit ``a1703ff`` rebuilt the slice byte for byte (the routed DEF equals that of
+the signed-off run) and judged it in 7 minutes::
+
+    PASS  lvs          11 of 11 items passed, 282 s
+    PASS  drc          3 of 3 items passed, 301 s
+    PASS  mutants      2 of 2 items passed, 404 s
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF PASS rob_slice: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+Setup +0.832 ns, hold +0.036 ns, 363,412 um2 of cells and 11.71 mW, as recorded.
+The release run of commit ``f0ce87b`` before it gave the same figures. Mutants
+caught 29 of 30 and 17 of 20 in control logic: the bench's new host stalls catch
+99, which left the output register waiting for ``out_ready``. Only the stall
+from beat 60 shows it, where the merge holds the last two beats and the slice's
+own output is empty, so a fifth beat overwrites the first.
+
+The four survivors, as we now read them:
+
+.. list-table::
+   :header-rows: 1
+
+   * - mutant
+     - change
+     - reading
+   * - 29
+     - lane 1's command bit 5 held at 1 in the same-cycle open compare
+     - With 32 commands that bit is never set, so the compare never matches
+       for lane 1. A tag may be opened again only after its completion, when
+       its last sector has left, so the arrival is dropped by the rule for
+       closed tags, with the same count and credit. It differs only when an
+       open tag is opened again, which the specification leaves undefined.
+   * - 95
+     - slot 15's freed flag held at 0 in the stale-mark logic
+     - Our earlier reading (slot 15 never freed) was wrong: only the stale
+       flag sees the change. It differs only when slot 15 is freed and marked
+       stale in the same cycle, and a freed slot is always a held one while a
+       marked one is still filling, so we take it to be equivalent.
+   * - 101
+     - a collided scan read may still extend a run
+     - A collided read returns the old word, which can only lack bits still
+       being set, and clears always lie below the pick pointer, so a run
+       extended from it is still right.
+   * - 106
+     - slot 15's guard also loaded at the first beat
+     - The guard is loaded again at arrival and read only when the held slot's
+       release starts.
+
+These readings are ours; the mutant check proved none of them equivalent.

@@ -260,7 +260,18 @@ at 3.99%.
 Not checked
 -----------
 
-No mux4 stood in the top either, so the mux4 split never ran on it. Power is
+No mux4 stood in the top either, so the mux4 split never ran on it; it is
+tested on a small netlist instead (``rob_slice_eco.rst``). Power is
 not compared with the frozen top, whose last whole run read an older bench.
 The frozen slice's own sign-off figures at the raised capacitance were not
 remade here, so its column gives the ECO's own timing of the start.
+
+Release 1.0
+-----------
+
+The release run, ``make signoff SIGNOFF_J=8 SIGNOFF_FLAGS=--release`` on a clean
+checkout of commit ``a1703ff``, rebuilt the ECO top byte for byte on the ECO
+slices and gave SIGNOFF PASS with 32 checks (``frozen`` 5 of 5, ``levels`` and
+``record`` passing): setup +0.501 ns, hold +0.078 ns, 506,766 um2 of cells,
+84.47 mW with the ECO slices counted. The strict antenna check found no marker
+in its merged GDS (``rob_top_signoff.rst``).

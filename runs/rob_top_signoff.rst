@@ -355,3 +355,89 @@ The record check is not applicable in a run that writes the record.
 Mutants caught 26 of 30 and 18 of 20 in control logic, with the same survivors
 as above.
 
+
+Antennas across the slices' edge
+--------------------------------
+
+Sign-off's antenna check and the router see a slice only through its abstract,
+and the kit's antenna deck counts a net as protected once any layer joins it to
+a diode, even where the lower metal charges the gate before that layer is
+reached. The top therefore places a diode beside every slice input and every
+gate that a slice drives, and ``make check-antenna-strict`` runs a copy of the
+kit's deck on the merged GDS in which a layer's area is protected only where the
+diode is already joined at that layer. The copy is written at run time, and the
+check stops if any of its anchors in the kit's deck is not found exactly once.
+
+On three small layouts of an inverter with 200 um of Metal1 and Metal2 on its
+input (``make check-antenna-strict-fails``, in CI), the check rejects the bare
+gate with 14 markers (ratio 273.8 on Metal1, 688.9 from Metal2 up) and the gate
+whose diode only Metal3 joins, which the kit's deck passes, and it passes the
+gate with its diode on the Metal1 wire.
+
+=====================  ==================================  ========
+layout                 result                              time
+=====================  ==================================  ========
+frozen top             no marker in 31 categories          20 min
+ECO top                no marker in 31 categories          20 min
+=====================  ==================================  ========
+
+Both are from the release run of commit ``a1703ff``, on one core each; the same
+GDS files of the release run of commit ``f0ce87b`` passed in 17 and 18 minutes. The deck counts any diffusion of over 0.16 um2 as protection, a driver's
+drain included, as the kit's deck does, and once a diode is joined it applies no
+limit to that layer.
+
+Release 1.0
+-----------
+
+``make signoff SIGNOFF_J=8 SIGNOFF_FLAGS=--release`` on a clean checkout of
+commit ``a1703ff`` rebuilt the top with the 0.3 ns margin byte for byte on the
+slice of the same run and judged it in 11 minutes, DRC included::
+
+    PASS  lvs          10 of 10 items passed, 572 s
+    PASS  drc          3 of 3 items passed, 637 s
+    PASS  mutants      2 of 2 items passed, 663 s
+    PASS  levels       1 of 1 items passed, 0 s
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF PASS rob_top: 31 passed; not applicable: frozen, rebuilt, faults
+
+Setup +0.774 ns, hold +0.073 ns, 488,932 um2 of cells and 82.31 mW with the
+slices counted, as recorded. DRC took 11 minutes here and in the release run of
+commit ``f0ce87b`` before it, against 25 to 74 minutes in earlier runs of equal
+layouts on another machine; the cause of the 74 minutes is still not known.
+
+Mutants caught 26 of 30 and 19 of 20 in control logic. The new case in
+``+test=races``, the next head after a clear on the scoreboard's second port,
+catches 108. The survivors, as we now read them:
+
+.. list-table::
+   :header-rows: 1
+
+   * - mutant
+     - change
+     - reading
+   * - 0
+     - bit 2 of a written row's compare held at 0 in slice 2's command table
+     - Row 1 is scanned again on every set of row 5. A head of row 1 that
+       lands about 14 cycles after a held sector of row 5 leaves after 23
+       cycles, which breaks the 14-cycle latency, so this is a real miss of the
+       bench.
+   * - 4
+     - slot 11's offset taken at the first beat instead of the last
+     - Every beat of a sector carries the same offset, as the specification
+       requires, so only input outside it would show the change.
+   * - 10
+     - slice 1's ``stat_ready`` not reset
+     - It follows the scoreboard's ready, which is low in reset, at the first
+       clock edge in reset, while the counters it feeds are still held.
+   * - 21
+     - the APB reset synchronizer's first stage not reset
+     - The APB side leaves reset one ``pclk`` cycle early, inside the bounds
+       of the specification, and ``READY`` is still low then.
+   * - 91
+     - a written row's compare held at 1 in slice 1's command table
+     - Row 28 is scanned again on every set from the second port, with the same
+       latency miss as mutant 0.
+
+Mutants 0 and 91 need a case that sweeps every row's head behind sets of other
+rows. These readings are ours; the mutant check proved none of them
+equivalent.
