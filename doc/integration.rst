@@ -434,6 +434,6 @@ The ECO has its own sign-off configuration with the frozen design's limits.
      - 82.31
      - 84.47
 
-The figures are those of the release run of commit ``a1703ff``, the ECO's at
+The figures are those of the release run of commit ``6e74af3``, the ECO's at
 the raised capacitance. Flat timing of the ECO top with its ECO slices on
 register paths is +0.270 ns setup and +0.035 ns hold.

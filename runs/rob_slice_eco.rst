@@ -180,9 +180,10 @@ Release 1.0
 -----------
 
 The release run, ``make signoff SIGNOFF_J=8 SIGNOFF_FLAGS=--release`` on a clean
-checkout of commit ``a1703ff``, rebuilt the ECO slice byte for byte and gave
+checkout of commit ``6e74af3``, rebuilt the ECO slice and gave
 SIGNOFF PASS with 31 checks (``frozen`` 5 of 5, ``record`` 17 of 17): setup
-+0.843 ns, hold +0.103 ns, 375,296 um2 of cells, 11.88 mW. Before that run the
++0.843 ns, hold +0.103 ns, 375,296 um2 of cells, 11.88 mW. The release runs of
+commits ``f0ce87b`` and ``a1703ff`` gave the same figures from byte-identical DEFs. Before that run the
 repair rounds of both ECO scripts became one shared procedure; a rebuild from a
 clean checkout gave DEFs and ECO reports byte-identical to the release run of
 commit ``f0ce87b``, which was made with the two loops.

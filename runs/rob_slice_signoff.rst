@@ -152,17 +152,18 @@ Release 1.0
 -----------
 
 ``make signoff SIGNOFF_J=8 SIGNOFF_FLAGS=--release`` on a clean checkout of
-commit ``a1703ff`` rebuilt the slice byte for byte (the routed DEF equals that of
-the signed-off run) and judged it in 7 minutes::
+commit ``6e74af3`` rebuilt the slice (its routed DEF byte-identical to those of the two release runs
+before it) and judged it in 8 minutes::
 
-    PASS  lvs          11 of 11 items passed, 282 s
-    PASS  drc          3 of 3 items passed, 301 s
-    PASS  mutants      2 of 2 items passed, 404 s
+    PASS  drc          3 of 3 items passed, 352 s
+    PASS  lvs          11 of 11 items passed, 379 s
+    PASS  mutants      2 of 2 items passed, 485 s
     PASS  record       17 of 17 items passed, 0 s
     SIGNOFF PASS rob_slice: 30 passed; not applicable: frozen, rebuilt, levels, faults
 
 Setup +0.832 ns, hold +0.036 ns, 363,412 um2 of cells and 11.71 mW, as recorded.
-The release run of commit ``f0ce87b`` before it gave the same figures. Mutants
+The release runs of commits ``f0ce87b`` and ``a1703ff`` before it gave the same
+figures and verdict. Mutants
 caught 29 of 30 and 17 of 20 in control logic: the bench's new host stalls catch
 99, which left the output register waiting for ``out_ready``. Only the stall
 from beat 60 shows it, where the merge holds the last two beats and the slice's

@@ -270,8 +270,8 @@ Release 1.0
 -----------
 
 The release run, ``make signoff SIGNOFF_J=8 SIGNOFF_FLAGS=--release`` on a clean
-checkout of commit ``a1703ff``, rebuilt the ECO top byte for byte on the ECO
-slices and gave SIGNOFF PASS with 32 checks (``frozen`` 5 of 5, ``levels`` and
+checkout of commit ``6e74af3``, rebuilt the ECO top on the ECO slices and gave SIGNOFF PASS with 32 checks (``frozen`` 5 of 5, ``levels`` and
 ``record`` passing): setup +0.501 ns, hold +0.078 ns, 506,766 um2 of cells,
-84.47 mW with the ECO slices counted. The strict antenna check found no marker
+84.47 mW with the ECO slices counted. The release runs of commits ``f0ce87b``
+and ``a1703ff`` gave the same figures from byte-identical DEFs. The strict antenna check found no marker
 in its merged GDS (``rob_top_signoff.rst``).

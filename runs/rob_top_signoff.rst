@@ -381,8 +381,10 @@ frozen top             no marker in 31 categories          20 min
 ECO top                no marker in 31 categories          20 min
 =====================  ==================================  ========
 
-Both are from the release run of commit ``a1703ff``, on one core each; the same
-GDS files of the release run of commit ``f0ce87b`` passed in 17 and 18 minutes. The deck counts any diffusion of over 0.16 um2 as protection, a driver's
+Both are from the release run of commit ``6e74af3``, on one core each. The same
+layouts passed in the release runs of commits ``f0ce87b`` (17 and 18 minutes)
+and ``a1703ff`` (20 and 20 minutes). The deck counts any diffusion of over
+0.16 um2 as protection, a driver's
 drain included, as the kit's deck does, and once a diode is joined it applies no
 limit to that layer.
 
@@ -390,24 +392,31 @@ Release 1.0
 -----------
 
 ``make signoff SIGNOFF_J=8 SIGNOFF_FLAGS=--release`` on a clean checkout of
-commit ``a1703ff`` rebuilt the top with the 0.3 ns margin byte for byte on the
-slice of the same run and judged it in 11 minutes, DRC included::
+commit ``6e74af3`` rebuilt the top with the 0.3 ns margin on the slice of the same
+run (its routed DEF byte-identical to those of the two release runs before it)
+and judged it in 12 minutes, DRC included::
 
-    PASS  lvs          10 of 10 items passed, 572 s
-    PASS  drc          3 of 3 items passed, 637 s
-    PASS  mutants      2 of 2 items passed, 663 s
+    PASS  lvs          10 of 10 items passed, 668 s
+    PASS  drc          3 of 3 items passed, 711 s
+    PASS  mutants      2 of 2 items passed, 731 s
     PASS  levels       1 of 1 items passed, 0 s
     PASS  record       18 of 18 items passed, 0 s
     SIGNOFF PASS rob_top: 31 passed; not applicable: frozen, rebuilt, faults
 
 Setup +0.774 ns, hold +0.073 ns, 488,932 um2 of cells and 82.31 mW with the
-slices counted, as recorded. DRC took 11 minutes here and in the release run of
-commit ``f0ce87b`` before it, against 25 to 74 minutes in earlier runs of equal
-layouts on another machine; the cause of the 74 minutes is still not known.
+slices counted, as recorded. The release runs of commits ``f0ce87b`` and
+``a1703ff`` before it gave the same figures and verdict. DRC took 11 to 12
+minutes in all three, against 25 to 74 minutes in earlier runs of equal layouts
+on another machine; the cause of the 74 minutes is still not known.
 
-Mutants caught 26 of 30 and 19 of 20 in control logic. The new case in
-``+test=races``, the next head after a clear on the scoreboard's second port,
-catches 108. The survivors, as we now read them:
+Mutants caught 27 of 30 and all 20 in control logic. Two new cases in
+``+test=races`` catch three former survivors. The next head after a clear on
+the scoreboard's second port catches 108. A sweep of every row's head behind
+the scoreboard sets of each row one index bit away, on both ports, catches 0
+and 91: each makes the scanner read one row again on its partner's sets, and
+that row's head then leaves 23 cycles after its last beat instead of 10, which
+breaks the 14-cycle latency. In the run of ``a1703ff``, before the sweep, the
+top caught 26 of 30 and 19 of 20. The survivors, as we now read them:
 
 .. list-table::
    :header-rows: 1
@@ -415,12 +424,6 @@ catches 108. The survivors, as we now read them:
    * - mutant
      - change
      - reading
-   * - 0
-     - bit 2 of a written row's compare held at 0 in slice 2's command table
-     - Row 1 is scanned again on every set of row 5. A head of row 1 that
-       lands about 14 cycles after a held sector of row 5 leaves after 23
-       cycles, which breaks the 14-cycle latency, so this is a real miss of the
-       bench.
    * - 4
      - slot 11's offset taken at the first beat instead of the last
      - Every beat of a sector carries the same offset, as the specification
@@ -433,11 +436,7 @@ catches 108. The survivors, as we now read them:
      - the APB reset synchronizer's first stage not reset
      - The APB side leaves reset one ``pclk`` cycle early, inside the bounds
        of the specification, and ``READY`` is still low then.
-   * - 91
-     - a written row's compare held at 1 in slice 1's command table
-     - Row 28 is scanned again on every set from the second port, with the same
-       latency miss as mutant 0.
 
-Mutants 0 and 91 need a case that sweeps every row's head behind sets of other
-rows. These readings are ours; the mutant check proved none of them
-equivalent.
+These readings are ours; the mutant check proved none of them equivalent. The
+sweep tries only partners one bit away and always sets both ports in one cycle;
+a set on the first port alone is covered only by the single case before it.

@@ -266,9 +266,11 @@ the end of ``rob_top_signoff.rst`` and ``rob_top_eco.rst``. Its four sign-off ru
 at the end of ``rob_slice_signoff.rst``, ``rob_top_signoff.rst``,
 ``rob_slice_eco.rst`` and ``rob_top_eco.rst``.
 
-The two release runs, ``make signoff SIGNOFF_FLAGS=--release`` on clean
-checkouts of commits ``f0ce87b`` and ``a1703ff``, rebuilt every layout of the
-signed-off run byte for byte, so they add no row. Both gave SIGNOFF PASS on all
-four configurations with every own check passing; the second, Release 1.0, also
-ran the strict antenna check on both merged tops. They are recorded at the end
-of the four sign-off records.
+The three release runs, ``make signoff SIGNOFF_FLAGS=--release`` on clean
+checkouts of commits ``f0ce87b``, ``a1703ff`` and ``6e74af3``, rebuilt every
+layout with byte-identical DEFs and the figures of the signed-off run to the
+last digit, so they add no row. Each gave
+SIGNOFF PASS on all four configurations with every own check passing; the last
+two also ran the strict antenna check on both merged tops, and the last,
+Release 1.0, had the bench's row sweep. They are recorded at the end of the four
+sign-off records.
