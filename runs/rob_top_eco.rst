@@ -273,5 +273,14 @@ The release run, ``make signoff SIGNOFF_J=8 SIGNOFF_FLAGS=--release`` on a clean
 checkout of commit ``6e74af3``, rebuilt the ECO top on the ECO slices and gave SIGNOFF PASS with 32 checks (``frozen`` 5 of 5, ``levels`` and
 ``record`` passing): setup +0.501 ns, hold +0.078 ns, 506,766 um2 of cells,
 84.47 mW with the ECO slices counted. The release runs of commits ``f0ce87b``
-and ``a1703ff`` gave the same figures from byte-identical DEFs. The strict antenna check found no marker
+and ``a1703ff`` gave the same figures from byte-identical DEFs.
+
+Flat timing of the ECO top with its ECO slices passed on register paths
+(setup +0.270 ns, hold +0.035 ns at the fast corner). The port paths printed
+beside them read hold -0.005 ns at the fast corner in both modes, against
+-0.027 ns on the frozen top before its margin and +0.015 ns on it now. As
+``flat_timing.rst`` explains, flat port paths count their input delay from a
+mean clock arrival that takes in the slices' earlier registers, so the port
+budgets are judged by the top's own sign-off run, which passes them; the 5 ps is
+still the thinnest figure of the ECO top. The strict antenna check found no marker
 in its merged GDS (``rob_top_signoff.rst``).
