@@ -278,7 +278,7 @@ and ``a1703ff`` gave the same figures from byte-identical DEFs.
 Flat timing of the ECO top with its ECO slices passed on register paths
 (setup +0.270 ns, hold +0.035 ns at the fast corner). The port paths printed
 beside them read hold -0.005 ns at the fast corner in both modes, against
--0.027 ns on the frozen top before its margin and +0.015 ns on it now. As
++0.015 ns on the frozen top of the same run. As
 ``flat_timing.rst`` explains, flat port paths count their input delay from a
 mean clock arrival that takes in the slices' earlier registers, so the port
 budgets are judged by the top's own sign-off run, which passes them; the 5 ps is
