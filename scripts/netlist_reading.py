@@ -117,7 +117,7 @@ def parse_module(body):
             continue
         elif len(statement) > 3 and statement[2] == "(" or (len(statement) > 3 and statement[1] == "#"):
             cell = head
-            name = statement[1].lstrip("\\")
+            instance_name = statement[1].lstrip("\\")
             connections = {}
             index = 3
             while index < len(statement):
@@ -141,7 +141,7 @@ def parse_module(body):
                     else:
                         connections[pin], index = net_name(statement, index)
                 index += 1
-            instances[name] = {"cell": cell, "pins": connections}
+            instances[instance_name] = {"cell": cell, "pins": connections}
     return {"ports": ports, "instances": instances, "assigns": assigns}
 
 
@@ -188,3 +188,144 @@ class Connectivity:
             if direction == "input" and self.find(port) == net:
                 return port
         return None
+
+
+# Liberty functions as bit-parallel code
+# Precedence is inversion, then XOR, then AND, then OR. A function becomes a
+# callable on Python integers, one pattern a bit; mask holds the pattern count.
+FUNCTION_TOKEN = re.compile(r"[A-Za-z_][\w\[\]]*|[01]|[!'*&+|^()]|\s+")
+
+
+def compile_function(expression, inputs):
+    tokens = [token for token in FUNCTION_TOKEN.findall(expression) if not token.isspace()]
+    if "".join(tokens) != expression.replace(" ", ""):
+        raise InputError(f"unreadable function {expression}")
+    position = 0
+
+    def peek():
+        return tokens[position] if position < len(tokens) else None
+
+    def take():
+        nonlocal position
+        position += 1
+        return tokens[position - 1]
+
+    def either():
+        terms = [product()]
+        while peek() in ("+", "|"):
+            take()
+            terms.append(product())
+        return terms[0] if len(terms) == 1 else "(" + " | ".join(terms) + ")"
+
+    def product():
+        factors = [exclusive()]
+        while peek() in ("*", "&") or (peek() is not None and peek() not in ("+", "|", ")", "^", "'")):
+            if peek() in ("*", "&"):
+                take()
+            factors.append(exclusive())
+        return factors[0] if len(factors) == 1 else "(" + " & ".join(factors) + ")"
+
+    def exclusive():
+        factors = [inverse()]
+        while peek() == "^":
+            take()
+            factors.append(inverse())
+        return factors[0] if len(factors) == 1 else "(" + " ^ ".join(factors) + ")"
+
+    def inverse():
+        if peek() == "!":
+            take()
+            return f"(~{inverse()})"
+        value = atom()
+        while peek() == "'":
+            take()
+            value = f"(~{value})"
+        return value
+
+    def atom():
+        token = take() if peek() is not None else None
+        if token == "(":
+            value = either()
+            if take() != ")":
+                raise InputError(f"unbalanced function {expression}")
+            return value
+        if token == "0":
+            return "0"
+        if token == "1":
+            return "-1"
+        if token in inputs:
+            return f"_{inputs.index(token)}"
+        raise InputError(f"function {expression} names {token}, not an input")
+
+    body = either()
+    if position != len(tokens):
+        raise InputError(f"unreadable function {expression}")
+    arguments = ", ".join(["mask"] + [f"_{index}" for index in range(len(inputs))])
+    return eval(f"lambda {arguments}: ({body}) & mask")
+
+
+# Verilog writing
+# Names that are no plain identifier are escaped, except the bits of a bus port.
+PLAIN = re.compile(r"[A-Za-z_][\w$]*")
+BUS_BIT = re.compile(r"(.+)\[(\d+)\]")
+
+
+def write_netlist(path, top, module, header=None):
+    buses = {}
+    for port in module["ports"]:
+        match = BUS_BIT.fullmatch(port)
+        if match and PLAIN.fullmatch(match.group(1)):
+            buses.setdefault(match.group(1), []).append(int(match.group(2)))
+
+    def name(text):
+        match = BUS_BIT.fullmatch(text)
+        if PLAIN.fullmatch(text) or (match and match.group(1) in buses):
+            return text
+        return f"\\{text} "
+
+    lines = [f"// {header}"] if header else []
+    order = []
+    for port in module["ports"]:
+        match = BUS_BIT.fullmatch(port)
+        base = match.group(1) if match and match.group(1) in buses else port
+        if base not in order:
+            order.append(base)
+    lines.append(f"module {top} (" + ",\n    ".join(name(base) if base not in buses else base for base in order) + ");")
+    for base in order:
+        if base in buses:
+            direction = module["ports"][f"{base}[{buses[base][0]}]"]
+            lines.append(f" {direction} [{max(buses[base])}:{min(buses[base])}] {base};")
+        else:
+            lines.append(f" {module['ports'][base]} {name(base)};")
+    lines.append("")
+    nets = set()
+    for instance in module["instances"].values():
+        nets.update(net for net in instance["pins"].values() if net is not None)
+    for left, right in module["assigns"]:
+        nets.update((left, right))
+    for net in sorted(nets - set(module["ports"])):
+        lines.append(f" wire {name(net)};")
+    lines.append("")
+    for instance_name, instance in module["instances"].items():
+        groups = {}
+        for pin, net in instance["pins"].items():
+            match = BUS_BIT.fullmatch(pin)
+            if match:
+                groups.setdefault(match.group(1), {})[int(match.group(2))] = net
+            else:
+                groups[pin] = net
+        connections = []
+        for pin, net in groups.items():
+            if isinstance(net, dict):
+                bits = [net.get(bit) for bit in range(max(net), -1, -1)]
+                if None in bits:
+                    raise ValueError(f"{instance_name}.{pin} has an open bit")
+                connections.append(f".{pin}({{" + ",\n    ".join(name(bit) for bit in bits) + "})")
+            else:
+                connections.append(f".{pin}({'' if net is None else name(net)})")
+        lines.append(f" {instance['cell']} {name(instance_name)} (" + ",\n    ".join(connections) + ");")
+    for left, right in module["assigns"]:
+        lines.append(f" assign {name(left)} = {name(right)};")
+    lines.append("endmodule")
+    with open(path, "w") as handle:
+        handle.write("\n".join(lines) + "\n")
