@@ -484,7 +484,9 @@ APB registers
 
 The register file is APB3 on ``pclk``, with a 12-bit byte address and 32-bit
 data. Counters are 32 bits wide, wrap, live in the core domain and are cleared
-by ``rst_n``.
+by ``rst_n``. From release 1.1 firmware can also clear one counter by writing
+to its address (see Counter clear). In release 1.0 a write to a counter ends
+with ``pslverr`` and changes nothing.
 
 .. list-table::
    :header-rows: 1
@@ -512,30 +514,32 @@ by ``rst_n``.
        Reads return 0.
    * - 0x010
      - ``DROP_COUNT``
-     - RO
+     - RC
      - Sectors dropped by the arrival check, all slices.
    * - 0x014
      - ``FRAME_COUNT``
-     - RO
+     - RC
      - Sectors with a framing error.
    * - 0x018
      - ``CRC_COUNT``
-     - RO
+     - RC
      - Released sectors whose guard failed.
    * - 0x01C
      - ``SECTOR_COUNT``
-     - RO
+     - RC
      - Sectors sent on the host port.
    * - 0x020
      - ``COMPLETION_COUNT``
-     - RO
+     - RC
      - Completions pushed.
+
+RC means read, and cleared by a write (release 1.1; read only in 1.0).
 
 ``ID``, ``STATUS`` and ``CMD_OPEN`` answer without wait states. A counter read
 is passed to the core by a request and acknowledge handshake, and ``pready``
 stays low while it waits, for at most 10 ``pclk`` cycles. The value returned is
 the counter as the core took the request. ``prdata`` has a meaning only for a
-read that ends without ``pslverr``.
+read, or in release 1.1 a clear, that ends without ``pslverr``.
 
 .. list-table:: Accesses that end with ``pslverr``
    :header-rows: 1
@@ -546,16 +550,57 @@ read that ends without ``pslverr``.
    * - Write to ``CMD_OPEN``
      - ``READY`` is 0, or ``OPEN_FULL`` is 1, or the length is 0 or above 128,
        or ``tag[7:2]`` is ``COMMANDS`` or more. Nothing is queued.
-   * - Read of a counter
+   * - Read of a counter, and in release 1.1 a write to a counter
      - ``READY`` is 0 when the access starts, or the core enters reset while
-       the read waits.
-   * - Write to ``ID``, ``STATUS`` or a counter
+       the access waits (see Counter clear for the last cycles of the wait).
+   * - Write to ``ID`` or ``STATUS``, and in release 1.0 a write to a counter
      - Always.
    * - Any access to another address
      - Always. This includes 0x00C, addresses above 0x020 and any address
        whose bits 1:0 are not 0.
 
 Reads of ``ID`` and ``STATUS`` never fail.
+
+
+Counter clear
+-------------
+
+In release 1.1 a write to the address of a counter clears that counter in the
+core domain, and the write data is ignored. The write uses the same request
+and acknowledge handshake as a counter read. ``pready`` stays low until the
+core has applied the clear and the handshake is idle again, at most 10
+``pclk`` cycles, and the write then ends without ``pslverr``. A write while
+``READY`` is 0 ends at once with ``pslverr`` and clears nothing.
+
+The core applies the clear at one ``clk`` edge, the edge at which it takes the
+request. At that edge the counter is loaded with the events that it counts at
+the same edge, instead of adding them. So an event is never lost and never
+counted before the clear. The write returns on ``prdata`` the value that the
+counter held just before that edge, so a clear is also a read, and the value
+returned plus the value read later add up to every event counted. For example,
+when ``DROP_COUNT`` is 41 and two slices drop a sector in the cycle that the
+clear takes effect, the write returns 41 and the counter reads 2 after the
+clear. The other four counters are not changed.
+
+A read of the counter that starts after the clear's ``pready`` returns the
+events counted from the clear's edge on, which is 0 when no event has happened
+since.
+
+When the core enters reset while the clear waits, every counter is cleared by
+the reset, and the write ends with ``pslverr``. The last cycles of the wait are
+the exception. The APB side sees the core's reset through a two-stage
+synchronizer, so a core reset asserted less than three ``pclk`` cycles before
+``pready`` can end the write without ``pslverr``. The counters are 0 in either
+case. The same holds for a counter read, which returns its value without
+``pslverr`` only when the reset came too late to be seen. In release 1.0 a read
+whose acknowledge had already reached ``pclk`` also ended without ``pslverr``.
+
+When ``presetn`` is asserted while the clear waits, the write ends with the
+reset and no response. The chosen counter may or may not have been cleared,
+because the core may have taken the request before the reset reached it. No
+other counter changes, and no clear is applied after ``presetn`` has risen,
+because the minimum reset length covers the whole handshake (see Resets).
+Firmware that needs to know reads the counter again once ``READY`` is 1.
 
 
 Latency and throughput
@@ -691,6 +736,21 @@ both give a correct result.
      - ``READY`` is 0, so the write ends with ``pslverr``.
    * - A counter read in the cycle the counter changes
      - The order is free, and either value is returned.
+   * - A counter clear (1.1) and an event of that counter at the same ``clk``
+       edge
+     - The event is kept as the first count after the clear, so the counter
+       reads 1 (or the number of events at that edge) and no event is lost.
+   * - A counter read (1.1) that starts in the first ``pclk`` cycle after a
+       clear's ``pready``
+     - It returns the events counted from the clear's edge on.
+   * - A counter clear (1.1) while ``rst_n`` is asserted, alone or together
+       with ``presetn``
+     - Every counter is 0 after the core reset. With ``rst_n`` alone the
+       write ends with ``pslverr``, apart from the last cycles of the wait (see
+       Counter clear). With both resets the write ends with ``presetn``.
+   * - A counter clear (1.1) while ``presetn`` alone is asserted
+     - The chosen counter is either cleared or left as it was, and no other
+       counter changes. No clear is applied after ``presetn`` rises.
    * - APB accesses during and right after a reset
      - See the table in Resets.
 
@@ -711,10 +771,13 @@ counters with the same reset. A sector that was leaving the host port is cut
 off with ``host_tvalid`` low, so the host side must be reset with ``rst_n``
 too. The APB side stays usable. ``ID`` and ``STATUS`` answer as usual, and
 accesses that need the core end with ``pslverr`` until ``READY`` is 1 again. A
-counter read that is waiting when the core enters reset ends with ``pslverr``.
+counter read that is waiting when the core enters reset ends with ``pslverr``,
+and so does a counter clear in release 1.1 (see Counter clear for the last
+cycles of the wait).
 
 A reset of the APB side alone (``presetn``) clears the APB interface and the
-command FIFO. Core traffic goes on, and the counters keep their values. Opens
+command FIFO. Core traffic goes on, and the counters keep their values, apart
+from a counter whose clear was waiting, which may or may not be cleared. Opens
 still in the FIFO are lost, while opens that have reached their slice stay.
 Because firmware cannot tell which of the two happened to an open written just
 before the reset, it should reset the core as well when it needs a known state.
@@ -726,6 +789,8 @@ of its own periods later (two stages and one for the phase), and drops any
 request or acknowledge that it holds. That change must then pass the two
 stages of the reset domain, again up to three of its periods, before the reset
 ends, so that the reset domain never answers a request from before its reset.
+A counter clear (release 1.1) is carried by the same request, so it is either
+applied before the reset ends or not at all.
 With ``pclk`` at 20 ns and ``clk`` at 8.47 ns the chain takes
 3 x 20 + 3 x 8.47 = 85.4 ns in either direction, and 100 ns covers it with
 about 15 ns to spare for the reset trees. A reset of 100 ns spans at least 5
@@ -784,7 +849,8 @@ Scan is full, with 21 chains. Chains 0 to 15 are in the slices (chains
 ``4s`` to ``4s+3`` in slice ``s``), chains 16 to 19 are the top's core chains
 and chain 20 is the APB chain. Chains 0 to 19 shift on ``clk`` and chain 20 on
 ``pclk``, both at 40 ns, with ``scan_en`` and ``test_mode`` high. ``scan_en`` is the test enable of every
-clock gate, so every register shifts.
+clock gate, so every register shifts. Release 1.1 adds one register, the
+counter clear flag, to chain 20.
 
 In test mode every reset synchronizer, and every register that carries a reset
 (the top's registered reset to each slice), is bypassed by the reset pin, so
