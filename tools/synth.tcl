@@ -20,6 +20,13 @@ read_lef $kit/sg13g2_sram/lef/RM_IHPSG13_2P_512x16_c2_bm_bist.lef
 # only from the RTL wrapper, so synthesis maps to plain flops that have scan twins.
 set_dont_use {sg13g2_dfrbp_2 sg13g2_sdfrbp_* sg13g2_sdfrbpq_* sg13g2_dlygate4sd* sg13g2_lgcp_1 sg13g2_sighold sg13g2_ebufn_* sg13g2_einvn_* sg13g2_antennanp}
 
+# Cells that the kit update bans, one a line, for a netlist that joins the updated layout
+if {[info exists ::env(SYNTH_DONT_USE_FILE)]} {
+  set fh [open $::env(SYNTH_DONT_USE_FILE)]
+  set_dont_use [split [string trim [read $fh]] \n]
+  close $fh
+}
+
 # Sources
 set boxes {}
 foreach box $blackboxes { lappend boxes -blackbox $box }
