@@ -146,6 +146,7 @@ scan-shift-top: $(SCAN_DIR)/cells.v ## shift through the 21 chains of the top an
 FLAT_DIR := $(OWNCHECK_DIR)/flat
 FLAT_SLICE_RUN ?= $(BUILD)/signoff/rob_slice
 FLAT_TOP_RUN ?= $(BUILD)/signoff/rob_top
+FLAT_SDC_STEM ?= rob_top
 FLAT_MODES := func shift
 FLAT_CORNERS := slow fast
 flat_corner_name = $(if $(filter slow,$(1)),slow_1p08V_125C,fast_1p32V_m40C)
@@ -161,7 +162,7 @@ flat-timing: ## setup and hold of the top and its slices timed flat, both modes,
 	@mkdir -p $(FLAT_DIR); failed=0; \
 	for mode in $(FLAT_MODES); do for corner in $(FLAT_CORNERS); do \
 	  case $$corner in slow) name=slow_1p08V_125C ;; *) name=fast_1p32V_m40C ;; esac; \
-	  PDK_ROOT=$${PDK_ROOT:-/opt/pdk} FLAT_MODE=$$mode FLAT_CORNER=$$corner FLAT_SDC=constraints/rob_top.$$mode.sdc \
+	  PDK_ROOT=$${PDK_ROOT:-/opt/pdk} FLAT_MODE=$$mode FLAT_CORNER=$$corner FLAT_SDC=constraints/$(FLAT_SDC_STEM).$$mode.sdc \
 	  FLAT_SLICE_NETLIST=$(FLAT_SLICE_RUN)/layout/final.v FLAT_TOP_NETLIST=$(FLAT_TOP_RUN)/layout/final.v \
 	  FLAT_SLICE_SPEF=$(FLAT_SLICE_RUN)/parasitics/$$name.spef FLAT_TOP_SPEF=$(FLAT_TOP_RUN)/parasitics/$$name.spef \
 	  sta -no_init -no_splash -threads $(OWNCHECK_THREADS) -exit scripts/flat_timing.tcl > $(FLAT_DIR)/$$mode.$$corner.log 2>&1; \
