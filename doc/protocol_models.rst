@@ -2,12 +2,14 @@ Protocol models
 ===============
 
 The slot and credit protocol of a slice is the main job of the block, so we model-checked it in
-Murphi before the slice RTL was written, and we keep the models in step with the RTL. Two models
+Murphi before the slice RTL was written, and we keep the models in step with the RTL. Three models
 live in ``model/``. The message model (``message.m``) follows one slice as a set of messages between
 firmware, the flash back-end, the slice and the host, and treats every message that a state does not
 expect as an error. The pipeline model (``pipeline.m``) follows the same slice cycle by cycle, with
-the tables and registers of the slice RTL. ``make model`` installs the checker if it is missing,
-builds both verifiers with four threads and fails on any error, deadlock or a run past five minutes.
+the tables and registers of the slice RTL. The counter clear model (``counter_clear.m``) follows the
+counter handshake between ``pclk`` and ``clk`` that release 1.1 also uses for the counter clear.
+``make model`` installs the checker if it is missing, builds the three verifiers with four threads
+and fails on any error, deadlock or a run past five minutes.
 The transaction-level reference model of the whole block is ``model/reference.py``, with its tests
 in ``tests/test_reference.py`` (``make model-test``, which runs them with ``python3 -m unittest``).
 
@@ -260,6 +262,114 @@ check cycle, and the lane at the end extends the run by two when the other lane 
 offset. When two fast-path arrivals of different tags qualify for the idle bypass in one cycle, lane
 0 takes it and lane 1 extends its run.
 
+Counter clear model (release 1.1)
+---------------------------------
+
+A counter read, and from release 1.1 a counter clear, is passed from the register file on ``pclk``
+to the counters on ``clk`` by a request and acknowledge handshake. The register file raises
+``request`` and loads ``select`` and ``clear``, which have no reset. The core sees the request
+through two synchronizer stages, and at the edge that first sees it the core copies the chosen
+counter into the holding register, loads the counter with the events of that edge when the request
+is a clear, and raises ``acknowledge_q``. The acknowledge goes back through two stages, the
+register file takes the holding register and drops the request, and ``pready`` rises once the
+acknowledge has fallen again. The model follows the 1.1 register file and counter crossing register
+by register:
+
+- the register file's response registers, ``request``, ``busy``, ``draining``, ``select`` and
+  ``clear``, and the two-stage synchronizers of the acknowledge and of the core's ready,
+- the reset synchronizers of both domains and the write side of the command FIFO, whose ready is
+  part of ``READY`` and falls as soon as either reset is asserted,
+- on the core side the slice reset register, ``core_ready``, the request synchronizer,
+  ``acknowledge_q``, the holding register and two counters, one standing for the chosen counter
+  and one for the other four,
+- an APB master that reads or clears either counter, back to back or after idle cycles, and that
+  is reset by ``presetn``.
+
+Each counter may count one event at any ``clk`` edge outside reset, and the slices may report
+ready at any edge after their reset, so the 256 cycles of the scoreboard clear are covered. Each
+``pclk`` period holds two or three ``clk`` edges in any pattern, which covers the 8.47 ns core clock
+at every phase and any core clock from 6.7 to 10 ns. Where edges of the two clocks meet, the checker
+takes them in either order, so a synchronizer's first stage can take the old or the new value.
+``rst_n`` and ``presetn`` each fall at any point between edges, alone or overlapping, and rise only
+after they have spanned 11 ``clk`` edges and 5 ``pclk`` edges, the minimum of 100 ns in the
+specification. A release close to a ``pclk`` edge may leave the first stage of the APB or the FIFO
+reset synchronizer low for one more edge. The run starts with both resets asserted and with
+``select``, ``clear`` and the holding register at any value.
+
+The checker keeps, for each counter, the events since the last core reset less the values that
+clears took, and the counter must always equal it. It also records each access as the master
+makes it, and checks the outcome when the master sees ``pready``.
+
+========================================================================================  ======
+Property                                                                                  Result
+========================================================================================  ======
+Every counter equals its events since the core reset less the values taken by clears      holds
+A read or clear without ``pslverr`` returns the counter as it was before the core's edge  holds
+The core takes a request only from an access, once, with its select and clear             holds
+A clear cut off by ``presetn`` reaches no other counter                                   holds
+The core takes no request after ``presetn`` has risen, nor one from before its reset      holds
+``select`` and ``clear`` are not loaded and do not change while the core may take them    holds
+An access waits at most 10 ``pclk`` cycles, unless ``presetn`` ends it                    holds
+An access to the core ends only when request, acknowledge and synchronizers are low       holds
+``READY`` 0 at the start gives ``pslverr`` with no wait state                             holds
+``READY`` 1 at the start and no core reset during the access give no ``pslverr``          holds
+A core reset in the wait gives ``pslverr``, unless it fell within 3 edges of ``pready``   holds
+========================================================================================  ======
+
+In the last two runs of ``make model`` the counter clear model checked 2,204,604 states in 11 and
+12 s on four threads, and the whole target, with the message and pipeline models, took 137 and
+143 s. The core may take the request while ``presetn`` is low, in the first two ``clk`` edges after
+it falls, so a clear cut off by ``presetn`` is applied or not, as the specification allows.
+
+Copies of the model with other limits show how much margin each number has. A reset length is
+lowered for that reset alone, and its count of the other clock's edges is then set to 1.
+
+================================================================  =====  =========  ========
+Limit                                                             Model  Passes at  Fails at
+================================================================  =====  =========  ========
+Wait of an access, ``pclk`` cycles                                10     8          7
+Core reset before ``pready`` without ``pslverr``, ``pclk`` edges  3      2          1
+The same with the release 1.0 drain                               3      3          2
+``rst_n`` length, ``pclk`` edges                                  5      3          2
+``presetn`` length, ``clk`` edges                                 11     2          1
+================================================================  =====  =========  ========
+
+So ``pready`` without ``pslverr`` after a core reset comes at most at the second ``pclk`` edge after
+``rst_n`` falls. The release 1.0 drain (``DRAIN_CHECKS_CORE_READY`` false), which did not look at
+``core_ready``, lets it come at the third edge, which the three cycles of the specification also
+allow. A ``rst_n`` over only two ``pclk`` edges can end while the register file still holds the
+request, and the core then answers it ("the core answers a request from before its reset"). A
+``presetn`` over a single ``clk`` edge lets the core take the cut-off request after ``presetn`` has
+risen. A counter access that starts in the first cycle after ``presetn`` rises is refused after one
+wait state, or two when the release misses the first edge of the APB reset synchronizer.
+
+Release 1.0 reset ``select`` with ``presetn``. The switch ``SELECT_RESET_BY_PRESETN`` at the top of
+``counter_clear.m`` brings that reset back, and ``make model-counter-clear-fails`` checks that the
+model rejects it. In the trace both resets rise after the 11th ``clk`` edge, the slices report ready
+at ``clk`` edge 15, and ``READY`` reaches ``pclk`` at edge 9, where firmware starts a read of
+counter 1. The decode at ``pclk`` edge 10 raises the request with ``select`` at 1, and ``clk`` edge
+21 takes it into the first synchronizer stage. ``presetn`` then falls and resets ``select`` to 0
+while the request is still on its way, and the invariant "select and clear hold while the core may
+take them" fails after about 655,000 states in 4 s (the count varies a little between runs on four
+threads). With that invariant removed, the checker finds the same sequence for a clear of counter 1,
+and two ``clk`` edges after ``presetn`` falls the core clears counter 0 ("a clear cut off by presetn
+reaches another counter").
+
+With ``CLEAR_KEEPS_SAME_EDGE_EVENTS`` false, the clear loads 0 instead of the events of its edge.
+The first clear whose edge has an event of that counter leaves the counter at 0 while the checker
+expects 1, and "every event is counted once across clears" fails.
+
+The model leaves out the following:
+
+- Counter values. The counters have two bits and wrap at 4, and each counts at most one event an
+  edge, while the RTL adds up to four. The reference model's tests cover 32-bit values and wrap.
+- The other registers and the command FIFO apart from its write-side ready, the clock gates (only
+  their enable condition is kept), scan and test mode.
+- Timing within a cycle. The holding register is taken by ``pclk`` only after the acknowledge has
+  crossed, and the model checks that it changes only when the core takes a request. That its bits
+  settle in time is left to the constraints.
+- A master that keeps an access running through ``presetn``, and clocks that stop.
+
 Reference model
 ---------------
 
@@ -271,7 +381,9 @@ interleaving of tags.
 =============================================  ===================================================
 Call                                           Meaning
 =============================================  ===================================================
-``Rob(commands=64)``                           a block with ``COMMANDS`` rows per slice
+``Rob(commands=64, counter_clear=False)``      a block with ``COMMANDS`` rows per slice, and the
+                                               counter clear of release 1.1 when set
+``ready``                                      ``READY``, True unless set otherwise
 ``open(tag, length)``                          CMD_OPEN, False where the write ends with pslverr
 ``begin(channel, tag, offset)``                first beat of a sector
 ``end(channel, beats, guard, last_ok)``        last beat, returns "accepted" or the drop reason
@@ -279,8 +391,19 @@ Call                                           Meaning
 ``host``, ``output(tag)``                      sectors sent, with ``tuser`` {final, error, offset}
 ``completions``                                ``data`` is {status, tag}
 ``counters``                                   DROP, FRAME, CRC, SECTOR and COMPLETION
+``count(events)``                              events of one ``clk`` edge, by counter name
+``read_counter(address, events)``              the value, None where the read ends with pslverr
+``write_counter(address, events)``             the value before the clear, None on pslverr
 ``crc16_t10dif(data)``, ``sector_crc(beats)``  the guard over bytes in address order
 =============================================  ===================================================
 
-The 29 tests pass. A copy of the model that took each beat's bytes from bit 63 down failed the byte
-order test, and a copy without the stale check failed the three stale tests.
+The ``events`` of a counter access are those of the ``clk`` edge that takes it. A read counts them
+after the value it returns, and a clear loads the chosen counter with them while the other counters
+add theirs. Without ``counter_clear`` a counter write ends with ``pslverr`` and changes nothing, as
+in release 1.0.
+
+The 36 tests pass. A copy of the model that took each beat's bytes from bit 63 down failed the byte
+order test, and a copy without the stale check failed the three stale tests. Of the counter tests, a
+copy whose clear dropped the events of its own edge failed the same-edge and the add-up tests, a
+copy that cleared without ``counter_clear`` failed the release 1.0 test, and a copy that cleared
+while ``READY`` was 0 failed the not-ready test.

@@ -9,6 +9,8 @@ CHANNELS = 8
 STATUS_CRC = 0x01
 STATUS_FRAMING = 0x02
 
+COUNTER_ADDRESSES = {0x010: "DROP", 0x014: "FRAME", 0x018: "CRC", 0x01C: "SECTOR", 0x020: "COMPLETION"}
+
 
 def crc16_t10dif(data, crc=0):
     for byte in data:
@@ -69,10 +71,12 @@ class Rob:
     """Sectors leave as soon as they are in order, so the host order is the
     release order of a block that is never held back."""
 
-    def __init__(self, commands=64):
+    def __init__(self, commands=64, counter_clear=False):
         if not 32 <= commands <= 64:
             raise ValueError("COMMANDS must be 32 to 64")
         self.commands = commands
+        self.counter_clear = counter_clear
+        self.ready = True
         self.rows = {}
         self.generation = {}
         self.transfers = {}
@@ -86,6 +90,8 @@ class Rob:
         """Returns False where the register write ends with an error."""
         if not 0 <= tag <= 0xFF:
             raise ValueError("tag is 8 bits")
+        if not self.ready:
+            return False
         if not 1 <= length <= MAX_LENGTH or tag >> 2 >= self.commands:
             return False
         if tag in self.rows:
@@ -164,7 +170,40 @@ class Rob:
                 del self.rows[tag]
                 return
 
+    # counters
+
+    def count(self, events):
+        """Events of one clk edge, as counts by counter name."""
+        for name, number in events.items():
+            self.counters[name] = (self.counters[name] + number) & 0xFFFFFFFF
+
+    def read_counter(self, address, events=None):
+        """Returns the value, or None where the read ends with pslverr. The events of
+        the edge that takes the read are counted after it."""
+        name = _counter_name(address)
+        value = self.counters[name] if self.ready else None
+        self.count(events or {})
+        return value
+
+    def write_counter(self, address, events=None):
+        """A clear from release 1.1 on. Returns the value before the clear, or None
+        where the write ends with pslverr."""
+        name = _counter_name(address)
+        if not (self.counter_clear and self.ready):
+            self.count(events or {})
+            return None
+        value = self.counters[name]
+        self.counters[name] = 0
+        self.count(events or {})
+        return value
+
     # results
 
     def output(self, tag):
         return [sector for sector in self.host if sector.tag == tag]
+
+
+def _counter_name(address):
+    if address not in COUNTER_ADDRESSES:
+        raise ValueError(f"{address:#05x} is not a counter")
+    return COUNTER_ADDRESSES[address]

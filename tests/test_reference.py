@@ -6,7 +6,7 @@ import unittest
 
 sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "model"))
 
-from reference import Rob, crc16_t10dif, sector_bytes, sector_crc  # noqa: E402
+from reference import COUNTER_ADDRESSES, Rob, crc16_t10dif, sector_bytes, sector_crc  # noqa: E402
 
 
 def pattern(tag, offset):
@@ -242,6 +242,65 @@ class ChannelTest(unittest.TestCase):
         rob.open(0x00, 1)
         with self.assertRaises(ValueError):
             rob.arrive(0, 0x00, 0, [0] * 63, 0)
+
+
+class CounterClearTest(unittest.TestCase):
+    def test_clear_keeps_the_events_of_its_edge(self):
+        rob = Rob(counter_clear=True)
+        rob.count({"DROP": 41})
+        self.assertEqual(rob.write_counter(0x010, events={"DROP": 2, "SECTOR": 1}), 41)
+        self.assertEqual(rob.counters["DROP"], 2)
+        self.assertEqual(rob.counters["SECTOR"], 1)
+
+    def test_read_after_clear(self):
+        rob = Rob(counter_clear=True)
+        rob.open(0x05, 2)
+        rob.arrive(0, 0x05, 0, *good(0x05, 0))
+        rob.arrive(1, 0x40, 0, *good(0x40, 0))
+        self.assertEqual(rob.write_counter(0x01C), 1)
+        self.assertEqual(rob.read_counter(0x01C), 0)
+        rob.arrive(0, 0x05, 1, *good(0x05, 1))
+        self.assertEqual(rob.read_counter(0x01C), 1)
+        self.assertEqual(rob.read_counter(0x010), 1)
+        self.assertEqual(rob.read_counter(0x020), 1)
+
+    def test_returned_and_later_counts_add_up(self):
+        rob = Rob(counter_clear=True)
+        rob.count({"CRC": 0xFFFFFFFF})
+        returned = rob.write_counter(0x018, events={"CRC": 3})
+        rob.count({"CRC": 2})
+        self.assertEqual(returned, 0xFFFFFFFF)
+        self.assertEqual(rob.read_counter(0x018), 5)
+
+    def test_clear_while_not_ready(self):
+        rob = Rob(counter_clear=True)
+        rob.count({"FRAME": 3})
+        rob.ready = False
+        self.assertIsNone(rob.write_counter(0x014, events={"FRAME": 1}))
+        self.assertIsNone(rob.read_counter(0x014))
+        self.assertFalse(rob.open(0x00, 1))
+        rob.ready = True
+        self.assertEqual(rob.read_counter(0x014), 4)
+
+    def test_release_1_0_write_changes_nothing(self):
+        rob = Rob()
+        rob.count({"FRAME": 5, "COMPLETION": 2})
+        for address in COUNTER_ADDRESSES:
+            self.assertIsNone(rob.write_counter(address))
+        self.assertIsNone(rob.write_counter(0x014, events={"FRAME": 1}))
+        self.assertEqual(rob.counters, dict(DROP=0, FRAME=6, CRC=0, SECTOR=0, COMPLETION=2))
+
+    def test_read_returns_the_value_before_its_edge(self):
+        rob = Rob()
+        rob.count({"SECTOR": 7})
+        self.assertEqual(rob.read_counter(0x01C, events={"SECTOR": 1}), 7)
+        self.assertEqual(rob.read_counter(0x01C), 8)
+
+    def test_only_counter_addresses(self):
+        rob = Rob(counter_clear=True)
+        for address in (0x000, 0x00C, 0x012, 0x024):
+            with self.assertRaises(ValueError):
+                rob.write_counter(address)
 
 
 if __name__ == "__main__":
