@@ -56,10 +56,19 @@ flat-timing-clear: ## 1.1's top and its slices timed flat at the raised capacita
 check-antenna-strict-clear: ## no antenna marker in 1.1's merged GDS by the strict copy of the kit's deck
 	@$(CLEAR_OWN) check-antenna-strict ANTENNA_TOP_GDS=$(CLEAR_RESULTS)/6_final.gds
 
+# Standalone constraints of 1.1's views against the sign-off runs
+.PHONY: check-standalone-sdc-top-clear check-standalone-sdc-slice-clear
+check-standalone-sdc-top-clear: ## 1.1's top constraints in plain sta give the port slacks of its sign-off run
+	@$(MAKE) --no-print-directory check-standalone-sdc STANDALONE_LEVEL=rob_top STANDALONE_SIGNOFF=$(CLEAR_TOP_RUN)
+
+check-standalone-sdc-slice-clear: ## 1.1's slice constraints in plain sta give the port slacks of the kit-update slice's sign-off run
+	@$(MAKE) --no-print-directory check-standalone-sdc STANDALONE_LEVEL=rob_slice STANDALONE_SIGNOFF=$(ECO_SLICE_RUN)
+
 # Every 1.1 check, in the summary loop of the frozen checks
 CLEAR_OWNCHECK_TARGETS := xcheck-clear prove-clear prove-clear-fails clear-patch-fails check-clear-slices \
   check-clear-banned check-hold-buffers-clear check-channels-clear check-passthrough-clear check-ir-sum-clear \
-  scan-shift-top-clear flat-timing-clear check-antenna-strict-clear
+  scan-shift-top-clear flat-timing-clear check-antenna-strict-clear check-standalone-sdc-top-clear \
+  check-standalone-sdc-slice-clear check-standalone-sdc-fails
 
 owncheck-clear: ## every own check of release 1.1, with a summary
 	@$(MAKE) --no-print-directory owncheck OWNCHECK_DIR=$(CLEAR_OWNCHECK_DIR) OWNCHECK_TARGETS="$(CLEAR_OWNCHECK_TARGETS)"

@@ -4,14 +4,15 @@ TOP_BASE = $(BUILD)/rob_top/flow/results/ihp-sg13g2/rob_top/base
 
 .PHONY: signoff views views-frozen views-eco
 
-# The four configurations in the order that their level checks read each other:
-# each top reads the last verdict of its slice.
-SIGNOFF_CONFIGS := rob_slice rob_top rob_slice_eco rob_top_eco
+# The five configurations in the order that their level checks read each other:
+# each top reads the last verdict of its slice. Release 1.1's top comes last, on
+# the kit-update slice.
+SIGNOFF_CONFIGS := rob_slice rob_top rob_slice_eco rob_top_eco rob_top_clear
 # SIGNOFF_FLAGS passes --record or --release to every run.
 SIGNOFF_FLAGS ?=
 SIGNOFF_SUMMARY := $(BUILD)/signoff/summary.txt
 
-signoff: ## both levels and both kit-update ECOs built to GDS and views, then the sign-off command on all four configurations and every own check; every failure is listed
+signoff: ## 1.0 (both levels and both kit-update ECOs) and 1.1 built to GDS and views, then the sign-off command on all five configurations and every own check; every failure is listed
 	$(MAKE) --no-print-directory views
 	mkdir -p $(dir $(SIGNOFF_SUMMARY)); rm -f $(SIGNOFF_SUMMARY); status=0; \
 	for config in $(SIGNOFF_CONFIGS); do \
@@ -20,6 +21,7 @@ signoff: ## both levels and both kit-update ECOs built to GDS and views, then th
 	done; \
 	$(MAKE) --no-print-directory owncheck || status=1; \
 	$(MAKE) --no-print-directory owncheck-eco || status=1; \
+	$(MAKE) --no-print-directory owncheck-clear || status=1; \
 	echo "sign-off verdicts:"; cat $(SIGNOFF_SUMMARY); \
 	exit $$status
 
@@ -63,7 +65,7 @@ endef
 VIEWS_FROZEN = $(BUILD)/views/frozen
 SLICE_VIEW_FILES = rob_slice.lef rob_slice_slow.lib rob_slice_typ.lib rob_slice_fast.lib
 
-views: ## hand-off views of the frozen slice and top and of both after the kit-update ECO, built as needed, into build/views
+views: ## hand-off views of the frozen slice and top, of both after the kit-update ECO and of release 1.1, built as needed, into build/views
 	$(MAKE) --no-print-directory gds-slice
 	for view in $(SLICE_VIEW_FILES); do \
 	  test $(SLICE_BASE)/$$view -nt $(SLICE_BASE)/6_final.odb || { $(MAKE) --no-print-directory views-slice; break; }; \
@@ -73,6 +75,8 @@ views: ## hand-off views of the frozen slice and top and of both after the kit-u
 	$(MAKE) --no-print-directory views-frozen
 	$(MAKE) --no-print-directory eco-top-views
 	$(MAKE) --no-print-directory views-eco
+	$(MAKE) --no-print-directory clear-eco-spef
+	$(MAKE) --no-print-directory clear-top-views
 
 views-frozen: ## collect the frozen views from the results of both levels, building nothing
 	$(call collect_views,rob_slice,$(SLICE_BASE),constraints,$(VIEWS_FROZEN)/rob_slice)
