@@ -60,7 +60,7 @@ $(CLEAR_PATCH): eco/clear/netlist_patch.py scripts/netlist_reading.py $(CLEAR_SY
 	python3 eco/clear/netlist_patch.py $(CLEAR_PATCH_ARGS) > $(@D)/patch.log 2>&1 || { tail -n 20 $(@D)/patch.log; exit 1; }
 	cat $(@D)/report.txt
 
-clear-eco: kit-update $(CLEAR_PATCH) $(addprefix $(CLEAR_VIEWS)/,$(ECO_TOP_SLICE_FILES)) $(CLEAR_VIEWS)/rob_slice_merge.gds ## the counter clear patched into the routed kit-update top, placed, repaired and routed at the raised capacitance
+clear-eco: kit-update $(CLEAR_PATCH) $(addprefix $(CLEAR_VIEWS)/,rob_slice.lef rob_slice_slow.lib rob_slice_typ.lib rob_slice_fast.lib 6_final.gds) $(CLEAR_VIEWS)/rob_slice_merge.gds ## the counter clear patched into the routed kit-update top, placed, repaired and routed at the raised capacitance
 	mkdir -p $(CLEAR_RESULTS)
 	$(CLEAR_MAKE) run RUN_SCRIPT=$(abspath eco/clear/top_clear.tcl) RUN_LOG_NAME_STEM=6_eco > /dev/null
 	$(CLEAR_MAKE) do-6_report > /dev/null
