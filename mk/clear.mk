@@ -16,3 +16,16 @@ $(CLEAR_SRC)/patched: $(CLEAR_PATCHES) $(wildcard rtl/*.sv) $(wildcard tb/*.sv)
 	cp -r rtl tb $(CLEAR_SRC)/
 	for patch in $(CLEAR_PATCHES); do patch -s -d $(CLEAR_SRC) -p1 --no-backup-if-mismatch < $$patch || exit 1; done
 	touch $@
+
+# 1.1's testbench, built from the bench files of designs/rob_top_clear.json and run as make sim runs 1.0's
+CLEAR_SIM_DIR := $(CLEAR_DIR)/tb
+CLEAR_BENCH_KEY = python3 -c 'import json, sys; print(" ".join(json.load(open("designs/rob_top_clear.json"))["bench"][sys.argv[1]]))'
+
+.PHONY: sim-clear
+
+sim-clear: BENCH_KEY = $(CLEAR_BENCH_KEY)
+sim-clear: clear-sources ## Build 1.1's testbench and run every run of rob_top_clear (logs in build/clear/tb/runs)
+	@mkdir -p $(CLEAR_SIM_DIR)
+	verilator $(VERILATOR_FLAGS) --Mdir $(CLEAR_SIM_DIR)/obj $(SIM_MODELS) $(shell $(CLEAR_BENCH_KEY) files) > $(CLEAR_SIM_DIR)/build.log 2>&1 \
+	  || { tail -40 $(CLEAR_SIM_DIR)/build.log; exit 1; }
+	$(call run_bench,$(CLEAR_SIM_DIR)/obj,$(CLEAR_SIM_DIR)/runs)
