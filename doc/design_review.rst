@@ -16,6 +16,21 @@ A fault is rated high when it loses or corrupts data, leaks a slot or hangs the
 block in ordinary traffic, and medium when it needs a narrower case or misses a
 target.
 
+The counter clear of release 1.1 was reviewed from its interface specification,
+its RTL change with the unchanged synchronizer, reset and clock gate modules
+around it, and the constraints of the new crossing. The review worked through
+the clear's request and acknowledge between ``pclk`` and ``clk``, a reset of
+either domain and of both in every cycle of the wait and the first access after
+each, an event in the clear's own core cycle and a read right after its
+``pready``, scan shift and test mode, and the accesses that firmware would try.
+Small zero-delay simulations of the crossing alone swept each reset across the
+wait in 2 ns steps, and the metastable cases were worked by hand. No fault was
+found in the crossing, the resets, the event cycle or test mode. The select and
+the clear flag hold from the request until the acknowledge has fallen, no clear
+lands after ``presetn`` has risen, and the ``pslverr`` outcomes, the exception
+of the last cycles and the reset lengths hold as specified. DR18 and DR19 are
+about what firmware sees of the register file.
+
 .. list-table::
    :header-rows: 1
    :widths: 5 7 28 28 24 8
@@ -235,3 +250,37 @@ target.
        the open's cycle on every slice and lane.
      - covered (errors), which passes on the RTL and both netlists in every
        whole sign-off run of the top
+   * - DR18
+     - medium
+     - Firmware reads ``SECTOR_COUNT`` and then writes it to clear it, while
+       the host port sends a sector every 64 cycles. The value that the clear
+       took comes back only on ``prdata`` of the write, which an APB3
+       requester does not return, so the events counted between the read's
+       capture and the clear's edge are lost. In a zero-delay simulation of the
+       crossing alone, 200 such pairs reported 79 of 160 sectors.
+     - The interface specification no longer says that a write returns the
+       value. It says that APB defines no read data for a write, that a read
+       followed by a clear leaves the events between the two edges
+       unreported, and that firmware that must see every event takes the
+       difference of two reads instead of clearing. A read alias that clears
+       would close the gap in the block, and is not in 1.1, which keeps the
+       register map of 1.0.
+     - Interface specification, section Counter clear. ``test=clear`` checks
+       that the value a clear takes plus the count read after it equals every
+       event counted, so no event is lost inside the block.
+     - fixed in the specification; the events between a read and a clear
+       stay unreported, as specified
+   * - DR19
+     - medium
+     - The register table gives the counters the access type RC, which in the
+       usual register conventions (IP-XACT and UVM register models) means
+       cleared by a read. A register model or driver built from the table
+       expects 0 on a second read of a counter, while the block clears only on
+       a write and returns the same count again.
+     - The access type becomes WC (read as is, cleared by any write), in the
+       table and in the sentence that defines it.
+     - ``test=apb`` and ``test=clear`` read each counter several times
+       against the bench's running count less what each clear took, so a
+       read that cleared, or a clear that did not, fails the next read.
+     - covered (apb, clear), which pass on 1.1's RTL and both netlists in the
+       whole sign-off run of ``rob_top_clear``

@@ -514,32 +514,33 @@ with ``pslverr`` and changes nothing.
        Reads return 0.
    * - 0x010
      - ``DROP_COUNT``
-     - RC
+     - WC
      - Sectors dropped by the arrival check, all slices.
    * - 0x014
      - ``FRAME_COUNT``
-     - RC
+     - WC
      - Sectors with a framing error.
    * - 0x018
      - ``CRC_COUNT``
-     - RC
+     - WC
      - Released sectors whose guard failed.
    * - 0x01C
      - ``SECTOR_COUNT``
-     - RC
+     - WC
      - Sectors sent on the host port.
    * - 0x020
      - ``COMPLETION_COUNT``
-     - RC
+     - WC
      - Completions pushed.
 
-RC means read, and cleared by a write (release 1.1; read only in 1.0).
+WC means read as is, and cleared by any write (release 1.1; read only in 1.0).
+A read never clears a counter.
 
 ``ID``, ``STATUS`` and ``CMD_OPEN`` answer without wait states. A counter read
 is passed to the core by a request and acknowledge handshake, and ``pready``
 stays low while it waits, for at most 10 ``pclk`` cycles. The value returned is
 the counter as the core took the request. ``prdata`` has a meaning only for a
-read, or in release 1.1 a clear, that ends without ``pslverr``.
+read that ends without ``pslverr``.
 
 .. list-table:: Accesses that end with ``pslverr``
    :header-rows: 1
@@ -575,12 +576,17 @@ core has applied the clear and the handshake is idle again, at most 10
 The core applies the clear at one ``clk`` edge, the edge at which it takes the
 request. At that edge the counter is loaded with the events that it counts at
 the same edge, instead of adding them. So an event is never lost and never
-counted before the clear. The write returns on ``prdata`` the value that the
-counter held just before that edge, so a clear is also a read, and the value
-returned plus the value read later add up to every event counted. For example,
-when ``DROP_COUNT`` is 41 and two slices drop a sector in the cycle that the
-clear takes effect, the write returns 41 and the counter reads 2 after the
-clear. The other four counters are not changed.
+counted before the clear. For example, when ``DROP_COUNT`` is 41 and two
+slices drop a sector in the cycle that the clear takes effect, the counter
+reads 2 after the clear. The other four counters are not changed.
+
+The block drives ``prdata`` during the clear with the value that the counter
+held just before that edge, 41 in the example. APB defines no read data for a
+write, and common requesters and bridges drop it, so firmware should not rely
+on it. A read followed by a clear therefore leaves the events counted between
+the read's edge and the clear's edge unreported. Firmware that must see every
+event reads the counters without clearing them and takes the difference of two
+reads, since the counters wrap at 2^32.
 
 A read of the counter that starts after the clear's ``pready`` returns the
 events counted from the clear's edge on, which is 0 when no event has happened
