@@ -45,6 +45,22 @@ rob_top,setup_slack_ns,0.773929
 rob_top,synth_cells,18213
 rob_top,timed_endpoints,24986
 rob_top,wire_length_um,4.13419e+06
+rob_top_clear,bench_merge_wait_grants,3
+rob_top_clear,bench_release_latency_cycles,10
+rob_top_clear,bench_sector_cycles,64
+rob_top_clear,cell_area_um2,509603
+rob_top_clear,core_area_um2,8.00848e+06
+rob_top_clear,die_area_um2,8.1174e+06
+rob_top_clear,excepted_endpoints,6730
+rob_top_clear,exceptions,16
+rob_top_clear,hold_slack_ns,0.078655
+rob_top_clear,max_delays_ns,8.47
+rob_top_clear,period_ns,8.47
+rob_top_clear,power_mw,84.489
+rob_top_clear,setup_slack_ns,0.50103
+rob_top_clear,synth_cells,18357
+rob_top_clear,timed_endpoints,24984
+rob_top_clear,wire_length_um,4.21012e+06
 rob_top_eco,bench_merge_wait_grants,3
 rob_top_eco,bench_release_latency_cycles,10
 rob_top_eco,bench_sector_cycles,64
