@@ -29,6 +29,9 @@ step() {
   step early-top make --no-print-directory early-top
   step check-passthrough make --no-print-directory check-passthrough
   step xcheck-top make --no-print-directory xcheck-top
+  step sim-clear make --no-print-directory sim-clear
+  step xcheck-clear make --no-print-directory xcheck-clear
+  step model-counter-clear-fails make --no-print-directory model-counter-clear-fails
   step check-mux4-split make --no-print-directory check-mux4-split
   step check-mux4-split-fails make --no-print-directory check-mux4-split-fails
   step check-antenna-strict-fails make --no-print-directory check-antenna-strict-fails
