@@ -86,6 +86,7 @@ clear-patch-fails: $(CLEAR_SYNTH)/rob_top.v ## the netlist patch refuses a patch
 	tail -n 2 $(CLEAR_PATCH_DIR)/fault/patch.log; \
 	if [ $$status -ne 1 ] || ! grep -q 'netlist patch: FAIL, verification' $(CLEAR_PATCH_DIR)/fault/patch.log; then \
 	  echo "clear-patch-fails: the spoiled patch was not refused"; exit 1; fi
+	@echo "clear-patch-fails: the spoiled patch was refused, PASS"
 
 # Equivalence of 1.1, by eqcheck
 # The reference is 1.1's RTL with the slices as black boxes and without the scan
@@ -109,6 +110,7 @@ endef
 
 prove-clear: $(CLEAR_PROOF)/reference.v $(CLEAR_SYNTH)/rob_top.v ## prove the 1.1 top's routed netlist equal to 1.1's RTL
 	$(call prove_clear,$(CLEAR_PROVE_NETLIST),$(CLEAR_PROOF)/routed)
+	@echo "prove-clear: $(CLEAR_PROVE_NETLIST) equals 1.1's RTL, PASS"
 
 prove-clear-patch: $(CLEAR_PROOF)/reference.v $(CLEAR_PATCH) ## prove the patched netlist equal to 1.1's RTL before it is placed
 	$(call prove_clear,$(CLEAR_PATCH_DIR)/rob_top.v,$(CLEAR_PROOF)/patched)
@@ -117,7 +119,7 @@ prove-clear-patch: $(CLEAR_PROOF)/reference.v $(CLEAR_PATCH) ## prove the patche
 prove-clear-fails: $(CLEAR_PROOF)/reference.v $(CLEAR_SYNTH)/rob_top.v ## the released kit-update top's netlist must be found different from 1.1's RTL
 	status=0; $(call prove_clear,$(CLEAR_START)/6_final.v,$(CLEAR_PROOF)/released) || status=$$?; \
 	if [ $$status -ne 1 ]; then echo "prove-clear-fails: expected a difference (exit 1), got exit $$status"; exit 1; fi; \
-	echo "prove-clear-fails: the released top differs from 1.1's RTL, as it must"
+	echo "prove-clear-fails: the released top differs from 1.1's RTL, as it must, PASS"
 
 # Four-state check of 1.1's top after reset, run by poppy as xcheck-top
 CLEAR_XCHECK_DIR := $(BUILD)/owncheck/clear/xcheck

@@ -232,4 +232,4 @@ check-standalone-sdc-fails: ## the standalone constraints check rejects a copy w
 	  > $(STANDALONE_WORK)/bad/source.log 2>&1; then echo "check-standalone-sdc: passed constraints that source a file"; exit 1; fi
 	grep -E 'sources a file|names a path under /opt' $(STANDALONE_WORK)/bad/source.log
 	tail -n 1 $(STANDALONE_WORK)/bad/delay.log $(STANDALONE_WORK)/bad/source.log
-	@echo "check-standalone-sdc-fails: both copies rejected as they should be"
+	@echo "check-standalone-sdc-fails: both copies rejected as they should be, PASS"
