@@ -75,7 +75,9 @@ owncheck-clear: ## every own check of release 1.1, with a summary
 
 # Extra DRC rules on the delivered GDS
 # Sign-off leaves the kit's extra rules out of blocks this large, so they run once
-# on each GDS that 1.1 delivers, from copies of the configurations that turn them on.
+# on each GDS that 1.1 delivers, from copies of the configurations that turn them
+# on. Each copy is a variant of its configuration (NAME-extra), so that a pending
+# row can name its items alone.
 CLEAR_DRC_DIR := $(BUILD)/clear/drc
 DRC_THREADS ?= 4
 
@@ -83,9 +85,32 @@ DRC_THREADS ?= 4
 drc-extra-clear: ## the kit's extra DRC rules on 1.1's slice and top GDS, a sign-off drc run each
 	@mkdir -p $(CLEAR_DRC_DIR); status=0; \
 	for config in rob_slice_eco rob_top_clear; do \
-	  sed 's/^extra_rules = false$$/extra_rules = true/' signoff/$$config.toml > $(CLEAR_DRC_DIR)/$$config.toml; \
-	  grep -q '^extra_rules = true$$' $(CLEAR_DRC_DIR)/$$config.toml || { echo "$$config: no extra_rules line to turn on"; exit 1; }; \
-	  signoff run $(CLEAR_DRC_DIR)/$$config.toml --only drc -j $(DRC_THREADS) --out $(CLEAR_DRC_DIR)/$$config \
-	    > $(CLEAR_DRC_DIR)/$$config.log 2>&1 || status=1; \
-	  echo "$$config: $$(tail -n 1 $(CLEAR_DRC_DIR)/$$config.log)"; \
+	  variant=$(CLEAR_DRC_DIR)/$$config-extra.toml; \
+	  sed 's/^extra_rules = false$$/extra_rules = true/' signoff/$$config.toml > $$variant; \
+	  grep -q '^extra_rules = true$$' $$variant || { echo "$$config: no extra_rules line to turn on"; exit 1; }; \
+	  signoff run $$variant --only drc -j $(DRC_THREADS) --out $(CLEAR_DRC_DIR)/$$config-extra \
+	    > $(CLEAR_DRC_DIR)/$$config-extra.log 2>&1 || status=1; \
+	  echo "$$config-extra: $$(tail -n 1 $(CLEAR_DRC_DIR)/$$config-extra.log)"; \
 	done; exit $$status
+
+# Stand-in for the extra rules' Metal4 area marker at u_slice0's pin
+# The extra rules' run marks the Metal4 landing of one pin via of u_slice0, in a
+# GDS that sign-off prepares and that lacks part of the via's Metal4 there
+# (signoff/pending). This measures the same shape and its copies in the other
+# three slices in the GDS that 1.1 delivers, against the kit's 0.144 um2.
+METAL_AREA = $${PYTHON_EXE:-python3} scripts/check_metal_area.py --layer 50/0 --min-area 0.144
+METAL_AREA_POINTS := --point 1428.96,550.2 --point 1830.40,550.2 --point 1428.96,1642.62 --point 1830.40,1642.62
+METAL_AREA_CASE := --point 1.0,1.1
+
+.PHONY: check-clear-metal-area check-clear-metal-area-fails
+check-clear-metal-area: ## the Metal4 landing of u_slice0's pin via that the extra rules mark, and its copies, hold 0.144 um2 in 1.1's GDS
+	@$(METAL_AREA) $(CLEAR_RESULTS)/6_final.gds $(METAL_AREA_POINTS)
+
+check-clear-metal-area-fails: ## the metal area check rejects the 0.1359 um2 shape that the extra rules' deck read
+	@mkdir -p $(OWNCHECK_DIR)/metal_area
+	@$${PYTHON_EXE:-python3} tests/cases/metal_area_gds.py $(OWNCHECK_DIR)/metal_area
+	@$(call expect_fail,$(METAL_AREA) $(OWNCHECK_DIR)/metal_area/small.gds $(METAL_AREA_CASE),metal_area_small)
+	@grep -q '0.1359 um2 (minimum 0.144) FAIL' $(OWNCHECK_DIR)/metal_area_small.log
+	@$(METAL_AREA) $(OWNCHECK_DIR)/metal_area/full.gds $(METAL_AREA_CASE) > $(OWNCHECK_DIR)/metal_area_full.log 2>&1 \
+	  || { cat $(OWNCHECK_DIR)/metal_area_full.log; echo "metal_area_full: rejected a good input"; exit 1; }
+	@echo "check-clear-metal-area-fails: the small shape rejected and the full one passed, PASS"
