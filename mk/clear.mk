@@ -29,3 +29,11 @@ sim-clear: clear-sources ## Build 1.1's testbench and run every run of rob_top_c
 	verilator $(VERILATOR_FLAGS) --Mdir $(CLEAR_SIM_DIR)/obj $(SIM_MODELS) $(shell $(CLEAR_BENCH_KEY) files) > $(CLEAR_SIM_DIR)/build.log 2>&1 \
 	  || { tail -40 $(CLEAR_SIM_DIR)/build.log; exit 1; }
 	$(call run_bench,$(CLEAR_SIM_DIR)/obj,$(CLEAR_SIM_DIR)/runs)
+
+# Picture of 1.1's top for the documents, the counter clear's new cells highlighted
+.PHONY: image-clear
+image-clear: ## picture of the north half of 1.1's spine with the counter clear's new cells highlighted
+	env QT_QPA_PLATFORM=offscreen FLOW_HOME=$(FLOW_HOME) IMAGE_DEF=$(CLEAR_RESULTS)/6_final.def \
+	  TOP_SLICE_LEF=$(abspath $(CLEAR_VIEWS))/rob_slice.lef IMAGE_FILE=doc/images/rob_top_clear.png \
+	  IMAGE_RESOLUTION=1.0 IMAGE_AREA="1420 1180 1840 2490" \
+	  timeout 600 openroad -gui -no_init flow/scripts/clear_image.tcl -exit < /dev/null > $(CLEAR_RESULTS)/6_clear_image.log 2>&1

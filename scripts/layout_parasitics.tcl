@@ -26,25 +26,6 @@ set stem $::env(PARASITICS_OUT)
 write_verilog -remove_cells $physical $stem.v
 write_spef ${stem}_typ.spef
 
-# Slow and fast corners
-# The same extraction with every capacitance scaled by the file's capacitance unit,
-# 1.12 at the slow corner and 0.88 at the fast one, as the flow's SPEF are made.
-foreach {corner scale} {slow 1.12 fast 0.88} {
-  set in [open ${stem}_typ.spef r]
-  set out [open ${stem}_$corner.spef w]
-  set scaled 0
-  while {[gets $in line] >= 0} {
-    if {[regexp {^\*C_UNIT\s+(\S+)\s+(\S+)} $line -> value unit]} {
-      puts $out "*C_UNIT [format %.6g [expr {$value * $scale}]] $unit"
-      set scaled 1
-      break
-    }
-    puts $out $line
-  }
-  fcopy $in $out
-  close $in
-  close $out
-  if {!$scaled} {
-    error "no *C_UNIT in ${stem}_typ.spef"
-  }
-}
+# Slow and fast corners, scaled as the flow's SPEF are
+source [file join [file dirname [info script]] .. flow scripts spef_scale.tcl]
+write_corner_spefs $stem
