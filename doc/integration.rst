@@ -14,10 +14,13 @@ integration needs from it and from the plan.
 Hand-off views
 ==============
 
-Both levels are delivered twice, from the frozen databases and after the
-kit-update ECO. The ECO views are the ones to integrate, because they contain no
-banned cell and are timed at the raised wire capacitance. Each file is named
-after its level and, where there is more than one, its corner or mode.
+Release 1.0 delivers both levels twice, from the frozen databases and after
+the kit-update ECO. Release 1.1 adds a third set, the top after the counter
+clear ECO with the kit-update slice unchanged (see Release 1.1). The 1.1 views
+are the ones to integrate, because they hold the counter clear, contain no
+banned cell, are timed at the raised wire capacitance and have mode
+constraints that stand alone. Each file is named after its level and, where
+there is more than one, its corner or mode.
 
 .. list-table::
    :header-rows: 1
@@ -52,8 +55,10 @@ after its level and, where there is more than one, its corner or mode.
 both kit-update ECO stages, and collects the frozen views into
 ``build/views/frozen/rob_slice/`` and ``build/views/frozen/rob_top/`` and the
 views after the ECO into ``build/views/eco/`` with the same names.
-``make views-frozen`` and ``make views-eco`` only collect them. Either
-collection fails if a file is missing or empty, and then removes that level's
+``make views-frozen`` and ``make views-eco`` only collect them. It then runs
+1.1's ECO and writes 1.1's views into ``build/views/clear/`` (``make
+clear-top-views``). Every collection fails if a file is missing or empty, or
+if a 1.1 constraint file sources another file, and then removes that level's
 folder, so that only complete sets are left to hand off.
 
 Liberty
@@ -68,11 +73,26 @@ constraints, in which both clocks run at their functional periods and
 The driving cell of the inputs is left out, because it would otherwise be
 counted into the arcs.
 
-The top's models are timed on their own corner's SPEF. The slice's models,
-which the top's build reads, are timed on the nominal SPEF at every corner. A
-slow model of the frozen slice written on the slow SPEF gave up to 0.08 ns more
-clock-to-output (``scan_out[3]``, 2.20 ns against 2.12 ns). Paths through a
-slice can therefore be up to that much optimistic in the slow models.
+Every model of both levels is timed on its own corner's SPEF. Release 1.0's
+notes said that the slice's models were timed on the nominal SPEF, which held
+for an earlier build but not for the released one. Written again, each in a
+session of its own on its own corner's SPEF, the slice models of the release
+build come out byte-identical to the released files, while a slow model
+written on the typical SPEF reads 0.087 ns less clock-to-output
+(``scan_out[3]``, 2.20 ns against 2.29 ns). 1.1's slice models are written
+that way and checked equal to 1.0's kit-update models, so the fix that 1.1
+carries is the check. 1.0's views stay as released.
+
+The SPEF that the views are timed on is the router's. Sign-off extracts the
+same DEF itself, and its clock tree reads slower. At the slow corner the mean
+clock arrival of the kit-update top's registers is 2.30 ns on the router's
+SPEF and 2.38 ns on sign-off's, and models of the slice written on sign-off's
+extraction differ from the delivered ones by -7 to +36 ps at the slow corner
+and +12 to +38 ps at the fast corner. These are estimates from the open timer
+on an open extraction, which matched sign-off's own. Flat timing and the port
+budgets are judged on sign-off's extraction, so the block's checks include the
+difference, but a chip that times the block through its Liberty models sees
+the block up to about 40 ps early.
 
 The model of ``rob_top`` times paths from its ports to its first registers and
 from its last registers to its ports, including those that start or end in a
@@ -82,33 +102,39 @@ example, since ``scan_in[3]`` reaches the first register of chain 3 in
 covered by the block's own sign-off. The clock pins carry the insertion delay
 of the block's tree, and the source latency is 0, so the chip adds its own.
 
-The table gives a few figures of the frozen top's models, at the smallest slew
-and load of each table.
+The table gives a few figures of the top's models, at the smallest slew and
+load of each table, as the release build of 1.1 writes them (frozen, after the
+kit-update ECO, and 1.1). Release 1.0's notes gave 2.19 ns for the frozen
+``clk`` insertion delay at the slow corner from an earlier build.
 
 .. list-table::
    :header-rows: 1
-   :widths: 46 18 18 18
+   :widths: 40 20 20 20
 
-   * - Arc
-     - Slow
-     - Typical
-     - Fast
+   * - Arc (frozen, kit-update, 1.1)
+     - Slow (ns)
+     - Typical (ns)
+     - Fast (ns)
    * - ``clk`` insertion delay, late
-     - 2.19 ns
-     - 1.37 ns
-     - 0.92 ns
+     - 2.22, 2.28, 2.28
+     - 1.37, 1.40, 1.40
+     - 0.91, 0.92, 0.92
    * - ``pclk`` insertion delay, late
-     - 0.66 ns
-     - 0.41 ns
-     - 0.28 ns
+     - 0.58, 0.58, 0.58
+     - 0.36, 0.36, 0.36
+     - 0.25, 0.25, 0.25
    * - ``clk`` to ``ch_ready[0]``
-     - 3.04 ns
-     - 1.87 ns
-     - 1.23 ns
+     - 3.03, 2.95, 2.95
+     - 1.86, 1.82, 1.82
+     - 1.21, 1.19, 1.19
    * - ``clk`` to ``scan_out[3]`` (from ``u_slice0``)
-     - 3.66 ns
-     - 2.29 ns
-     - 1.49 ns
+     - 3.78, 3.92, 3.93
+     - 2.30, 2.38, 2.39
+     - 1.46, 1.50, 1.51
+
+The ``clk`` insertion delay has not been reduced. The clear ECO kept the
+released tree and added one sink to a leaf, so 1.1's tree delays equal the
+kit-update top's to within 2 ps.
 
 Note that the model cannot hold path exceptions that end on a clock or pass
 through a pin. It therefore keeps setup and hold checks of ``scan_en`` and
@@ -135,14 +161,27 @@ SPEF is read for its instance (``read_spef -path u_slice0`` and so on).
 SDC
 ---
 
-Each mode's file has the level's shared constraints written in, so it stands
-alone. The port budgets count from the mean clock arrival at the block's
-registers, which the files find with the procedure ``at_mean_arrival`` from
-the sign-off installation (``/opt/signoff/sdc.tcl``). A timer without it
-must give ``-reference_pin`` with the clock pin of a port register near that
-mean. As an example, a ``ch_data`` bit must arrive within 3.8 ns of the clock
-edge at the registers, which at the slow corner is about 6 ns after the edge at
-the ``clk`` pin.
+Each mode's file has the level's shared constraints written in. The port
+budgets count from the mean clock arrival at the block's registers. In 1.0's
+files a procedure of the sign-off installation finds that mean, so they cannot
+be read without it. As an example, a ``ch_data`` bit must arrive within 3.8 ns
+of the clock edge at the registers, which at the slow corner is about 6 ns
+after the edge at the ``clk`` pin.
+
+1.1's files stand alone. They name, for each clock and corner, the register
+clock pin whose arrival is nearest that mean, and give the budgets with
+``-reference_pin`` on it. A table in each file lists the mean and the pin's
+arrival per corner. Set ``rob_corner`` to ``slow``, ``typ`` or ``fast`` before
+reading the file to time that corner. Without it, the file takes the pin that
+is nearest the mean at all three corners, within 1.3 ps for ``clk`` and 0.7 ps
+for ``pclk`` on the 1.1 top. The pins are measured by
+``scripts/standalone_sdc.py`` in the open timer on an open extraction of the
+routed DEF, which picks the same pins as sign-off. ``make
+check-standalone-sdc-top-clear`` and ``make check-standalone-sdc-slice-clear``
+load the files in a plain ``sta`` session with an empty ``HOME`` and no
+sign-off installation on the path, on the sign-off run's netlist and parasitics,
+and compare the worst setup and hold slack of every port group at each corner
+and mode with the sign-off run's. Every figure must agree within 1 ps.
 
 
 Outline and pins
@@ -437,3 +476,82 @@ The ECO has its own sign-off configuration with the frozen design's limits.
 The figures are those of the release run of commit ``6e74af3``, the ECO's at
 the raised capacitance. Flat timing of the ECO top with its ECO slices on
 register paths is +0.270 ns setup and +0.035 ns hold.
+
+
+Release 1.1
+===========
+
+Release 1.1 lets firmware clear one event counter by writing its address, as
+the interface specification describes (Counter clear). The counters'
+access type becomes WC. A write returns no count that firmware can rely on, so
+firmware that must see every event reads the counters without clearing them and
+takes differences, since a read followed by a clear leaves the events between
+the two edges unreported. A counter write while ``READY`` is 0 still ends with
+``pslverr`` and changes nothing.
+
+The change was made as a functional ECO on the kit-update top. It adds 271
+cells and one scan register to chain 20, which is now one register longer, and
+removes 23. Nothing else changes for the chip:
+
+* The ports, pins, outline, supply pins, slice placement and clock tree are
+  those of the kit-update top. A chip floorplan made with 1.0's LEF stays valid.
+* The slice views are the kit-update slice's. Its LEF, GDS and netlist are
+  byte-identical to 1.0's kit-update views (``make check-clear-slices``).
+* The SDC files stand alone (see SDC), and every model is written in a session
+  of its own on its own corner's SPEF.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - 1.0 after the kit-update ECO
+     - 1.1
+   * - setup, top (ns)
+     - +0.501
+     - +0.501
+   * - hold, top (ns)
+     - +0.078
+     - +0.079
+   * - cell area, top (um2)
+     - 506,766
+     - 509,603
+   * - power with the slices (mW, workload run)
+     - 84.47
+     - 84.49
+   * - flat timing, register paths, setup and hold (ns)
+     - +0.270, +0.035
+     - +0.270, +0.036
+
+The 1.1 figures are those of the whole sign-off run of ``rob_top_clear`` and of
+``make owncheck-clear`` in the build that the release run repeats. All are at
+the raised capacitance.
+
+Extra DRC rules and fill
+------------------------
+
+Sign-off leaves the kit's extra DRC rules out of blocks of over 10,000 cells.
+We ran them once on the GDS that 1.1 delivers (``make drc-extra-clear``, a
+sign-off ``drc`` run with the extra rules turned on in a copy of each
+configuration). The kit-update slice's GDS passed with no marker in 21
+minutes. On the top's merged GDS five of the six groups of rules finished and
+gave one marker, M4.d (Metal4 area at least 0.144 um2), at (1428.86, 550.10) um
+on the Metal4 landing of a pin via inside ``u_slice0``. In the delivered GDS
+that shape measures 0.1449 um2, as do its copies in the other three slices,
+which drew no marker. The GDS that the check reads lacks the upper 45 nm of the
+via's landing at that one place, and there it measures 0.1359 um2. The slice
+stays as released, and the marker is listed as a fault of the check
+(``make check-clear-metal-area`` measures the shape instead). The sixth group,
+the latch-up rules LU.c and LU.c1, had not finished on the top after more than
+three hours on one core when 1.1 was released, so the top is not checked
+against them.
+
+The block carries no metal fill. Its rows are filled with the kit's filler
+cells, but no layer holds fill shapes, and the kit's density rules have not
+been run on either level. The chip's fill step must fill over the whole
+outline of ``rob_top`` on every metal layer, at the kit's spacing to the
+block's own shapes, and the density rules must then pass on the merged chip
+GDS. Fill over the block adds capacitance that none of the block's SPEF files
+holds, so the block's sign-off does not cover timing with the chip's fill in
+place. The chip should extract the block with its fill, or keep the fill's
+density to what its own extraction assumes.
+

@@ -236,6 +236,26 @@ and about 1,928,000 um2.
      - 506,766
      - 23.5
      - 26.3
+   * - clear_eco_first
+     - counter clear ECO, routed (top)
+     - -0.78
+     - not read
+     - +0.078
+     - 0
+     - 0
+     - 509,300
+     - 23.6
+     - 26.4
+   * - clear_eco
+     - counter clear ECO, GDS, whole sign-off (top)
+     - +0.50
+     - 0
+     - +0.079
+     - 0
+     - 0
+     - 509,603
+     - 23.6
+     - 26.4
 
 From ``slice_route_64_first`` on, runs go through ``make views-slice`` or as far
 as the stage given. Their setup and hold are at global route after repair
@@ -274,3 +294,18 @@ SIGNOFF PASS on all four configurations with every own check passing; the last
 two also ran the strict antenna check on both merged tops, and the last,
 Release 1.0, had the bench's row sweep. They are recorded at the end of the four
 sign-off records.
+
+The rows clear_eco_first and clear_eco are the counter clear ECO of release 1.1
+on the released kit-update top, recorded in "Counter clear ECO of the top
+(release 1.1)". The first is the ECO's own figure at the slow corner with the
+RC spread, with the cell area from the ECO's report; it placed the new
+cells at the centre of all their neighbours and missed setup, so it was not
+judged by sign-off. The second is the whole sign-off run of
+``signoff/rob_top_clear.toml`` with ``--record``.
+
+The release run of 1.1, ``make signoff SIGNOFF_J=8 THREADS=8
+SIGNOFF_FLAGS=--release`` on a clean checkout of commit ``59f1625``, rebuilt
+1.0 and 1.1 with routed DEFs byte-identical to those of the rows eco_top and
+clear_eco, gave SIGNOFF PASS on all five configurations with every own check
+passing, in 158 minutes, so it adds no row. It is recorded at the end of
+"Counter clear ECO of the top (release 1.1)".
