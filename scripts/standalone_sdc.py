@@ -6,15 +6,13 @@ import re
 import sys
 from pathlib import Path
 
+from input_files import InputError
+
 NEIGHBOUR = re.compile(r"^\s*source\s+\[file join \[file dirname \[info script\]\] (\S+)\]\s*$")
 SOURCE = re.compile(r"^\s*source\s+(\S+)\s*$")
 MEAN = re.compile(r"^\s*set\s+(\w+)\s+\[at_mean_arrival\s+(\w+)\]\s*$")
 HELPER_WORDS = re.compile(r"\b(at_mean_arrival|mean_clock_arrival|clock_tree_built)\b")
 CORNERS = ("slow", "typ", "fast")
-
-
-class InputError(Exception):
-    pass
 
 
 def written_in(path, seen=()):

@@ -353,8 +353,9 @@ class Patcher:
             cell = self.new.cell(driver[0])
             if not cell["inputs"]:
                 # One tie cell a load, as the router placed them
-                return self.add_cell(self.new.module["instances"][driver[0]]["cell"],
-                                     {cell["outputs"][0]: self.tie_net(cell["outputs"][0])}) and self.last_tie
+                tie = self.net_name()
+                self.add_cell(self.new.module["instances"][driver[0]]["cell"], {cell["outputs"][0]: tie})
+                return tie
             pins = {}
             for pin in cell["outputs"]:
                 source = self.new.net_of(driver[0], pin)
@@ -367,10 +368,6 @@ class Patcher:
             return self.mapped[net]
         self.mapped[net] = choice
         return choice
-
-    def tie_net(self, pin):
-        self.last_tie = self.net_name()
-        return self.last_tie
 
     def reconnect(self, instance, pin, net):
         old_net = self.instances[instance]["pins"].get(pin)
