@@ -176,6 +176,34 @@ a case of two frame errors in one cycle.
 
 
 
+Extra DRC rules
+---------------
+
+Sign-off leaves the kit's extra rules out of blocks this large, so we ran them
+once on 1.1's GDS, each in a sign-off ``drc`` run of a copy of the
+configuration with ``extra_rules = true`` at 4 threads (``build/clear/drc``,
+made by hand as ``make drc-extra-clear`` now does). The kit-update slice
+passed in 21 minutes::
+
+    PASS  drc          3 of 3 items passed, 1243 s
+            note: density was not checked
+
+On the top, five of the six groups finished, and one marker came out::
+
+    Rule M4.d: 1 error(s)
+    polygon: (1428.855,550.055;1428.855,550.345;1428.86,550.345;1428.86,550.72;1429.06,550.72;1429.06,550.345;1429.065,550.345;1429.065,550.055)
+
+The shape is the Metal4 landing of a Via3 and a Via4 at a pin of ``u_slice0``.
+In 1.1's GDS the Via3's Metal4 box reaches 45 nm above the landing, and the
+merged shape measures 0.1449 um2 against the kit's 0.144 um2, as it does at the
+same pin of the other three slices, which drew no marker. The GDS that the deck
+reads lacks that box at ``u_slice0`` alone, which gives the 0.1359 um2 of the
+marker. The row in ``signoff/pending`` keeps it open as a fault of the check,
+and ``make check-clear-metal-area`` measures the four shapes instead (``make
+check-clear-metal-area-fails`` shows it rejecting a 0.1359 um2 shape). The
+latch-up group (LU.c and LU.c1) had run for more than 3 h 40 min on one core
+without a result when 1.1 was released, so the top is not judged against it.
+
 Not covered
 -----------
 
