@@ -50,3 +50,231 @@ $(GRADE_PLATFORM)/kit_files: eco/kit_update.py
 released-pins-133: ## write flow/rob_top_133/released_pins.def again from the routed 1.1 top
 	python3 scripts/released_pins.py $(CLEAR_RESULTS)/6_final.def -o flow/rob_top_133/released_pins.def \
 	  --macro rob_slice --source "the routed top of release 1.1 (commit 59f1625)"
+
+# 1.0 and 1.1 stay as released
+# Every file that they build from must hold the content it had at commit 38f0952,
+# where 1.2 starts. The list is generated from that commit.
+RELEASE_INPUTS := tests/cases/release_inputs.sha256
+.PHONY: check-release-inputs check-release-inputs-fails
+
+check-release-inputs: ## the files that 1.0 and 1.1 build from equal their content at the start of 1.2
+	@python3 scripts/check_release_inputs.py $(RELEASE_INPUTS)
+
+# A copy of the listed files with one byte added to one of them must fail.
+check-release-inputs-fails: ## the release input check rejects a copy of the tree with one changed file
+	@rm -rf $(GRADE_DIR)/release_inputs_bad
+	@mkdir -p $(GRADE_DIR)/release_inputs_bad
+	@awk '!/^#/ { print $$2 }' $(RELEASE_INPUTS) | tar -cf - -T - | tar -xf - -C $(GRADE_DIR)/release_inputs_bad
+	@echo '#' >> $(GRADE_DIR)/release_inputs_bad/constraints/rob_top.sdc
+	@$(call expect_fail,python3 scripts/check_release_inputs.py $(RELEASE_INPUTS) --root $(GRADE_DIR)/release_inputs_bad,release_inputs_changed)
+	@grep -q '^changed: constraints/rob_top.sdc$$' $(OWNCHECK_DIR)/release_inputs_changed.log
+
+# Own checks on 1.2
+# The checks of 1.0 on 1.2's layouts and sign-off runs, with their work in a
+# folder of their own.
+GRADE_OWNCHECK_DIR := $(BUILD)/owncheck/grade133
+GRADE_SLICE_RUN ?= $(BUILD)/signoff/rob_slice_133
+GRADE_TOP_RUN ?= $(BUILD)/signoff/rob_top_133
+GRADE_OWN = $(MAKE) --no-print-directory OWNCHECK_DIR=$(GRADE_OWNCHECK_DIR) \
+  SLICE_LAYOUT_DEF=$(GRADE_SLICE_RESULTS)/6_final.def TOP_LAYOUT_DEF=$(GRADE_TOP_RESULTS)/6_final.def \
+  SCAN_SLICE_LEF=$(GRADE_SLICE_VIEWS)/rob_slice.lef PASSTHROUGH_NETLIST=$(GRADE_TOP_RESULTS)/6_final.v \
+  SLICE_REPORT=$(GRADE_SLICE_RUN)/report.json TOP_REPORT=$(GRADE_TOP_RUN)/report.json \
+  FLAT_SLICE_RUN=$(GRADE_SLICE_RUN) FLAT_TOP_RUN=$(GRADE_TOP_RUN) FLAT_SDC_STEM=grade133/rob_top_133
+
+.PHONY: check-banned-133 report-utilization-133 check-hold-buffers-133 check-channels-133 check-passthrough-133 \
+  check-ir-sum-133 scan-shift-133 flat-timing-133 check-antenna-strict-133 check-standalone-sdc-top-133 \
+  check-standalone-sdc-slice-133 owncheck-133
+
+check-banned-133: kit-update ## no instance of a banned cell in any netlist or DEF that 1.2 delivers
+	$(ECO_BANNED) $(GRADE_SLICE_SYNTH)/rob_slice.v $(GRADE_TOP_SYNTH)/rob_top.v \
+	  $(GRADE_SLICE_RESULTS)/6_final.v $(GRADE_SLICE_RESULTS)/6_final.def \
+	  $(GRADE_TOP_RESULTS)/6_final.v $(GRADE_TOP_RESULTS)/6_final.def \
+	  $(GRADE_VIEWS_OUT)/rob_slice/rob_slice.v $(GRADE_VIEWS_OUT)/rob_top/rob_top.v
+
+# The plan sizes the slice for 53% at RTL freeze, and the kit-update ECO was held to
+# 54.1% (53% and 2% of cell area). 1.2 keeps the outline, so its figure follows from
+# the netlist: it is reported beside both, and the README says why it is off 53%.
+GRADE_UTILIZATION = python3 eco/check_utilization.py --config flow/rob_slice/config.mk --limit 54.1 \
+  --lef $(OWN_CELL_LEF) $(OWN_SRAM_LEFS)
+
+report-utilization-133: ## 1.2 slice's cells over its core less the SRAMs, beside the plan's 53% and the 54.1% bar of the kit-update ECO
+	@$(GRADE_UTILIZATION) --def $(GRADE_SLICE_RESULTS)/6_final.def || true
+
+check-hold-buffers-133: ## hold buffers under 10% of the standard-cell area of the 1.2 slice and top
+	@$(GRADE_OWN) check-hold-buffers
+
+check-channels-133: ## plain channels between the 1.2 top's slices no wider than 80 um
+	@$(GRADE_OWN) check-channels
+
+check-passthrough-133: ## two flops and only buffers from pt_in to pt_out in the 1.2 top's netlist
+	@$(GRADE_OWN) check-passthrough
+
+check-ir-sum-133: ## static IR drop of the 1.2 slice and top added within 3% on each rail
+	@$(GRADE_OWN) check-ir-sum
+
+scan-shift-133: ## shift through each chain of the 1.2 slice and the 21 chains of the 1.2 top
+	@$(GRADE_OWN) scan-shift-slice
+	@$(GRADE_OWN) scan-shift-top
+
+flat-timing-133: ## the 1.2 top and its slices timed flat at the raised capacitance, both modes, slow and fast
+	@$(GRADE_OWN) flat-timing
+
+check-antenna-strict-133: ## no antenna marker in the 1.2 top's merged GDS by the strict copy of the kit's deck
+	@$(GRADE_OWN) check-antenna-strict ANTENNA_TOP_GDS=$(GRADE_TOP_RESULTS)/6_final.gds
+
+check-standalone-sdc-top-133: ## 1.2's top constraints in plain sta give the port slacks of its sign-off run
+	@$(MAKE) --no-print-directory check-standalone-sdc STANDALONE_LEVEL=rob_top STANDALONE_SIGNOFF=$(GRADE_TOP_RUN) \
+	  STANDALONE_SDC_DIR=$(GRADE_VIEWS_OUT)/rob_top STANDALONE_SLICE_VIEWS=$(GRADE_SLICE_VIEWS) \
+	  STANDALONE_WORK=$(GRADE_DIR)/standalone_check/rob_top
+
+check-standalone-sdc-slice-133: ## 1.2's slice constraints in plain sta give the port slacks of its sign-off run
+	@$(MAKE) --no-print-directory check-standalone-sdc STANDALONE_LEVEL=rob_slice STANDALONE_SIGNOFF=$(GRADE_SLICE_RUN) \
+	  STANDALONE_SDC_DIR=$(GRADE_VIEWS_OUT)/rob_slice STANDALONE_WORK=$(GRADE_DIR)/standalone_check/rob_slice
+
+# Every 1.2 check, in the summary loop of the frozen checks
+GRADE_OWNCHECK_TARGETS := check-release-inputs check-release-inputs-fails xcheck-133 check-banned-133 \
+  check-hold-buffers-133 check-channels-133 check-passthrough-133 check-ir-sum-133 \
+  scan-shift-133 flat-timing-133 check-antenna-strict-133 check-standalone-sdc-top-133 check-standalone-sdc-slice-133
+
+owncheck-133: ## every own check of release 1.2, with a summary
+	@$(MAKE) --no-print-directory owncheck OWNCHECK_DIR=$(GRADE_OWNCHECK_DIR) OWNCHECK_TARGETS="$(GRADE_OWNCHECK_TARGETS)"
+
+# Counter clear at 7.50 ns
+# The locked bench times its clear sweep in clk cycles from a lead counted in pclk
+# cycles, and its leads (89, 89, 22, 21 and 21 cycles) put every event of the sweep
+# ahead of the clear once clk runs at 7.50 ns. The clear is written 39 pclk cycles
+# (780 ns) into the sweep, which is 92 clk cycles at 8.47 ns and 104 at 7.50 ns.
+# This directed run, outside tb/, takes a copy of 1.1's bench with each lead 12
+# cycles longer, so that the sweep again straddles the clear, and runs the clear
+# test on 1.2's RTL at 7.50 ns.
+# The locked bench itself, run the same way, is the bad input that must fail.
+GRADE_SWEEP_DIR := $(GRADE_DIR)/clear_sweep
+GRADE_BENCH_FILES = $(shell python3 -c 'import json; print(" ".join(json.load(open("designs/rob_top_133.json"))["bench"]["files"]))')
+GRADE_SWEEP_LEADS := {89, 89, 22, 21, 21}
+GRADE_SWEEP_LONGER := {101, 101, 34, 33, 33}
+
+.PHONY: sim-clear-sweep-133 sim-clear-sweep-133-fails
+
+# grade_clear_run FOLDER BENCH: build the bench's files with BENCH for rob_tb.sv and run the clear test at 7.50 ns
+define grade_clear_run
+	mkdir -p $(1)
+	verilator $(VERILATOR_FLAGS) --Mdir $(1)/obj $(SIM_MODELS) $(filter-out %/rob_tb.sv,$(GRADE_BENCH_FILES)) $(2) > $(1)/build.log 2>&1 \
+	  || { tail -n 20 $(1)/build.log; exit 1; }
+	$(1)/obj/Vrob_tb +test=clear +verilator+rand+reset+2 +verilator+quiet +period_ns=7.50 > $(1)/clear.log 2>&1; \
+	grep -E 'events from sweep step|BENCH' $(1)/clear.log | tail -n 4
+endef
+
+sim-clear-sweep-133: grade-sources ## 1.2's counter clear at 7.50 ns in a copy of 1.1's bench with the clear sweep's leads 12 cycles longer
+	mkdir -p $(GRADE_SWEEP_DIR)/longer
+	sed 's/sweep_first\[COUNTERS\] = '"'"'$(GRADE_SWEEP_LEADS);/sweep_first[COUNTERS] = '"'"'$(GRADE_SWEEP_LONGER);/' \
+	  $(GRADE_SRC)/tb/rob_tb.sv > $(GRADE_SWEEP_DIR)/longer/rob_tb.sv
+	test "$$(diff $(GRADE_SRC)/tb/rob_tb.sv $(GRADE_SWEEP_DIR)/longer/rob_tb.sv | grep -c '^>')" = 1
+	$(call grade_clear_run,$(GRADE_SWEEP_DIR)/longer,$(GRADE_SWEEP_DIR)/longer/rob_tb.sv)
+	test "$$(grep -v '^- ' $(GRADE_SWEEP_DIR)/longer/clear.log | tail -n 1)" = "BENCH PASS"
+
+sim-clear-sweep-133-fails: grade-sources ## the locked bench's clear test fails at 7.50 ns, every sweep ahead of the clear
+	$(call grade_clear_run,$(GRADE_SWEEP_DIR)/locked,$(GRADE_SRC)/tb/rob_tb.sv)
+	! grep -q '^BENCH PASS' $(GRADE_SWEEP_DIR)/locked/clear.log
+	grep -q 'events from sweep step -1 -1 -1 -1 -1' $(GRADE_SWEEP_DIR)/locked/clear.log
+
+# Extra DRC rules on 1.2's GDS, latch-up group included, as drc-extra-clear does
+# for 1.1: a copy of each configuration with the extra rules on (NAME-extra), so
+# that a pending row can name its items alone. GRADE_DRC_CONFIGS picks the levels.
+GRADE_DRC_DIR := $(GRADE_DIR)/drc
+GRADE_DRC_CONFIGS ?= rob_slice_133 rob_top_133
+
+.PHONY: drc-extra-133
+drc-extra-133: ## the kit's extra DRC rules on 1.2's slice and top GDS, a sign-off drc run each
+	@mkdir -p $(GRADE_DRC_DIR); status=0; \
+	for config in $(GRADE_DRC_CONFIGS); do \
+	  variant=$(GRADE_DRC_DIR)/$$config-extra.toml; \
+	  sed 's/^extra_rules = false$$/extra_rules = true/' signoff/$$config.toml > $$variant; \
+	  grep -q '^extra_rules = true$$' $$variant || { echo "$$config: no extra_rules line to turn on"; exit 1; }; \
+	  start=$$(date +%s); \
+	  signoff run $$variant --only drc -j $(DRC_THREADS) --out $(GRADE_DRC_DIR)/$$config-extra \
+	    > $(GRADE_DRC_DIR)/$$config-extra.log 2>&1 || status=1; \
+	  echo "$$config-extra: $$(tail -n 1 $(GRADE_DRC_DIR)/$$config-extra.log), $$(( $$(date +%s) - start )) s"; \
+	done; exit $$status
+
+# Failing endpoints by class and clock insertion, at each level and flat
+# Timed in sta from each level's routed netlist and the parasitics of its sign-off
+# run, in sign-off's order, func mode at the slow corner. The defaults are 1.2's;
+# the table of the released databases at 7.50 ns is made with
+#   make timing-table-133 TABLE_DIR=build/grade133/baseline \
+#     TABLE_TOP_NETLIST=$(CLEAR_RESULTS)/6_final.v TABLE_SLICE_NETLIST=$(ECO_SLICE_RESULTS)/6_final.v \
+#     TABLE_SLICE_LIB=build/clear/slice_views/rob_slice_slow.lib \
+#     TABLE_TOP_RUN=build/signoff/base133_top TABLE_SLICE_RUN=build/signoff/base133_slice
+# after the two runs of signoff/rob_*_133.toml with -D layout (and -D slice_views) on them.
+TABLE_DIR ?= $(GRADE_DIR)/timing_table
+TABLE_TOP_NETLIST ?= $(GRADE_TOP_RESULTS)/6_final.v
+TABLE_SLICE_NETLIST ?= $(GRADE_SLICE_RESULTS)/6_final.v
+TABLE_SLICE_LIB ?= $(GRADE_SLICE_VIEWS)/rob_slice_slow.lib
+TABLE_TOP_RUN ?= $(GRADE_TOP_RUN)
+TABLE_SLICE_RUN ?= $(GRADE_SLICE_RUN)
+TABLE_SRAM_LIBS = $(foreach macro,RM_IHPSG13_2P_512x32_c2_bm_bist RM_IHPSG13_2P_512x16_c2_bm_bist,$(OWN_KIT)/sg13g2_sram/lib/$(macro)_slow_1p08V_125C.lib)
+TABLE_CELL_LIB = $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+TABLE_STA = sta -no_init -no_splash -threads 4 -exit scripts/endpoint_slacks.tcl
+TABLE_SPEF = parasitics/slow_1p08V_125C.spef
+
+.PHONY: timing-table-133
+timing-table-133: ## failing endpoints by class and clock insertion of a top and its slice at 7.50 ns, alone and flat
+	@mkdir -p $(TABLE_DIR)
+	@env ENDPOINT_LIBERTY="$(TABLE_CELL_LIB) $(TABLE_SRAM_LIBS) $(TABLE_SLICE_LIB)" ENDPOINT_NETLISTS=$(TABLE_TOP_NETLIST) \
+	  ENDPOINT_DESIGN=rob_top ENDPOINT_SPEF=$(TABLE_TOP_RUN)/$(TABLE_SPEF) ENDPOINT_SDC=$(GRADE_CONSTRAINTS)/rob_top_133.func.sdc \
+	  ENDPOINT_SLACK_BELOW=0.3 ENDPOINT_OUT=$(TABLE_DIR)/top.tsv ENDPOINT_CLOCK_OUT=$(TABLE_DIR)/top.clock \
+	  $(TABLE_STA) > $(TABLE_DIR)/top.log 2>&1 & \
+	env ENDPOINT_LIBERTY="$(TABLE_CELL_LIB) $(TABLE_SRAM_LIBS)" ENDPOINT_NETLISTS=$(TABLE_SLICE_NETLIST) \
+	  ENDPOINT_DESIGN=rob_slice ENDPOINT_SPEF=$(TABLE_SLICE_RUN)/$(TABLE_SPEF) ENDPOINT_SDC=$(GRADE_CONSTRAINTS)/rob_slice_133.func.sdc \
+	  ENDPOINT_SLACK_BELOW=0.3 ENDPOINT_OUT=$(TABLE_DIR)/slice.tsv ENDPOINT_CLOCK_OUT=$(TABLE_DIR)/slice.clock \
+	  $(TABLE_STA) > $(TABLE_DIR)/slice.log 2>&1 & \
+	env ENDPOINT_LIBERTY="$(TABLE_CELL_LIB) $(TABLE_SRAM_LIBS)" ENDPOINT_NETLISTS="$(TABLE_SLICE_NETLIST) $(TABLE_TOP_NETLIST)" \
+	  ENDPOINT_DESIGN=rob_top ENDPOINT_SPEF=$(TABLE_TOP_RUN)/$(TABLE_SPEF) ENDPOINT_SLICE_SPEF=$(TABLE_SLICE_RUN)/$(TABLE_SPEF) \
+	  ENDPOINT_SDC=$(GRADE_CONSTRAINTS)/rob_top_133.func.sdc ENDPOINT_SLACK_BELOW=0.3 ENDPOINT_OUT=$(TABLE_DIR)/flat.tsv \
+	  $(TABLE_STA) > $(TABLE_DIR)/flat.log 2>&1 & \
+	wait
+	@for run in top slice flat; do grep -q '^worst slack' $(TABLE_DIR)/$$run.log \
+	  || { tail -n 5 $(TABLE_DIR)/$$run.log; echo "timing table: no result for $$run"; exit 1; }; \
+	  echo "$$run: $$(grep -E '^(endpoints|worst)' $(TABLE_DIR)/$$run.log | tr '\n' ' ')"; done
+	@python3 scripts/endpoint_classes.py top=$(TABLE_DIR)/top.tsv slice=$(TABLE_DIR)/slice.tsv top_flat=$(TABLE_DIR)/flat.tsv
+	@python3 scripts/clock_insertion.py top=$(TABLE_DIR)/top.clock slice=$(TABLE_DIR)/slice.clock
+
+# Function checks of sign-off on the directed copy of the bench
+# Sign-off's bench, coverage, mutant and gate-level checks run the locked bench,
+# whose clear sweep fails at 7.50 ns (above). These variants (NAME-sweep) run the
+# same checks with the copy whose sweep leads are 12 cycles longer, to show what
+# the rest of the bench finds on 1.2. They stand in; they sign nothing off.
+GRADE_SWEEP_CONFIGS := rob_slice_133 rob_top_133
+GRADE_SWEEP_CHECKS := bench,coverage,mutants,gatesim
+
+.PHONY: signoff-sweep-133
+signoff-sweep-133: sim-clear-sweep-133 ## sign-off's bench, coverage, mutant and gate-level checks of 1.2 with the clear sweep's leads 12 cycles longer
+	@mkdir -p $(GRADE_SWEEP_DIR)/variants; status=0; \
+	for config in $(GRADE_SWEEP_CONFIGS); do \
+	  design=$$(sed -n 's/^design = "\(.*\)"$$/\1/p' signoff/$$config.toml); \
+	  python3 -c 'import json, sys; d = json.load(open(sys.argv[1])); \
+	    d["bench"]["files"] = [sys.argv[2] if f.endswith("/rob_tb.sv") else f for f in d["bench"]["files"]]; \
+	    json.dump(d, open(sys.argv[3], "w"), indent=1)' $$design $(GRADE_SWEEP_DIR)/longer/rob_tb.sv $(GRADE_SWEEP_DIR)/variants/$$config.json || exit 1; \
+	  sed 's|^design = ".*"$$|design = "$(GRADE_SWEEP_DIR)/variants/'$$config'.json"|' signoff/$$config.toml > $(GRADE_SWEEP_DIR)/variants/$$config-sweep.toml; \
+	  grep -q '^design = "$(GRADE_SWEEP_DIR)/variants/' $(GRADE_SWEEP_DIR)/variants/$$config-sweep.toml || { echo "$$config: no design line"; exit 1; }; \
+	  signoff run $(GRADE_SWEEP_DIR)/variants/$$config-sweep.toml --only $(GRADE_SWEEP_CHECKS) -j $(SIGNOFF_J) \
+	    --out $(GRADE_SWEEP_DIR)/$$config-sweep > $(GRADE_SWEEP_DIR)/$$config-sweep.log 2>&1 || status=1; \
+	  echo "$$config-sweep: $$(tail -n 1 $(GRADE_SWEEP_DIR)/$$config-sweep.log)"; \
+	done; exit $$status
+
+# Whole 1.2 build and sign-off
+# From a clean checkout this builds 1.2 from synthesis to its hand-off views, runs
+# the sign-off command on both levels (SIGNOFF_FLAGS passes --record or --release)
+# and then every own check of 1.2; every failure is listed.
+GRADE_SUMMARY := $(BUILD)/signoff/summary_133.txt
+
+.PHONY: signoff-133
+signoff-133: ## 1.2 built to GDS and views, then the sign-off command on rob_slice_133 and rob_top_133 and every own check of 1.2
+	$(MAKE) --no-print-directory views-133
+	mkdir -p $(dir $(GRADE_SUMMARY)); rm -f $(GRADE_SUMMARY); status=0; \
+	for config in rob_slice_133 rob_top_133; do \
+	  signoff run signoff/$$config.toml -j $(SIGNOFF_J) $(SIGNOFF_FLAGS) > $(BUILD)/signoff/$$config.log 2>&1 || status=1; \
+	  tail -n 1 $(BUILD)/signoff/$$config.log | tee -a $(GRADE_SUMMARY); \
+	done; \
+	$(MAKE) --no-print-directory owncheck-133 || status=1; \
+	echo "sign-off verdicts:"; cat $(GRADE_SUMMARY); \
+	exit $$status

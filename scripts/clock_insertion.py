@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Summarize the clock arrivals written by scripts/endpoint_slacks.tcl: registers, macros and slices."""
+"""Summarize the clock arrivals written by scripts/endpoint_slacks.tcl: registers and macros (SRAMs or slices)."""
 
 import statistics
 import sys
@@ -19,7 +19,7 @@ for argument in sys.argv[1:]:
     mean = statistics.fmean(kinds["register"])
     print(f"{name}: registers {len(kinds['register'])}, mean {mean:.3f} ns, "
           f"from {min(kinds['register']):.3f} to {max(kinds['register']):.3f} ns")
-    for kind in ("macro", "slice"):
+    for kind in ("macro",):
         if kinds.get(kind):
             values = kinds[kind]
             print(f"{name}: {kind} clock pins {len(values)}, from {min(values):.3f} to {max(values):.3f} ns, "

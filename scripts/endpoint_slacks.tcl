@@ -41,16 +41,14 @@ close $out
 puts "endpoints below $bound ns: [llength $paths]"
 puts "worst slack: [format %.4f [worst_slack -max]]"
 
-# Clock insertion: late arrival of clk at every register and at each macro's clock pins
+# Clock insertion: late arrival of clk at every register and at each macro's clock
+# pins, the SRAMs' in a slice and the slices' at the top
 if {[info exists ::env(ENDPOINT_CLOCK_OUT)]} {
   set out [open $::env(ENDPOINT_CLOCK_OUT) w]
   foreach pin [all_registers -clock_pins -rise_clock clk] {
     set instance [get_cells -of_objects $pin]
     set kind [expr {[get_property $instance is_macro] || [get_property $instance is_memory] ? "macro" : "register"}]
     puts $out [format "%s\t%s\t%.4f" $kind [get_full_name $pin] [get_property $pin arrival_max_rise]]
-  }
-  foreach pin [get_pins -hierarchical u_slice*/clk] {
-    puts $out [format "slice\t%s\t%.4f" [get_full_name $pin] [get_property $pin arrival_max_rise]]
   }
   close $out
 }
