@@ -199,3 +199,84 @@ report-top-133: ## timing of a stage of the 1.2 top (GRADE_TOP_STAGE, default 5_
 	    RUN_LOG_NAME_STEM=$(GRADE_TOP_STAGE)_timing_$$corner > /dev/null || exit 1; \
 	  grep -E '^(Corner|tns|wns|worst slack|clock arrival)' $(GRADE_TOP_WORK)/logs/ihp-sg13g2/rob_top/base/$(GRADE_TOP_STAGE)_timing_$$corner.log; \
 	done
+
+# Top parasitics and views
+# As the slice's: one SPEF a corner, each corner's Liberty in a session of its own
+# on that corner's SPEF, with the slice's view of the same corner. The typical
+# session writes the LEF.
+GRADE_TOP_VIEW_SDC = $(GRADE_TOP_RESULTS)/rob_top.views.sdc
+
+$(addprefix $(GRADE_TOP_RESULTS)/,6_final.odb 6_final.gds 6_final.v 6_final.def) &: $(GRADE_TOP_RESULTS)/1_2_yosys.v $(GRADE_TOP_RESULTS)/1_2_yosys.sdc
+	$(MAKE) --no-print-directory gds-top-133
+
+$(GRADE_TOP_RESULTS)/rob_top_typ.spef: $(GRADE_TOP_RESULTS)/6_final.odb flow/scripts/spef_corners.tcl flow/scripts/spef_scale.tcl
+	$(GRADE_TOP_MAKE) run RUN_SCRIPT=$(abspath flow/scripts/spef_corners.tcl) RUN_LOG_NAME_STEM=7_spef_corners > /dev/null
+	ls -l $(GRADE_TOP_RESULTS)/rob_top_slow.spef $(GRADE_TOP_RESULTS)/rob_top_typ.spef $(GRADE_TOP_RESULTS)/rob_top_fast.spef
+
+$(GRADE_TOP_RESULTS)/rob_top_slow.spef $(GRADE_TOP_RESULTS)/rob_top_fast.spef: $(GRADE_TOP_RESULTS)/rob_top_typ.spef
+
+$(GRADE_TOP_VIEW_SDC): $(GRADE_TOP_SDC) $(wildcard $(GRADE_CONSTRAINTS)/rob_top_133*.sdc) scripts/standalone_sdc.py
+	mkdir -p $(@D)
+	python3 scripts/standalone_sdc.py $< --drop set_driving_cell --drop set_input_delay --drop set_output_delay -o $@
+
+$(GRADE_TOP_RESULTS)/rob_top_%.lib: $(GRADE_TOP_RESULTS)/6_final.odb $(GRADE_TOP_RESULTS)/rob_top_%.spef $(GRADE_TOP_VIEW_SDC) \
+  $(GRADE_SLICE_VIEWS)/rob_slice_%.lib flow/scripts/corner_view.tcl
+	$(GRADE_TOP_MAKE) run RUN_SCRIPT=$(abspath flow/scripts/corner_view.tcl) CORNERS=$* \
+	  ADDITIONAL_TYP_LIBS=$(abspath $(GRADE_SLICE_VIEWS))/rob_slice_typ.lib \
+	  VIEW_DATABASE=$(GRADE_TOP_RESULTS)/6_final.odb VIEW_SDC=$(abspath $(GRADE_TOP_VIEW_SDC)) \
+	  VIEW_SPEF=$(GRADE_TOP_RESULTS)/rob_top_$*.spef VIEW_LIBERTY=$@ \
+	  $(if $(filter typ,$*),VIEW_LEF=$(GRADE_TOP_RESULTS)/rob_top.lef) RUN_LOG_NAME_STEM=7_view_$* > /dev/null
+	grep -E '^worst slack' $(GRADE_TOP_WORK)/logs/ihp-sg13g2/rob_top/base/7_view_$*.log
+
+$(GRADE_TOP_RESULTS)/rob_top.lef: $(GRADE_TOP_RESULTS)/rob_top_typ.lib
+	test -s $@ || { rm -f $<; $(MAKE) --no-print-directory $<; }
+
+# Constraints that stand alone, measured on an open extraction of each routed DEF
+# (standalone_sdcs of tools/clear_views.mk)
+GRADE_SLICE_SDC_WORK := $(GRADE_DIR)/rob_slice/sdc
+GRADE_TOP_SDC_WORK := $(GRADE_DIR)/rob_top/sdc
+
+$(GRADE_SLICE_SDC_WORK)/rob_slice.func.sdc $(GRADE_SLICE_SDC_WORK)/rob_slice.shift.sdc &: $(GRADE_SLICE_RESULTS)/6_final.def \
+  $(wildcard $(GRADE_CONSTRAINTS)/rob_slice_133*.sdc) scripts/standalone_sdc.py scripts/clock_arrivals.tcl scripts/layout_parasitics.tcl
+	$(call standalone_sdcs,rob_slice,$(GRADE_SLICE_RESULTS)/6_final.def,$(GRADE_CONSTRAINTS)/rob_slice_133,$(GRADE_SLICE_SDC_WORK))
+
+$(GRADE_TOP_SDC_WORK)/rob_top.func.sdc $(GRADE_TOP_SDC_WORK)/rob_top.shift.sdc &: CLEAR_TOP_SLICE_VIEWS = $(GRADE_SLICE_VIEWS)
+$(GRADE_TOP_SDC_WORK)/rob_top.func.sdc $(GRADE_TOP_SDC_WORK)/rob_top.shift.sdc &: $(GRADE_TOP_RESULTS)/6_final.def \
+  $(wildcard $(GRADE_CONSTRAINTS)/rob_top_133*.sdc) $(addprefix $(GRADE_SLICE_VIEWS)/,$(GRADE_SLICE_VIEW_FILES)) \
+  scripts/standalone_sdc.py scripts/clock_arrivals.tcl scripts/layout_parasitics.tcl
+	$(call standalone_sdcs,rob_top,$(GRADE_TOP_RESULTS)/6_final.def,$(GRADE_CONSTRAINTS)/rob_top_133,$(GRADE_TOP_SDC_WORK))
+
+# Collection into build/views/grade133, named as the released views (clear_collect)
+GRADE_VIEWS_OUT := $(BUILD)/views/grade133
+GRADE_SLICE_HANDOFF = $(GRADE_SLICE_RESULTS)/6_final.gds:rob_slice.gds $(GRADE_SLICE_RESULTS)/rob_slice.lef:rob_slice.lef \
+  $(GRADE_SLICE_RESULTS)/6_final.v:rob_slice.v \
+  $(foreach corner,$(GRADE_VIEW_CORNERS),$(GRADE_SLICE_RESULTS)/rob_slice_$(corner).lib:rob_slice_$(corner).lib \
+    $(GRADE_SLICE_RESULTS)/rob_slice_$(corner).spef:rob_slice_$(corner).spef) \
+  $(foreach mode,func shift,$(GRADE_SLICE_SDC_WORK)/rob_slice.$(mode).sdc:rob_slice.$(mode).sdc)
+GRADE_TOP_HANDOFF = $(GRADE_TOP_RESULTS)/6_final.gds:rob_top.gds $(GRADE_TOP_RESULTS)/rob_top.lef:rob_top.lef \
+  $(GRADE_TOP_RESULTS)/6_final.v:rob_top.v \
+  $(foreach corner,$(GRADE_VIEW_CORNERS),$(GRADE_TOP_RESULTS)/rob_top_$(corner).lib:rob_top_$(corner).lib \
+    $(GRADE_TOP_RESULTS)/rob_top_$(corner).spef:rob_top_$(corner).spef) \
+  $(foreach mode,func shift,$(GRADE_TOP_SDC_WORK)/rob_top.$(mode).sdc:rob_top.$(mode).sdc)
+
+.PHONY: views-top-133 views-133
+views-top-133: $(foreach corner,$(GRADE_VIEW_CORNERS),$(GRADE_TOP_RESULTS)/rob_top_$(corner).lib) $(GRADE_TOP_RESULTS)/rob_top.lef ## 1.2 top LEF and Liberty of each corner on its own SPEF
+
+views-133: views-slice-133 views-top-133 $(GRADE_SLICE_SDC_WORK)/rob_slice.func.sdc $(GRADE_TOP_SDC_WORK)/rob_top.func.sdc ## 1.2 hand-off views of both levels, built as needed, collected into build/views/grade133
+	$(call clear_collect,rob_slice,$(GRADE_VIEWS_OUT)/rob_slice,$(GRADE_SLICE_HANDOFF))
+	$(call clear_collect,rob_top,$(GRADE_VIEWS_OUT)/rob_top,$(GRADE_TOP_HANDOFF))
+
+# Four-state check of 1.2's top after reset, run by poppy as xcheck-top
+GRADE_XCHECK_DIR := $(BUILD)/owncheck/grade133/xcheck
+.PHONY: xcheck-133
+
+$(GRADE_XCHECK_DIR)/files.f: designs/rob_top_133.json $(GRADE_SRC)/patched
+	@mkdir -p $(@D)
+	@python3 -c 'import json; print("\n".join(json.load(open("designs/rob_top_133.json"))["files"]))' > $@
+	@for model in $(XCHECK_MODELS) tb/xcheck/rob_top_xcheck.sv; do echo $$model; done >> $@
+
+xcheck-133: $(GRADE_XCHECK_DIR)/files.f ## no control output of 1.2's rob_top unknown after reset, in four states
+	@$(XCHECK_SIM) -f $< > $(GRADE_XCHECK_DIR)/run.log 2>&1; status=$$?; \
+	grep -E '^FIGURE|unknown:' $(GRADE_XCHECK_DIR)/run.log; \
+	if [ $$status -eq 0 ] && grep -q '^XCHECK PASS' $(GRADE_XCHECK_DIR)/run.log; then echo "xcheck-133: PASS"; \
+	else tail -n 5 $(GRADE_XCHECK_DIR)/run.log; echo "xcheck-133: FAIL (exit $$status), log in $(GRADE_XCHECK_DIR)/run.log"; exit 1; fi
