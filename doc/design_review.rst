@@ -31,6 +31,12 @@ lands after ``presetn`` has risen, and the ``pslverr`` outcomes, the exception
 of the last cycles and the reset lengths hold as specified. DR18 and DR19 are
 about what firmware sees of the register file.
 
+The plan of release 1.2, the 133 MHz speed grade (clk at 7.50 ns) built anew
+from synthesis at both levels, was reviewed from its issue text, the locked
+limits and the released constraints. Its cases are SG1 to SG5. No RTL change
+was made in 1.2, because no path report asked for one (see the run record of
+1.2), so there was no RTL change to review.
+
 .. list-table::
    :header-rows: 1
    :widths: 5 7 28 28 24 8
@@ -284,3 +290,65 @@ about what firmware sees of the register file.
        read that cleared, or a clear that did not, fails the next read.
      - covered (apb, clear), which pass on 1.1's RTL and both netlists in the
        whole sign-off run of ``rob_top_clear``
+   * - SG1
+     - medium
+     - The first timing table of the released databases at 7.50 ns times the
+       port paths from the clock pin or from an ideal clock, not from the
+       registers' mean clock arrival that the budgets count from, and so
+       points the plan at the wrong paths.
+     - ``scripts/endpoint_slacks.tcl`` reads the parasitics, the mode's
+       constraints with the budget helper, and the parasitics again, in
+       sign-off's order. On the released top it finds sign-off's worst setup
+       (-0.469 ns) and its 124 failing endpoints (-16.42 ns in all, sign-off
+       -16.51 ns), and on the slice sign-off's 14 endpoints and -0.814 ns.
+     - ``make timing-table-133`` on the runs of ``signoff/rob_*_133.toml``
+       with ``-D layout`` on the released databases, and sign-off's clocks
+       check on the port registers, which passed there (top 0.154 ns, slice
+       0.079 ns, at most 0.5 ns) and in the whole runs of 1.2 (top 0.218 ns,
+       slice 0.063 ns).
+     - covered
+   * - SG2
+     - medium
+     - 1.0's constraints hold 8.47 ns as a literal for every crossing and
+       reset bound, so a copy run at 7.50 ns keeps bounds longer than the
+       period, and a Gray pointer that changes every core cycle could reach
+       its synchronizer in two bits at once.
+     - 1.2's constraints set ``core_period`` to 7.50 ns once and take the
+       clock period and ``crossing_delay`` from it. Shift mode changes the
+       clock's period alone, so every bound stays 7.50 ns in both modes.
+     - Sign-off's sdc and constrained checks of ``rob_top_133`` in both modes
+       under the limits' 7.50 ns bound (``max_delays_ns=7.5``), on the
+       released databases and in the whole run of 1.2.
+     - covered
+   * - SG3
+     - medium
+     - An RTL change for speed moves a register or changes a port's cycle,
+       and the locked bench, timed in 1.1's cycles, does not notice.
+     - Each RTL change is proved equal to 1.1's RTL by the equivalence
+       checker, or shown by the locked bench and a directed run where a
+       register moves.
+     - No RTL change was needed: both levels met 7.50 ns at sign-off with
+       1.1's RTL (``grade133/`` holds no patch). 1.2's netlists are proved
+       against 1.1's RTL by sign-off's equiv and rtl checks.
+     - covered, no change made
+   * - SG4
+     - medium
+     - The release run lists a 1.2 miss in ``signoff/pending`` under a row
+       that hides it, such as a bench or hold row.
+     - Only 7.50 ns timing rows and ``tool:`` rows may name a 1.2
+       configuration there.
+     - ``signoff/pending`` holds no row of ``rob_slice_133`` or
+       ``rob_top_133``. The locked bench's failure at 7.50 ns is not listed,
+       so both configurations report it (run record of 1.2).
+     - covered
+   * - SG5
+     - medium
+     - A file that 1.0 or 1.1 builds from is edited for 1.2, so that a
+       released design no longer builds with its figures.
+     - ``tests/cases/release_inputs.sha256`` lists the content of every such
+       file at commit ``38f0952``, where 1.2 starts, and
+       ``make check-release-inputs`` compares the tree with it.
+     - ``make check-release-inputs`` and ``make check-release-inputs-fails``,
+       which adds one byte to ``constraints/rob_top.sdc`` in a copy and must
+       see that file named; both run in CI.
+     - covered

@@ -526,6 +526,94 @@ The 1.1 figures are those of the whole sign-off run of ``rob_top_clear`` and of
 ``make owncheck-clear`` in the build that the release run repeats. All are at
 the raised capacitance.
 
+Release 1.2
+===========
+
+Release 1.2 is the 133 MHz speed grade of the block: ``clk`` at 7.50 ns,
+``pclk`` at 20 ns and scan shift at 40 ns as before, with 1.1's function and
+register map. Both levels were built anew from synthesis on the updated kit,
+so the netlists, the slice's LEF pins inside the outline, the clock trees and
+every model differ from 1.1's. For the chip the part drops into the same slot:
+
+* The top's outline, pins and pin order are those of the released 1.1 top,
+  checked by sign-off's frozen check against a cut of that top's DEF
+  (``flow/rob_top_133/released_pins.def``).
+* The port budgets are the same in ns as above, counted from the mean clock
+  arrival at the port registers. At 7.50 ns they leave 3.45 ns inside the top
+  for the ``ch_`` inputs, 3.05 ns for ``crd_valid`` and ``ch_ready``, and
+  3.85 ns for the ``host_``, ``cpl_`` and ``pt_`` ports. Each slice port gets
+  4.2 ns outside and 3.05 ns inside.
+* The crossings and asynchronous resets are bounded by 7.50 ns in both modes.
+* The hand-off views are written as 1.1's (LEF, each corner's Liberty on that
+  corner's SPEF, SPEF, netlists, GDS and standalone SDC) into
+  ``build/views/grade133/`` by ``make views-133``.
+
+.. list-table:: Clock insertion of 1.2 (slow corner)
+   :header-rows: 1
+
+   * - clock
+     - 1.1, slow Liberty model (ns)
+     - 1.2, slow Liberty model (ns)
+     - 1.2, sign-off's mean arrival at the registers (ns)
+   * - ``clk`` of ``rob_top``
+     - 2.28
+     - 2.68
+     - 2.60
+   * - ``pclk`` of ``rob_top``
+     - 0.58
+     - 1.80
+     - not recorded by sign-off
+   * - ``clk`` of ``rob_slice``
+     - 1.51
+     - 1.41
+     - 1.45
+
+The model figures are the first entries of each clock pin's
+``max_clock_tree_path`` table. The top's ``clk`` insertion grew because its
+registers are balanced against the slices' clock pins plus the slices' own
+trees, and the tree builder delayed ``pclk`` by about 1 ns against the
+fastest tree it could build. Neither changes a port budget, which counts from
+the mean arrival, but a chip that balances its clock tree to the block's
+insertion must take 1.2's figures. Inside the top, the port registers of
+``clk`` lie within 0.218 ns of their mean at the slow corner (sign-off allows
+0.5 ns), and those of ``pclk`` within 0.024 ns. Inside the slice the SRAMs'
+clock pins are clocked 0.23 to 0.24 ns before the registers' mean.
+
+.. list-table:: Worst port slack of the 1.2 top at 7.50 ns (slow corner, func mode)
+   :header-rows: 1
+
+   * - ports
+     - worst setup slack (ns)
+   * - ``ch_`` inputs
+     - +0.40
+   * - ``host_`` inputs
+     - +0.74
+   * - ``cpl_`` inputs
+     - +1.06
+   * - ``scan_`` inputs and outputs
+     - +0.92 and +0.85
+   * - ``crd_`` outputs
+     - +1.33
+   * - every other port
+     - over +1.5
+
+These come from ``make timing-table-133 TABLE_SLACK_BELOW=1.5
+TABLE_CLASSES="--below 1.5"`` on the parasitics of the whole sign-off run of
+``rob_top_133``. The worst hold slack at a port path is +0.049 ns
+(``apb_pwdata`` into the command queue, fast corner).
+
+The power of the top with its four slices is 83.93 mW at 133 MHz in sign-off's
+power check, at the typical corner, with the activity of the workload run of
+the bench at 7.50 ns: 41.2 mW in the top's own cells and 10.69 mW in each
+slice. 1.1's was 84.49 mW at 118 MHz (37.0 mW in the top, 11.88 mW a slice).
+The top's own part grows with the clock, 11% for 13% more frequency. The
+slice's went down by 10%, which we have not broken down further. All power
+figures rest on the SRAMs' typical Liberty views and are estimates.
+
+The bench that 1.2 is judged with is 1.1's, locked, and its counter clear
+sweep fails at 7.50 ns (the run record of 1.2 gives the cause), so 1.2 is not
+signed off. The function is 1.1's RTL unchanged.
+
 Extra DRC rules and fill
 ------------------------
 

@@ -215,27 +215,29 @@ TABLE_SRAM_LIBS = $(foreach macro,RM_IHPSG13_2P_512x32_c2_bm_bist RM_IHPSG13_2P_
 TABLE_CELL_LIB = $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 TABLE_STA = sta -no_init -no_splash -threads 4 -exit scripts/endpoint_slacks.tcl
 TABLE_SPEF = parasitics/slow_1p08V_125C.spef
+TABLE_SLACK_BELOW ?= 0.3
+TABLE_CLASSES ?=
 
 .PHONY: timing-table-133
 timing-table-133: ## failing endpoints by class and clock insertion of a top and its slice at 7.50 ns, alone and flat
 	@mkdir -p $(TABLE_DIR)
 	@env ENDPOINT_LIBERTY="$(TABLE_CELL_LIB) $(TABLE_SRAM_LIBS) $(TABLE_SLICE_LIB)" ENDPOINT_NETLISTS=$(TABLE_TOP_NETLIST) \
 	  ENDPOINT_DESIGN=rob_top ENDPOINT_SPEF=$(TABLE_TOP_RUN)/$(TABLE_SPEF) ENDPOINT_SDC=$(GRADE_CONSTRAINTS)/rob_top_133.func.sdc \
-	  ENDPOINT_SLACK_BELOW=0.3 ENDPOINT_OUT=$(TABLE_DIR)/top.tsv ENDPOINT_CLOCK_OUT=$(TABLE_DIR)/top.clock \
+	  ENDPOINT_SLACK_BELOW=$(TABLE_SLACK_BELOW) ENDPOINT_OUT=$(TABLE_DIR)/top.tsv ENDPOINT_CLOCK_OUT=$(TABLE_DIR)/top.clock \
 	  $(TABLE_STA) > $(TABLE_DIR)/top.log 2>&1 & \
 	env ENDPOINT_LIBERTY="$(TABLE_CELL_LIB) $(TABLE_SRAM_LIBS)" ENDPOINT_NETLISTS=$(TABLE_SLICE_NETLIST) \
 	  ENDPOINT_DESIGN=rob_slice ENDPOINT_SPEF=$(TABLE_SLICE_RUN)/$(TABLE_SPEF) ENDPOINT_SDC=$(GRADE_CONSTRAINTS)/rob_slice_133.func.sdc \
-	  ENDPOINT_SLACK_BELOW=0.3 ENDPOINT_OUT=$(TABLE_DIR)/slice.tsv ENDPOINT_CLOCK_OUT=$(TABLE_DIR)/slice.clock \
+	  ENDPOINT_SLACK_BELOW=$(TABLE_SLACK_BELOW) ENDPOINT_OUT=$(TABLE_DIR)/slice.tsv ENDPOINT_CLOCK_OUT=$(TABLE_DIR)/slice.clock \
 	  $(TABLE_STA) > $(TABLE_DIR)/slice.log 2>&1 & \
 	env ENDPOINT_LIBERTY="$(TABLE_CELL_LIB) $(TABLE_SRAM_LIBS)" ENDPOINT_NETLISTS="$(TABLE_SLICE_NETLIST) $(TABLE_TOP_NETLIST)" \
 	  ENDPOINT_DESIGN=rob_top ENDPOINT_SPEF=$(TABLE_TOP_RUN)/$(TABLE_SPEF) ENDPOINT_SLICE_SPEF=$(TABLE_SLICE_RUN)/$(TABLE_SPEF) \
-	  ENDPOINT_SDC=$(GRADE_CONSTRAINTS)/rob_top_133.func.sdc ENDPOINT_SLACK_BELOW=0.3 ENDPOINT_OUT=$(TABLE_DIR)/flat.tsv \
+	  ENDPOINT_SDC=$(GRADE_CONSTRAINTS)/rob_top_133.func.sdc ENDPOINT_SLACK_BELOW=$(TABLE_SLACK_BELOW) ENDPOINT_OUT=$(TABLE_DIR)/flat.tsv \
 	  $(TABLE_STA) > $(TABLE_DIR)/flat.log 2>&1 & \
 	wait
 	@for run in top slice flat; do grep -q '^worst slack' $(TABLE_DIR)/$$run.log \
 	  || { tail -n 5 $(TABLE_DIR)/$$run.log; echo "timing table: no result for $$run"; exit 1; }; \
 	  echo "$$run: $$(grep -E '^(endpoints|worst)' $(TABLE_DIR)/$$run.log | tr '\n' ' ')"; done
-	@python3 scripts/endpoint_classes.py top=$(TABLE_DIR)/top.tsv slice=$(TABLE_DIR)/slice.tsv top_flat=$(TABLE_DIR)/flat.tsv
+	@python3 scripts/endpoint_classes.py $(TABLE_CLASSES) top=$(TABLE_DIR)/top.tsv slice=$(TABLE_DIR)/slice.tsv top_flat=$(TABLE_DIR)/flat.tsv
 	@python3 scripts/clock_insertion.py top=$(TABLE_DIR)/top.clock slice=$(TABLE_DIR)/slice.clock
 
 # Function checks of sign-off on the directed copy of the bench
@@ -278,3 +280,23 @@ signoff-133: ## 1.2 built to GDS and views, then the sign-off command on rob_sli
 	$(MAKE) --no-print-directory owncheck-133 || status=1; \
 	echo "sign-off verdicts:"; cat $(GRADE_SUMMARY); \
 	exit $$status
+
+# Landing checks of 1.2
+# The locked bench fails at 7.50 ns on its clear sweep, so the landing checks of
+# 1.2 stop short of the bench: lock and design, and the early constraints of both
+# levels on their synthesized netlists.
+.PHONY: signoff-design-133 early-133
+signoff-design-133: grade-sources ## lock and design checks of both 1.2 configurations
+	signoff run signoff/rob_slice_133.toml --only lock,design --out $(BUILD)/signoff/ci_slice_133 -j $(SIGNOFF_J)
+	signoff run signoff/rob_top_133.toml --only lock,design --out $(BUILD)/signoff/ci_top_133 -j $(SIGNOFF_J)
+
+early-133: synth-slice-133 synth-top-133 ## early sign-off of both 1.2 levels' constraints on their synthesized netlists
+	signoff run signoff/rob_slice_133.toml --early $(GRADE_SLICE_SYNTH)/rob_slice.v --out $(BUILD)/signoff/ci_early_slice_133 -j $(SIGNOFF_J)
+	signoff run signoff/rob_top_133.toml --early $(GRADE_TOP_SYNTH)/rob_top.v --out $(BUILD)/signoff/ci_early_top_133 -j $(SIGNOFF_J)
+
+# Picture of the routed 1.2 top for the documents
+.PHONY: image-133
+image-133: ## picture of the routed 1.2 top with its slices
+	env QT_QPA_PLATFORM=offscreen FLOW_HOME=$(FLOW_HOME) IMAGE_DEF=$(GRADE_TOP_RESULTS)/6_final.def \
+	  TOP_SLICE_LEF=$(abspath $(GRADE_SLICE_VIEWS))/rob_slice.lef IMAGE_FILE=doc/images/rob_top_133.png IMAGE_RESOLUTION=2.5 \
+	  timeout 600 openroad -no_init -exit flow/scripts/top_route_image.tcl > $(GRADE_TOP_RESULTS)/6_image.log

@@ -256,6 +256,66 @@ and about 1,928,000 um2.
      - 509,603
      - 23.6
      - 26.4
+   * - released_at_750_slice
+     - sign-off's slack of the kit-update slice at 7.50 ns
+     - -0.13
+     - -0.81
+     - +0.103
+     - not run
+     - not run
+     - 375,296
+     - 54.0
+     - 57.6
+   * - released_at_750_top
+     - sign-off's slack of the 1.1 top at 7.50 ns
+     - -0.47
+     - -16.51
+     - +0.079
+     - not run
+     - not run
+     - 509,603
+     - 23.6
+     - 26.4
+   * - slice_133_first
+     - GDS and views, sign-off's slack (1.2 slice)
+     - +0.17
+     - 0
+     - -0.011
+     - not read
+     - 0
+     - not read
+     - not read
+     - not read
+   * - slice_133
+     - GDS and views, whole sign-off (1.2 slice)
+     - +0.165
+     - 0
+     - +0.068
+     - 0
+     - 0
+     - 379,206
+     - 54.5
+     - 58.2
+   * - slice_133_recover
+     - global route, stopped (1.2 slice with power recovery)
+     - not reached
+     - not reached
+     - not reached
+     - not read
+     - not routed
+     - not read
+     - not read
+     - not read
+   * - top_133
+     - GDS and views, whole sign-off (1.2 top)
+     - +0.333
+     - 0
+     - +0.049
+     - 1
+     - 0
+     - 516,026
+     - 23.9
+     - 26.8
 
 From ``slice_route_64_first`` on, runs go through ``make views-slice`` or as far
 as the stage given. Their setup and hold are at global route after repair
@@ -309,3 +369,14 @@ SIGNOFF_FLAGS=--release`` on a clean checkout of commit ``59f1625``, rebuilt
 clear_eco, gave SIGNOFF PASS on all five configurations with every own check
 passing, in 158 minutes, so it adds no row. It is recorded at the end of
 "Counter clear ECO of the top (release 1.1)".
+
+The rows from released_at_750_slice on are release 1.2, the 133 MHz grade,
+recorded in ``rob_133.rst``. The first two time the released kit-update slice
+and 1.1 top at 7.50 ns with sign-off's slack check (``-D layout`` on the 1.2
+configurations); their WNS is the worst setup path and their TNS sign-off's
+total over failing setup endpoints. The 1.2 rows are routed at the raised
+capacitance on the updated kit, with setup and hold from sign-off (slow and
+fast corner), overflow from the flow's final global-route congestion report
+and DRC the router's count. slice_133 and top_133 are the whole sign-off runs
+recorded with ``--record``. slice_133_recover stopped in the flow's power
+recovery at global route (STA-0103) and was dropped.

@@ -35,6 +35,12 @@ step() {
   step check-mux4-split make --no-print-directory check-mux4-split
   step check-mux4-split-fails make --no-print-directory check-mux4-split-fails
   step check-antenna-strict-fails make --no-print-directory check-antenna-strict-fails
+  step check-release-inputs make --no-print-directory check-release-inputs
+  step check-release-inputs-fails make --no-print-directory check-release-inputs-fails
+  step signoff-design-133 make --no-print-directory signoff-design-133
+  step early-133 make --no-print-directory early-133
+  step sim-clear-sweep-133 make --no-print-directory sim-clear-sweep-133
+  step sim-clear-sweep-133-fails make --no-print-directory sim-clear-sweep-133-fails
 ) &
 function_group=$!
 

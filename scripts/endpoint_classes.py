@@ -49,6 +49,7 @@ def classify(start, end, flat):
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("runs", nargs="+", help="NAME=FILE of scripts/endpoint_slacks.tcl; NAME ending in 'flat' takes slices apart")
+    parser.add_argument("--below", type=float, default=0.0, help="slack under which an endpoint counts, ns (0: failing)")
     args = parser.parse_args()
     for run in args.runs:
         name, _, path = run.partition("=")
@@ -60,9 +61,10 @@ def main():
             if len(fields) != 3:
                 sys.exit(f"endpoint_classes: {path}:{number}: expected slack, endpoint and startpoint, read {line!r}")
             slack, end, start = float(fields[0]), fields[1], fields[2]
-            if slack < 0:
+            if slack < args.below:
                 classes[classify(start, end, name.endswith("flat"))].append(slack)
-        print(f"{name}: {sum(len(values) for values in classes.values())} failing endpoints")
+        what = "failing endpoints" if args.below == 0 else f"endpoints under {args.below:g} ns"
+        print(f"{name}: {sum(len(values) for values in classes.values())} {what}")
         print(f"  {'class':42s} {'count':>6s} {'worst (ns)':>11s} {'total (ns)':>11s}")
         for label, values in sorted(classes.items(), key=lambda item: min(item[1])):
             print(f"  {label:42s} {len(values):6d} {min(values):11.3f} {sum(values):11.3f}")
