@@ -20,7 +20,8 @@ more is refused when it is opened and dropped when its sectors arrive.
 
 The core clock ``clk`` runs at 118 MHz (8.47 ns) and the APB clock ``pclk`` at
 50 MHz (20 ns). The two are asynchronous. In shift mode both run at 25 MHz
-(40 ns).
+(40 ns). The 133 MHz speed grade (release 1.2) runs ``clk`` at 7.50 ns and is
+otherwise the same: every port, register and cycle count below holds for it.
 
 
 Ports
@@ -800,7 +801,9 @@ applied before the reset ends or not at all.
 With ``pclk`` at 20 ns and ``clk`` at 8.47 ns the chain takes
 3 x 20 + 3 x 8.47 = 85.4 ns in either direction, and 100 ns covers it with
 about 15 ns to spare for the reset trees. A reset of 100 ns spans at least 5
-rising edges of ``pclk`` and 11 of ``clk``.
+rising edges of ``pclk`` and 11 of ``clk``. At 7.50 ns the chain takes
+3 x 20 + 3 x 7.50 = 82.5 ns, and a reset of 100 ns spans at least 13 rising
+edges of ``clk``.
 
 After ``rst_n`` rises, each slice clears all 512 words of its scoreboard, two
 words a cycle over both ports of the SRAM, which takes 256 cycles. When every

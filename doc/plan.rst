@@ -336,6 +336,14 @@ and its wire to the slice pin. The longest of these wires runs from the
 crossbar in the south band to the ports of a north slice, about 1.7 mm
 (100 + 1,030 + 60 + 515 um to the middle of the slice's port edge).
 
+At 7.50 ns (the 133 MHz grade of release 1.2) the same port delays leave
+7.50 - 3.8 - 0.25 = 3.45 ns for the ``ch_*`` inputs, 3.05 ns for ``ch_ready``
+and ``crd_valid``, 3.85 ns for the host, completion and passthrough ports and
+3.05 ns inside the slice, and the SRAM read path keeps
+7.50 - 6.93 - 0.25 - 0.3 = 0.02 ns for its wire. That path is the slice's worst
+at 7.50 ns. It passes at sign-off by 0.165 ns because the tree clocks the SRAMs
+about 0.23 ns before the registers that capture their data.
+
 Long paths
 ----------
 
