@@ -286,7 +286,7 @@ signoff-133: ## 1.2 built to GDS and views, then the sign-off command on rob_sli
 # 1.2 stop short of the bench: lock and design, and the early constraints of both
 # levels on their synthesized netlists.
 .PHONY: signoff-design-133 early-133
-signoff-design-133: grade-sources ## lock and design checks of both 1.2 configurations
+signoff-design-133: grade-sources kit-update ## lock and design checks of both 1.2 configurations
 	signoff run signoff/rob_slice_133.toml --only lock,design --out $(BUILD)/signoff/ci_slice_133 -j $(SIGNOFF_J)
 	signoff run signoff/rob_top_133.toml --only lock,design --out $(BUILD)/signoff/ci_top_133 -j $(SIGNOFF_J)
 
