@@ -633,6 +633,11 @@ the latch-up rules LU.c and LU.c1, had not finished on the top after more than
 three hours on one core when 1.1 was released, so the top is not checked
 against them.
 
+On 1.2's GDS (``make drc-extra-133``) the slice passed every extra rule,
+latch-up included, and on the merged top five of the six groups finished with
+no marker, M4.d included. The top's latch-up group had run for more than 2 hours on one
+core without a result when 1.2's notes were written.
+
 The block carries no metal fill. Its rows are filled with the kit's filler
 cells, but no layer holds fill shapes, and the kit's density rules have not
 been run on either level. The chip's fill step must fill over the whole

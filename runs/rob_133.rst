@@ -319,5 +319,36 @@ The frozen check holds the top's outline, pins and pin order to
      - 0.051%
      - 0.988%
 
-Not run or not judged here: the kit's extra DRC rules (``make drc-extra-133``,
-see the README for how long they ran), metal density, and the SRAMs' insides.
+The release run, ``make signoff-133 SIGNOFF_J=6 THREADS=8
+SIGNOFF_FLAGS=--release`` on a clean checkout of commit ``a896b83``, rebuilt
+both levels in 56 minutes with synthesized netlists and routed DEFs
+byte-identical to those above, gave the same verdicts and figures (the record
+check held 17 of 17 and 18 of 18), and passed all 13 own checks of 1.2. It
+adds no row.
+
+Extra DRC rules
+---------------
+
+``make drc-extra-133`` ran the kit's extra rules on 1.2's GDS, each level in a
+sign-off ``drc`` run of a copy of its configuration with the extra rules on.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - groups finished
+     - markers
+     - time
+   * - slice
+     - all six, latch-up included
+     - none
+     - 19 minutes
+   * - top
+     - five of six; the largest took 109 minutes
+     - none, M4.d included
+     - latch-up group (LU.c, LU.c1) without a result after more than 2 hours
+
+The Metal4 area marker of 1.1 (M4.d at a pin via of ``u_slice0``) does not
+repeat on 1.2, whose slice is a new layout: the rule reads 0 errors on the
+merged top. Not run: metal density, and the SRAMs' insides, which DRC and LVS
+take as black boxes.

@@ -380,3 +380,8 @@ fast corner), overflow from the flow's final global-route congestion report
 and DRC the router's count. slice_133 and top_133 are the whole sign-off runs
 recorded with ``--record``. slice_133_recover stopped in the flow's power
 recovery at global route (STA-0103) and was dropped.
+
+The release run of 1.2, ``make signoff-133 SIGNOFF_J=6 THREADS=8
+SIGNOFF_FLAGS=--release`` on a clean checkout of commit ``a896b83``, rebuilt
+1.2 with DEFs byte-identical to those of slice_133 and top_133 and the same
+figures, so it adds no row.
