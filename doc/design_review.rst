@@ -338,8 +338,10 @@ was made in 1.2, because no path report asked for one (see the run record of
      - Only 7.50 ns timing rows and ``tool:`` rows may name a 1.2
        configuration there.
      - ``signoff/pending`` holds no row of ``rob_slice_133`` or
-       ``rob_top_133``. The locked bench's failure at 7.50 ns is not listed,
-       so both configurations report it (run record of 1.2).
+       ``rob_top_133``, and one ``tool:`` row of the extra-rules copy of the
+       top (the latch-up group that sign-off's time-out ended). The locked
+       bench's failure at 7.50 ns is not listed, so both configurations
+       report it (run record of 1.2).
      - covered
    * - SG5
      - medium

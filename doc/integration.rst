@@ -635,8 +635,9 @@ against them.
 
 On 1.2's GDS (``make drc-extra-133``) the slice passed every extra rule,
 latch-up included, and on the merged top five of the six groups finished with
-no marker, M4.d included. The top's latch-up group had run for more than 2 hours on one
-core without a result when 1.2's notes were written.
+no marker, M4.d included. The top's latch-up group ran for 180 minutes on one core without
+a result, when sign-off's own time-out ended it, so the merged top is not
+checked against LU.c and LU.c1; the slice passed them on its own.
 
 The block carries no metal fill. Its rows are filled with the kit's filler
 cells, but no layer holds fill shapes, and the kit's density rules have not

@@ -346,9 +346,12 @@ sign-off ``drc`` run of a copy of its configuration with the extra rules on.
    * - top
      - five of six; the largest took 109 minutes
      - none, M4.d included
-     - latch-up group (LU.c, LU.c1) without a result after more than 2 hours
+     - latch-up group (LU.c, LU.c1) ended by sign-off's time-out after 180 minutes, without a result (185 minutes in all)
 
 The Metal4 area marker of 1.1 (M4.d at a pin via of ``u_slice0``) does not
 repeat on 1.2, whose slice is a new layout: the rule reads 0 errors on the
-merged top. Not run: metal density, and the SRAMs' insides, which DRC and LVS
+merged top. On 1.1's top, the same run of the group that holds M4.d, tried
+again in a copy of the ``rob_top_clear`` configuration with the extra rules on,
+still gave its one marker (``Rule M4.d: 1 error(s)``), so the ``tool:`` row of
+1.1 stays. Not run: metal density, and the SRAMs' insides, which DRC and LVS
 take as black boxes.
