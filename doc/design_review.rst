@@ -347,8 +347,9 @@ was made in 1.2, because no path report asked for one (see the run record of
      - medium
      - A file that 1.0 or 1.1 builds from is edited for 1.2, so that a
        released design no longer builds with its figures.
-     - ``tests/cases/release_inputs.sha256`` lists the content of every such
-       file at commit ``38f0952``, where 1.2 starts, and
+     - ``tests/cases/release_inputs.sha256`` and, for ``tools/``,
+       ``tools/release_inputs.sha256`` list the content of every such file at
+       commit ``38f0952``, where 1.2 starts, and
        ``make check-release-inputs`` compares the tree with it.
      - ``make check-release-inputs`` and ``make check-release-inputs-fails``,
        which adds one byte to ``constraints/rob_top.sdc`` in a copy and must

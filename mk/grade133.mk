@@ -53,8 +53,11 @@ released-pins-133: ## write flow/rob_top_133/released_pins.def again from the ro
 
 # 1.0 and 1.1 stay as released
 # Every file that they build from must hold the content it had at commit 38f0952,
-# where 1.2 starts. The list is generated from that commit.
-RELEASE_INPUTS := tests/cases/release_inputs.sha256
+# where 1.2 starts. The lists are generated from that commit, the files under
+# tools/ in a list of their own there:
+#   python3 scripts/check_release_inputs.py tests/cases/release_inputs.sha256 tools/release_inputs.sha256 \
+#     --write 38f0952 --part tools/=tools/release_inputs.sha256
+RELEASE_INPUTS := tests/cases/release_inputs.sha256 tools/release_inputs.sha256
 .PHONY: check-release-inputs check-release-inputs-fails
 
 check-release-inputs: ## the files that 1.0 and 1.1 build from equal their content at the start of 1.2
