@@ -92,18 +92,31 @@ gds-slice-133: route-slice-133 ## 1.2 slice final DEF, extraction and merged GDS
 $(addprefix $(GRADE_SLICE_RESULTS)/,6_final.odb 6_final.gds 6_final.v 6_final.def) &: $(GRADE_SLICE_RESULTS)/1_2_yosys.v $(GRADE_SLICE_RESULTS)/1_2_yosys.sdc
 	$(MAKE) --no-print-directory gds-slice-133
 
+# grade_spefs MAKE RESULTS LEVEL: one SPEF a corner of a routed level, from the raised rules
+define grade_spefs
+	$(1) run RUN_SCRIPT=$(abspath flow/scripts/spef_corners.tcl) RUN_LOG_NAME_STEM=7_spef_corners > /dev/null
+	ls -l $(2)/$(3)_slow.spef $(2)/$(3)_typ.spef $(2)/$(3)_fast.spef
+endef
+
+# grade_corner_view MAKE RESULTS LEVEL WORK VIEW_SDC EXTRA: the target's Liberty at corner $*, with
+# that corner alone loaded and its own SPEF read; the typical session writes the LEF too
+define grade_corner_view
+	$(1) run RUN_SCRIPT=$(abspath flow/scripts/corner_view.tcl) CORNERS=$* $(6) \
+	  VIEW_DATABASE=$(2)/6_final.odb VIEW_SDC=$(abspath $(5)) \
+	  VIEW_SPEF=$(2)/$(3)_$*.spef VIEW_LIBERTY=$@ \
+	  $(if $(filter typ,$*),VIEW_LEF=$(2)/$(3).lef) RUN_LOG_NAME_STEM=7_view_$* > /dev/null
+	grep -E '^worst slack' $(4)/logs/ihp-sg13g2/$(3)/base/7_view_$*.log
+endef
+
 # Slice parasitics and views
-# One SPEF a corner from the raised rules, and each corner's Liberty written in a
-# session of its own on that corner's SPEF, from constraints without the driving
-# cell and the port delays, which no model holds. The typical session writes the LEF.
+# The views' constraints have no driving cell and no port delays, which no model holds.
 GRADE_VIEW_CORNERS := slow typ fast
 GRADE_SLICE_VIEW_SDC = $(GRADE_SLICE_RESULTS)/rob_slice.views.sdc
 
 .PHONY: spef-slice-133 views-slice-133
 
 $(GRADE_SLICE_RESULTS)/rob_slice_typ.spef: $(GRADE_SLICE_RESULTS)/6_final.odb flow/scripts/spef_corners.tcl flow/scripts/spef_scale.tcl
-	$(GRADE_SLICE_MAKE) run RUN_SCRIPT=$(abspath flow/scripts/spef_corners.tcl) RUN_LOG_NAME_STEM=7_spef_corners > /dev/null
-	ls -l $(GRADE_SLICE_RESULTS)/rob_slice_slow.spef $(GRADE_SLICE_RESULTS)/rob_slice_typ.spef $(GRADE_SLICE_RESULTS)/rob_slice_fast.spef
+	$(call grade_spefs,$(GRADE_SLICE_MAKE),$(GRADE_SLICE_RESULTS),rob_slice)
 
 $(GRADE_SLICE_RESULTS)/rob_slice_slow.spef $(GRADE_SLICE_RESULTS)/rob_slice_fast.spef: $(GRADE_SLICE_RESULTS)/rob_slice_typ.spef
 
@@ -114,11 +127,7 @@ $(GRADE_SLICE_VIEW_SDC): $(GRADE_SLICE_SDC) scripts/standalone_sdc.py
 	python3 scripts/standalone_sdc.py $< --drop set_driving_cell --drop set_input_delay --drop set_output_delay -o $@
 
 $(GRADE_SLICE_RESULTS)/rob_slice_%.lib: $(GRADE_SLICE_RESULTS)/6_final.odb $(GRADE_SLICE_RESULTS)/rob_slice_%.spef $(GRADE_SLICE_VIEW_SDC) flow/scripts/corner_view.tcl
-	$(GRADE_SLICE_MAKE) run RUN_SCRIPT=$(abspath flow/scripts/corner_view.tcl) CORNERS=$* \
-	  VIEW_DATABASE=$(GRADE_SLICE_RESULTS)/6_final.odb VIEW_SDC=$(abspath $(GRADE_SLICE_VIEW_SDC)) \
-	  VIEW_SPEF=$(GRADE_SLICE_RESULTS)/rob_slice_$*.spef VIEW_LIBERTY=$@ \
-	  $(if $(filter typ,$*),VIEW_LEF=$(GRADE_SLICE_RESULTS)/rob_slice.lef) RUN_LOG_NAME_STEM=7_view_$* > /dev/null
-	grep -E '^worst slack' $(GRADE_SLICE_WORK)/logs/ihp-sg13g2/rob_slice/base/7_view_$*.log
+	$(call grade_corner_view,$(GRADE_SLICE_MAKE),$(GRADE_SLICE_RESULTS),rob_slice,$(GRADE_SLICE_WORK),$(GRADE_SLICE_VIEW_SDC))
 
 $(GRADE_SLICE_RESULTS)/rob_slice.lef: $(GRADE_SLICE_RESULTS)/rob_slice_typ.lib
 	test -s $@ || { rm -f $<; $(MAKE) --no-print-directory $<; }
@@ -201,17 +210,14 @@ report-top-133: ## timing of a stage of the 1.2 top (GRADE_TOP_STAGE, default 5_
 	done
 
 # Top parasitics and views
-# As the slice's: one SPEF a corner, each corner's Liberty in a session of its own
-# on that corner's SPEF, with the slice's view of the same corner. The typical
-# session writes the LEF.
+# As the slice's, each corner with the slice's view of the same corner.
 GRADE_TOP_VIEW_SDC = $(GRADE_TOP_RESULTS)/rob_top.views.sdc
 
 $(addprefix $(GRADE_TOP_RESULTS)/,6_final.odb 6_final.gds 6_final.v 6_final.def) &: $(GRADE_TOP_RESULTS)/1_2_yosys.v $(GRADE_TOP_RESULTS)/1_2_yosys.sdc
 	$(MAKE) --no-print-directory gds-top-133
 
 $(GRADE_TOP_RESULTS)/rob_top_typ.spef: $(GRADE_TOP_RESULTS)/6_final.odb flow/scripts/spef_corners.tcl flow/scripts/spef_scale.tcl
-	$(GRADE_TOP_MAKE) run RUN_SCRIPT=$(abspath flow/scripts/spef_corners.tcl) RUN_LOG_NAME_STEM=7_spef_corners > /dev/null
-	ls -l $(GRADE_TOP_RESULTS)/rob_top_slow.spef $(GRADE_TOP_RESULTS)/rob_top_typ.spef $(GRADE_TOP_RESULTS)/rob_top_fast.spef
+	$(call grade_spefs,$(GRADE_TOP_MAKE),$(GRADE_TOP_RESULTS),rob_top)
 
 $(GRADE_TOP_RESULTS)/rob_top_slow.spef $(GRADE_TOP_RESULTS)/rob_top_fast.spef: $(GRADE_TOP_RESULTS)/rob_top_typ.spef
 
@@ -221,12 +227,7 @@ $(GRADE_TOP_VIEW_SDC): $(GRADE_TOP_SDC) $(wildcard $(GRADE_CONSTRAINTS)/rob_top_
 
 $(GRADE_TOP_RESULTS)/rob_top_%.lib: $(GRADE_TOP_RESULTS)/6_final.odb $(GRADE_TOP_RESULTS)/rob_top_%.spef $(GRADE_TOP_VIEW_SDC) \
   $(GRADE_SLICE_VIEWS)/rob_slice_%.lib flow/scripts/corner_view.tcl
-	$(GRADE_TOP_MAKE) run RUN_SCRIPT=$(abspath flow/scripts/corner_view.tcl) CORNERS=$* \
-	  ADDITIONAL_TYP_LIBS=$(abspath $(GRADE_SLICE_VIEWS))/rob_slice_typ.lib \
-	  VIEW_DATABASE=$(GRADE_TOP_RESULTS)/6_final.odb VIEW_SDC=$(abspath $(GRADE_TOP_VIEW_SDC)) \
-	  VIEW_SPEF=$(GRADE_TOP_RESULTS)/rob_top_$*.spef VIEW_LIBERTY=$@ \
-	  $(if $(filter typ,$*),VIEW_LEF=$(GRADE_TOP_RESULTS)/rob_top.lef) RUN_LOG_NAME_STEM=7_view_$* > /dev/null
-	grep -E '^worst slack' $(GRADE_TOP_WORK)/logs/ihp-sg13g2/rob_top/base/7_view_$*.log
+	$(call grade_corner_view,$(GRADE_TOP_MAKE),$(GRADE_TOP_RESULTS),rob_top,$(GRADE_TOP_WORK),$(GRADE_TOP_VIEW_SDC),ADDITIONAL_TYP_LIBS=$(abspath $(GRADE_SLICE_VIEWS))/rob_slice_typ.lib)
 
 $(GRADE_TOP_RESULTS)/rob_top.lef: $(GRADE_TOP_RESULTS)/rob_top_typ.lib
 	test -s $@ || { rm -f $<; $(MAKE) --no-print-directory $<; }
