@@ -100,8 +100,11 @@ check-banned-133: kit-update ## no instance of a banned cell in any netlist or D
 GRADE_UTILIZATION = python3 eco/check_utilization.py --config flow/rob_slice/config.mk --limit 54.1 \
   --lef $(OWN_CELL_LEF) $(OWN_SRAM_LEFS)
 
+# The figure is reported, not judged, so the bar's verdict does not fail the
+# target; a run that gives no figure does.
 report-utilization-133: ## 1.2 slice's cells over its core less the SRAMs, beside the plan's 53% and the 54.1% bar of the kit-update ECO
-	@$(GRADE_UTILIZATION) --def $(GRADE_SLICE_RESULTS)/6_final.def || true
+	@figure=$$($(GRADE_UTILIZATION) --def $(GRADE_SLICE_RESULTS)/6_final.def 2>&1); echo "$$figure"; \
+	echo "$$figure" | grep -q -E '^utilization: [0-9]+ cells, .*, (PASS|FAIL)$$'
 
 check-hold-buffers-133: ## hold buffers under 10% of the standard-cell area of the 1.2 slice and top
 	@$(GRADE_OWN) check-hold-buffers
