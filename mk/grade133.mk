@@ -170,12 +170,16 @@ define grade_clear_run
 	grep -E 'events from sweep step|BENCH' $(1)/clear.log | tail -n 4
 endef
 
-sim-clear-sweep-133: grade-sources ## 1.2's counter clear at 7.50 ns in a copy of 1.1's bench with the clear sweep's leads 12 cycles longer
-	mkdir -p $(GRADE_SWEEP_DIR)/longer
+# The copy must differ from 1.1's bench in the one line of the leads.
+$(GRADE_SWEEP_DIR)/longer/rob_tb.sv: $(GRADE_SRC)/patched
+	mkdir -p $(@D)
 	sed 's/sweep_first\[COUNTERS\] = '"'"'$(GRADE_SWEEP_LEADS);/sweep_first[COUNTERS] = '"'"'$(GRADE_SWEEP_LONGER);/' \
-	  $(GRADE_SRC)/tb/rob_tb.sv > $(GRADE_SWEEP_DIR)/longer/rob_tb.sv
-	test "$$(diff $(GRADE_SRC)/tb/rob_tb.sv $(GRADE_SWEEP_DIR)/longer/rob_tb.sv | grep -c '^>')" = 1
-	$(call grade_clear_run,$(GRADE_SWEEP_DIR)/longer,$(GRADE_SWEEP_DIR)/longer/rob_tb.sv)
+	  $(GRADE_SRC)/tb/rob_tb.sv > $@.new
+	test "$$(diff $(GRADE_SRC)/tb/rob_tb.sv $@.new | grep -c '^>')" = 1
+	mv $@.new $@
+
+sim-clear-sweep-133: $(GRADE_SWEEP_DIR)/longer/rob_tb.sv ## 1.2's counter clear at 7.50 ns in a copy of 1.1's bench with the clear sweep's leads 12 cycles longer
+	$(call grade_clear_run,$(GRADE_SWEEP_DIR)/longer,$<)
 	test "$$(grep -v '^- ' $(GRADE_SWEEP_DIR)/longer/clear.log | tail -n 1)" = "BENCH PASS"
 
 sim-clear-sweep-133-fails: grade-sources ## the locked bench's clear test fails at 7.50 ns, every sweep ahead of the clear
@@ -255,7 +259,7 @@ GRADE_SWEEP_CONFIGS := rob_slice_133 rob_top_133
 GRADE_SWEEP_CHECKS := bench,coverage,mutants,gatesim
 
 .PHONY: signoff-sweep-133
-signoff-sweep-133: sim-clear-sweep-133 ## sign-off's bench, coverage, mutant and gate-level checks of 1.2 with the clear sweep's leads 12 cycles longer
+signoff-sweep-133: $(GRADE_SWEEP_DIR)/longer/rob_tb.sv ## sign-off's bench, coverage, mutant and gate-level checks of 1.2 with the clear sweep's leads 12 cycles longer
 	@mkdir -p $(GRADE_SWEEP_DIR)/variants; status=0; \
 	for config in $(GRADE_SWEEP_CONFIGS); do \
 	  design=$$(sed -n 's/^design = "\(.*\)"$$/\1/p' signoff/$$config.toml); \
