@@ -19,8 +19,7 @@ for argument in sys.argv[1:]:
     mean = statistics.fmean(kinds["register"])
     print(f"{name}: registers {len(kinds['register'])}, mean {mean:.3f} ns, "
           f"from {min(kinds['register']):.3f} to {max(kinds['register']):.3f} ns")
-    for kind in ("macro",):
-        if kinds.get(kind):
-            values = kinds[kind]
-            print(f"{name}: {kind} clock pins {len(values)}, from {min(values):.3f} to {max(values):.3f} ns, "
-                  f"{min(values) - mean:+.3f} to {max(values) - mean:+.3f} ns from the registers' mean")
+    macros = kinds.get("macro")
+    if macros:
+        print(f"{name}: macro clock pins {len(macros)}, from {min(macros):.3f} to {max(macros):.3f} ns, "
+              f"{min(macros) - mean:+.3f} to {max(macros) - mean:+.3f} ns from the registers' mean")
