@@ -1,6 +1,6 @@
 # Release 1.2: the 133 MHz speed grade, a new implementation of both levels
 # Its RTL and bench are 1.1's: the patches of eco/clear applied to copies of rtl/
-# and tb/, with 1.2's own RTL changes (grade133/*.patch) on top.
+# and tb/, with 1.2's own change of the bench (grade133/*.patch) on top.
 GRADE_PATCHES := $(wildcard eco/clear/*.patch) $(wildcard grade133/*.patch)
 
 .PHONY: grade-sources
@@ -146,18 +146,15 @@ owncheck-133: ## every own check of release 1.2, with a summary
 	@$(MAKE) --no-print-directory owncheck OWNCHECK_DIR=$(GRADE_OWNCHECK_DIR) OWNCHECK_TARGETS="$(GRADE_OWNCHECK_TARGETS)"
 
 # Counter clear at 7.50 ns
-# The locked bench times its clear sweep in clk cycles from a lead counted in pclk
-# cycles, and its leads (89, 89, 22, 21 and 21 cycles) put every event of the sweep
-# ahead of the clear once clk runs at 7.50 ns. The clear is written 39 pclk cycles
-# (780 ns) into the sweep, which is 92 clk cycles at 8.47 ns and 104 at 7.50 ns.
-# This directed run, outside tb/, takes a copy of 1.1's bench with each lead 12
-# cycles longer, so that the sweep again straddles the clear, and runs the clear
-# test on 1.2's RTL at 7.50 ns.
-# The locked bench itself, run the same way, is the bad input that must fail.
+# The locked bench of 1.1 times its clear sweep in clk cycles with fixed leads (89, 89,
+# 22, 21 and 21 cycles), which place the six steps around the clear only at 8.47 ns.
+# The clear is taken 41 pclk cycles (820 ns) into the sweep, 97 clk cycles at 8.47 ns
+# and 109 at 7.50 ns, so at 7.50 ns every event of the sweep lands before it.
+# 1.2's bench (grade133/clear_sweep_leads.patch) counts the leads from the two periods.
+# sim-clear-sweep-133 runs its clear test at 7.50 ns; the locked bench run the same
+# way is the bad input that must fail.
 GRADE_SWEEP_DIR := $(GRADE_DIR)/clear_sweep
 GRADE_BENCH_FILES = $(shell python3 -c 'import json; print(" ".join(json.load(open("designs/rob_top_133.json"))["bench"]["files"]))')
-GRADE_SWEEP_LEADS := {89, 89, 22, 21, 21}
-GRADE_SWEEP_LONGER := {101, 101, 34, 33, 33}
 
 .PHONY: sim-clear-sweep-133 sim-clear-sweep-133-fails
 
@@ -170,22 +167,78 @@ define grade_clear_run
 	grep -E 'events from sweep step|BENCH' $(1)/clear.log | tail -n 4
 endef
 
-# The copy must differ from 1.1's bench in the one line of the leads.
-$(GRADE_SWEEP_DIR)/longer/rob_tb.sv: $(GRADE_SRC)/patched
-	mkdir -p $(@D)
-	sed 's/sweep_first\[COUNTERS\] = '"'"'$(GRADE_SWEEP_LEADS);/sweep_first[COUNTERS] = '"'"'$(GRADE_SWEEP_LONGER);/' \
-	  $(GRADE_SRC)/tb/rob_tb.sv > $@.new
-	test "$$(diff $(GRADE_SRC)/tb/rob_tb.sv $@.new | grep -c '^>')" = 1
-	mv $@.new $@
+# Every counter's boundary must fall inside the sweep, at step 1 to 5.
+sim-clear-sweep-133: grade-sources ## 1.2's counter clear at 7.50 ns on 1.2's bench, each counter's boundary inside the sweep
+	$(call grade_clear_run,$(GRADE_SWEEP_DIR)/grade,$(GRADE_SRC)/tb/rob_tb.sv)
+	test "$$(grep -v '^- ' $(GRADE_SWEEP_DIR)/grade/clear.log | tail -n 1)" = "BENCH PASS"
+	grep -q -E 'events from sweep step [1-5] [1-5] [1-5] [1-5] [1-5] ' $(GRADE_SWEEP_DIR)/grade/clear.log
 
-sim-clear-sweep-133: $(GRADE_SWEEP_DIR)/longer/rob_tb.sv ## 1.2's counter clear at 7.50 ns in a copy of 1.1's bench with the clear sweep's leads 12 cycles longer
-	$(call grade_clear_run,$(GRADE_SWEEP_DIR)/longer,$<)
-	test "$$(grep -v '^- ' $(GRADE_SWEEP_DIR)/longer/clear.log | tail -n 1)" = "BENCH PASS"
-
-sim-clear-sweep-133-fails: grade-sources ## the locked bench's clear test fails at 7.50 ns, every sweep ahead of the clear
-	$(call grade_clear_run,$(GRADE_SWEEP_DIR)/locked,$(GRADE_SRC)/tb/rob_tb.sv)
+sim-clear-sweep-133-fails: clear-sources ## the locked bench of 1.1 fails its clear test at 7.50 ns, every sweep ahead of the clear
+	$(call grade_clear_run,$(GRADE_SWEEP_DIR)/locked,$(CLEAR_SRC)/tb/rob_tb.sv)
 	! grep -q '^BENCH PASS' $(GRADE_SWEEP_DIR)/locked/clear.log
 	grep -q 'events from sweep step -1 -1 -1 -1 -1' $(GRADE_SWEEP_DIR)/locked/clear.log
+
+# 1.2's bench at 8.47 ns
+# Every run of rob_top_clear, as sign-off starts it, must log on 1.2's bench what it
+# logs on 1.1's, line for line. The simulator's own closing lines (marked '- ', with
+# the line of $finish and the wall time) are left out of the comparison. The bad input
+# is 1.2's patch with the last counter's lead one cycle shorter.
+GRADE_LEADS_DIR := $(GRADE_DIR)/sweep_leads
+GRADE_LEADS_PATCH := grade133/clear_sweep_leads.patch
+CLEAR_BENCH_FILES = $(shell $(CLEAR_BENCH_KEY) files)
+CLEAR_BENCH_RUNS = $(shell $(CLEAR_BENCH_KEY) plusargs)
+
+.PHONY: sim-sweep-leads-118 sim-sweep-leads-118-fails
+
+# grade_leads_bench FOLDER PATCH: 1.1's bench with PATCH applied to its rob_tb.sv, built in FOLDER
+define grade_leads_bench
+	rm -rf $(1)
+	mkdir -p $(1)/tb
+	cp $(CLEAR_SRC)/tb/rob_tb.sv $(1)/tb/
+	patch -s -d $(1) -p1 --no-backup-if-mismatch < $(2)
+	verilator $(VERILATOR_FLAGS) --Mdir $(1)/obj $(SIM_MODELS) $(filter-out %/rob_tb.sv,$(CLEAR_BENCH_FILES)) $(1)/tb/rob_tb.sv > $(1)/build.log 2>&1 \
+	  || { tail -n 20 $(1)/build.log; exit 1; }
+endef
+
+# grade_leads_runs FOLDER: every run of rob_top_clear at 8.47 ns on the bench built in FOLDER,
+# and the clear test once more with every sweep step logged
+GRADE_LEADS_RUNS = $(CLEAR_BENCH_RUNS) +test=clear+verbose
+grade_leads_runs = for run in $(GRADE_LEADS_RUNS); do echo $$run; done \
+  | xargs -P $(THREADS) -I{} sh -c '$(1)/obj/Vrob_tb +verilator+seed+1 $$(echo {} | sed "s/+verbose$$/ +verbose/") +period_ns=8.47 > $(1)/run{}.log 2>&1'
+
+# grade_leads_compare FOLDER: each run's log against 1.1's, line for line
+grade_leads_compare = status=0; for run in $(GRADE_LEADS_RUNS); do \
+  grep -q '^BENCH PASS$$' $(GRADE_LEADS_DIR)/locked/run$$run.log || { echo "$$run: 1.1's bench did not pass"; status=1; continue; }; \
+  if diff <(grep -v '^- ' $(GRADE_LEADS_DIR)/locked/run$$run.log) <(grep -v '^- ' $(1)/run$$run.log) > $(1)/diff$$run.txt; \
+  then echo "$$run: same log, $$(grep -v -c '^- ' $(1)/run$$run.log) lines"; \
+  else echo "$$run: the logs differ"; head -n 6 $(1)/diff$$run.txt; status=1; fi; \
+  done; test $$status = 0
+
+$(GRADE_LEADS_DIR)/locked/runs.done: $(CLEAR_SRC)/patched
+	rm -rf $(GRADE_LEADS_DIR)/locked
+	mkdir -p $(GRADE_LEADS_DIR)/locked
+	verilator $(VERILATOR_FLAGS) --Mdir $(GRADE_LEADS_DIR)/locked/obj $(SIM_MODELS) $(CLEAR_BENCH_FILES) > $(GRADE_LEADS_DIR)/locked/build.log 2>&1 \
+	  || { tail -n 20 $(GRADE_LEADS_DIR)/locked/build.log; exit 1; }
+	$(call grade_leads_runs,$(GRADE_LEADS_DIR)/locked)
+	touch $@
+
+sim-sweep-leads-118: SHELL := /bin/bash
+sim-sweep-leads-118: $(GRADE_LEADS_DIR)/locked/runs.done ## every run of 1.1's top at 8.47 ns logs the same on 1.2's bench as on 1.1's
+	$(call grade_leads_bench,$(GRADE_LEADS_DIR)/grade,$(GRADE_LEADS_PATCH))
+	$(call grade_leads_runs,$(GRADE_LEADS_DIR)/grade)
+	@$(call grade_leads_compare,$(GRADE_LEADS_DIR)/grade)
+
+sim-sweep-leads-118-fails: SHELL := /bin/bash
+sim-sweep-leads-118-fails: $(GRADE_LEADS_DIR)/locked/runs.done ## the comparison fails on 1.2's patch with one lead moved
+	sed 's/^+  localparam int SWEEP_BACK\[COUNTERS\] = .{8, 8, 75, 76, 76};$$/+  localparam int SWEEP_BACK[COUNTERS] = '"'"'{8, 8, 75, 76, 77};/' \
+	  $(GRADE_LEADS_PATCH) > $(GRADE_LEADS_DIR)/moved_lead.patch
+	test "$$(diff $(GRADE_LEADS_PATCH) $(GRADE_LEADS_DIR)/moved_lead.patch | grep -c '^>')" = 1
+	$(call grade_leads_bench,$(GRADE_LEADS_DIR)/moved,$(GRADE_LEADS_DIR)/moved_lead.patch)
+	$(call grade_leads_runs,$(GRADE_LEADS_DIR)/moved)
+	@if ( $(call grade_leads_compare,$(GRADE_LEADS_DIR)/moved) ) > $(GRADE_LEADS_DIR)/moved.log 2>&1; \
+	then cat $(GRADE_LEADS_DIR)/moved.log; echo "sim-sweep-leads-118: passed a patch with one lead moved"; exit 1; fi
+	grep -q '^+test=clear: the logs differ$$' $(GRADE_LEADS_DIR)/moved.log
+	@echo "moved lead: $$(grep -c 'the logs differ' $(GRADE_LEADS_DIR)/moved.log) of $(words $(GRADE_LEADS_RUNS)) runs differ from 1.1's bench"
 
 # Extra DRC rules on 1.2's GDS, latch-up group included, as drc-extra-clear does
 # for 1.1: a copy of each configuration with the extra rules on (NAME-extra), so
@@ -249,29 +302,6 @@ timing-table-133: ## failing endpoints by class and clock insertion of a top and
 	  echo "$$run: $$(grep -E '^(endpoints|worst)' $(TABLE_DIR)/$$run.log | tr '\n' ' ')"; done
 	@python3 scripts/endpoint_classes.py $(TABLE_CLASSES) top=$(TABLE_DIR)/top.tsv slice=$(TABLE_DIR)/slice.tsv top_flat=$(TABLE_DIR)/flat.tsv
 	@python3 scripts/clock_insertion.py top=$(TABLE_DIR)/top.clock slice=$(TABLE_DIR)/slice.clock
-
-# Function checks of sign-off on the directed copy of the bench
-# Sign-off's bench, coverage, mutant and gate-level checks run the locked bench,
-# whose clear sweep fails at 7.50 ns (above). These variants (NAME-sweep) run the
-# same checks with the copy whose sweep leads are 12 cycles longer, to show what
-# the rest of the bench finds on 1.2. They stand in; they sign nothing off.
-GRADE_SWEEP_CONFIGS := rob_slice_133 rob_top_133
-GRADE_SWEEP_CHECKS := bench,coverage,mutants,gatesim
-
-.PHONY: signoff-sweep-133
-signoff-sweep-133: $(GRADE_SWEEP_DIR)/longer/rob_tb.sv ## sign-off's bench, coverage, mutant and gate-level checks of 1.2 with the clear sweep's leads 12 cycles longer
-	@mkdir -p $(GRADE_SWEEP_DIR)/variants; status=0; \
-	for config in $(GRADE_SWEEP_CONFIGS); do \
-	  design=$$(sed -n 's/^design = "\(.*\)"$$/\1/p' signoff/$$config.toml); \
-	  python3 -c 'import json, sys; d = json.load(open(sys.argv[1])); \
-	    d["bench"]["files"] = [sys.argv[2] if f.endswith("/rob_tb.sv") else f for f in d["bench"]["files"]]; \
-	    json.dump(d, open(sys.argv[3], "w"), indent=1)' $$design $(GRADE_SWEEP_DIR)/longer/rob_tb.sv $(GRADE_SWEEP_DIR)/variants/$$config.json || exit 1; \
-	  sed 's|^design = ".*"$$|design = "$(GRADE_SWEEP_DIR)/variants/'$$config'.json"|' signoff/$$config.toml > $(GRADE_SWEEP_DIR)/variants/$$config-sweep.toml; \
-	  grep -q '^design = "$(GRADE_SWEEP_DIR)/variants/' $(GRADE_SWEEP_DIR)/variants/$$config-sweep.toml || { echo "$$config: no design line"; exit 1; }; \
-	  signoff run $(GRADE_SWEEP_DIR)/variants/$$config-sweep.toml --only $(GRADE_SWEEP_CHECKS) -j $(SIGNOFF_J) \
-	    --out $(GRADE_SWEEP_DIR)/$$config-sweep > $(GRADE_SWEEP_DIR)/$$config-sweep.log 2>&1 || status=1; \
-	  echo "$$config-sweep: $$(tail -n 1 $(GRADE_SWEEP_DIR)/$$config-sweep.log)"; \
-	done; exit $$status
 
 # Whole 1.2 build and sign-off
 # From a clean checkout this builds 1.2 from synthesis to its hand-off views, runs

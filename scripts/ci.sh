@@ -22,6 +22,9 @@ step() {
   echo "$verdict $name $((SECONDS - start))" >>"$log_dir/summary.txt"
 }
 
+# Patched sources, made once ahead of the two groups that read them
+step sources make --no-print-directory clear-sources grade-sources
+
 # Function and constraints
 (
   step signoff-function make --no-print-directory signoff-function
@@ -39,8 +42,6 @@ step() {
   step check-release-inputs-fails make --no-print-directory check-release-inputs-fails
   step signoff-design-133 make --no-print-directory signoff-design-133
   step early-133 make --no-print-directory early-133
-  step sim-clear-sweep-133 make --no-print-directory sim-clear-sweep-133
-  step sim-clear-sweep-133-fails make --no-print-directory sim-clear-sweep-133-fails
 ) &
 function_group=$!
 
@@ -53,6 +54,10 @@ function_group=$!
   step prove-slice-placed-fails make --no-print-directory prove-slice-placed-fails
   step early-slice make --no-print-directory early-slice
   step scan-shift-slice make --no-print-directory scan-shift-slice
+  step sim-sweep-leads-118 make --no-print-directory sim-sweep-leads-118 THREADS=4
+  step sim-sweep-leads-118-fails make --no-print-directory sim-sweep-leads-118-fails THREADS=4
+  step sim-clear-sweep-133 make --no-print-directory sim-clear-sweep-133
+  step sim-clear-sweep-133-fails make --no-print-directory sim-clear-sweep-133-fails
 ) &
 layout_group=$!
 
