@@ -303,10 +303,62 @@ timing-table-133: ## failing endpoints by class and clock insertion of a top and
 	@python3 scripts/endpoint_classes.py $(TABLE_CLASSES) top=$(TABLE_DIR)/top.tsv slice=$(TABLE_DIR)/slice.tsv top_flat=$(TABLE_DIR)/flat.tsv
 	@python3 scripts/clock_insertion.py top=$(TABLE_DIR)/top.clock slice=$(TABLE_DIR)/slice.clock
 
+# The flow's final timing against sign-off's, term by term
+# Sign-off's and the flow's worst paths at each level, slow corner, timed under six
+# sets of inputs that go from the flow's final report to sign-off's run one input at
+# a time: the flow's nominal extraction, the same capacitance scaled to the slow
+# corner, sign-off's own extraction, the installed library in place of the updated
+# kit's (cells taken out, no value changed), the constraints from their source in
+# sign-off's order, and sign-off's func mode. Run after signoff-133.
+TERMS_DIR ?= $(GRADE_DIR)/terms
+TERMS_STA = sta -no_init -no_splash -threads 2 -exit scripts/timing_terms.tcl
+TERMS_KIT_LIB = $(GRADE_PLATFORM)/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+TERMS_SETUPS := flow scaled extraction library sdc_source signoff
+
+# terms_inputs LEVEL SETUP: library, parasitics, constraints and order of one setup
+terms_lib = $(if $(filter flow scaled extraction,$(2)),$(TERMS_KIT_LIB),$(TABLE_CELL_LIB))
+terms_run_dir = $(if $(filter rob_top,$(1)),$(GRADE_TOP_RUN),$(GRADE_SLICE_RUN))
+terms_spef = $(if $(filter flow,$(2)),$(GRADE_DIR)/$(1)/flow/results/ihp-sg13g2/$(1)/base/6_final.spef,$(if $(filter scaled,$(2)),$(TERMS_DIR)/$(1)_scaled.spef,$(call terms_run_dir,$(1))/$(TABLE_SPEF)))
+terms_sdc = $(if $(filter flow scaled extraction library,$(2)),$(GRADE_DIR)/$(1)/flow/results/ihp-sg13g2/$(1)/base/6_1_fill.sdc,$(if $(filter sdc_source,$(2)),$(GRADE_CONSTRAINTS)/$(1)_133$(if $(filter rob_top,$(1)),.flow).sdc,$(GRADE_CONSTRAINTS)/$(1)_133.func.sdc))
+terms_order = $(if $(filter flow scaled extraction library,$(2)),flow,signoff)
+terms_libs = $(call terms_lib,$(1),$(2)) $(TABLE_SRAM_LIBS) $(if $(filter rob_top,$(1)),$(GRADE_SLICE_VIEWS)/rob_slice_slow.lib)
+
+# terms_run LEVEL SETUP PATHS: one session
+terms_run = env TERMS_LIBERTY="$(call terms_libs,$(1),$(2))" TERMS_NETLIST=$(GRADE_DIR)/$(1)/flow/results/ihp-sg13g2/$(1)/base/6_final.v \
+  TERMS_DESIGN=$(1) TERMS_ORDER=$(call terms_order,$(1),$(2)) TERMS_SDC=$(call terms_sdc,$(1),$(2)) \
+  TERMS_SPEF=$(call terms_spef,$(1),$(2)) TERMS_PATHS=$(3) $(TERMS_STA) > $(TERMS_DIR)/$(1)_$(2).log 2>&1
+
+.PHONY: timing-terms-133
+timing-terms-133: ## the flow's final timing of both 1.2 levels against sign-off's, term by term, slow corner
+	@mkdir -p $(TERMS_DIR)
+	@$(foreach level,rob_slice rob_top,python3 -c 'import hashlib, json, sys; \
+	  run = json.load(open(sys.argv[1] + "/report.json"))["inputs"].get(sys.argv[2]); \
+	  now = hashlib.sha256(open(sys.argv[2], "rb").read()).hexdigest(); \
+	  sys.exit(0 if run == now else f"timing terms: the sign-off run in {sys.argv[1]} judged another {sys.argv[2]}")' \
+	  $(call terms_run_dir,$(level)) $(GRADE_DIR)/$(level)/flow/results/ihp-sg13g2/$(level)/base/6_final.def &&) true
+	@for level in rob_slice rob_top; do \
+	  sed '0,/^\*C_UNIT 1 PF$$/s//*C_UNIT 1.12 PF/' $(GRADE_DIR)/$$level/flow/results/ihp-sg13g2/$$level/base/6_final.spef > $(TERMS_DIR)/$${level}_scaled.spef; \
+	  grep -q -m1 '^\*C_UNIT 1.12 PF$$' $(TERMS_DIR)/$${level}_scaled.spef || { echo "timing terms: $$level's SPEF has no C_UNIT of 1"; exit 1; }; \
+	  : > $(TERMS_DIR)/none.paths; \
+	done
+	@$(call terms_run,rob_slice,flow,$(TERMS_DIR)/none.paths) & $(call terms_run,rob_slice,signoff,$(TERMS_DIR)/none.paths) & \
+	$(call terms_run,rob_top,flow,$(TERMS_DIR)/none.paths) & $(call terms_run,rob_top,signoff,$(TERMS_DIR)/none.paths) & wait
+	@for level in rob_slice rob_top; do \
+	  python3 scripts/timing_terms.py flow=$(TERMS_DIR)/$${level}_flow.log signoff=$(TERMS_DIR)/$${level}_signoff.log \
+	    --write-paths $(TERMS_DIR)/$$level.paths || exit 1; \
+	done
+	@$(foreach level,rob_slice rob_top,$(foreach setup,$(TERMS_SETUPS),$(call terms_run,$(level),$(setup),$(TERMS_DIR)/$(level).paths) &)) wait
+	@cmp -s $(GRADE_SLICE_VIEWS)/rob_slice_slow.lib $(GRADE_SLICE_RESULTS)/rob_slice_slow.lib \
+	  && echo "slice model at the top: the flow and sign-off read the 1.2 slice's own slow view" \
+	  || { echo "timing terms: the top's slice view differs from the 1.2 slice's"; exit 1; }
+	@for level in rob_slice rob_top; do echo "== $$level"; \
+	  python3 scripts/timing_terms.py $(foreach setup,$(TERMS_SETUPS),$(setup)=$(TERMS_DIR)/$${level}_$(setup).log) || exit 1; done
+
 # Whole 1.2 build and sign-off
 # From a clean checkout this builds 1.2 from synthesis to its hand-off views, runs
-# the sign-off command on both levels (SIGNOFF_FLAGS passes --record or --release)
-# and then every own check of 1.2; every failure is listed.
+# the sign-off command on both levels (SIGNOFF_FLAGS passes --record or --release),
+# every own check of 1.2, the flow's final timing by corner and its terms against
+# sign-off's; every failure is listed.
 GRADE_SUMMARY := $(BUILD)/signoff/summary_133.txt
 
 .PHONY: signoff-133
@@ -318,6 +370,8 @@ signoff-133: ## 1.2 built to GDS and views, then the sign-off command on rob_sli
 	  tail -n 1 $(BUILD)/signoff/$$config.log | tee -a $(GRADE_SUMMARY); \
 	done; \
 	$(MAKE) --no-print-directory owncheck-133 || status=1; \
+	$(MAKE) --no-print-directory report-final-133 > $(BUILD)/signoff/final_timing_133.log 2>&1 || status=1; \
+	$(MAKE) --no-print-directory timing-terms-133 > $(BUILD)/signoff/timing_terms_133.log 2>&1 || status=1; \
 	echo "sign-off verdicts:"; cat $(GRADE_SUMMARY); \
 	exit $$status
 
