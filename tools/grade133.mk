@@ -92,12 +92,6 @@ gds-slice-133: route-slice-133 ## 1.2 slice final DEF, extraction and merged GDS
 $(addprefix $(GRADE_SLICE_RESULTS)/,6_final.odb 6_final.gds 6_final.v 6_final.def) &: $(GRADE_SLICE_RESULTS)/1_2_yosys.v $(GRADE_SLICE_RESULTS)/1_2_yosys.sdc
 	$(MAKE) --no-print-directory gds-slice-133
 
-# grade_spefs MAKE RESULTS LEVEL: one SPEF a corner of a routed level, from the raised rules
-define grade_spefs
-	$(1) run RUN_SCRIPT=$(abspath flow/scripts/spef_corners.tcl) RUN_LOG_NAME_STEM=7_spef_corners > /dev/null
-	ls -l $(2)/$(3)_slow.spef $(2)/$(3)_typ.spef $(2)/$(3)_fast.spef
-endef
-
 # grade_corner_view MAKE RESULTS LEVEL WORK VIEW_SDC EXTRA: the target's Liberty at corner $*, with
 # that corner alone loaded and its own SPEF read; the typical session writes the LEF too
 define grade_corner_view
@@ -108,17 +102,13 @@ define grade_corner_view
 	grep -E '^worst slack' $(4)/logs/ihp-sg13g2/$(3)/base/7_view_$*.log
 endef
 
-# Slice parasitics and views
+# Slice views
 # The views' constraints have no driving cell and no port delays, which no model holds.
+# Each corner's view is timed on that corner's SPEF from the open extraction (mk/grade133.mk).
 GRADE_VIEW_CORNERS := slow typ fast
 GRADE_SLICE_VIEW_SDC = $(GRADE_SLICE_RESULTS)/rob_slice.views.sdc
 
 .PHONY: spef-slice-133 views-slice-133
-
-$(GRADE_SLICE_RESULTS)/rob_slice_typ.spef: $(GRADE_SLICE_RESULTS)/6_final.odb flow/scripts/spef_corners.tcl flow/scripts/spef_scale.tcl
-	$(call grade_spefs,$(GRADE_SLICE_MAKE),$(GRADE_SLICE_RESULTS),rob_slice)
-
-$(GRADE_SLICE_RESULTS)/rob_slice_slow.spef $(GRADE_SLICE_RESULTS)/rob_slice_fast.spef: $(GRADE_SLICE_RESULTS)/rob_slice_typ.spef
 
 spef-slice-133: $(GRADE_SLICE_RESULTS)/rob_slice_typ.spef ## 1.2 slice parasitics at the slow, typical and fast corners
 
@@ -215,11 +205,6 @@ GRADE_TOP_VIEW_SDC = $(GRADE_TOP_RESULTS)/rob_top.views.sdc
 
 $(addprefix $(GRADE_TOP_RESULTS)/,6_final.odb 6_final.gds 6_final.v 6_final.def) &: $(GRADE_TOP_RESULTS)/1_2_yosys.v $(GRADE_TOP_RESULTS)/1_2_yosys.sdc
 	$(MAKE) --no-print-directory gds-top-133
-
-$(GRADE_TOP_RESULTS)/rob_top_typ.spef: $(GRADE_TOP_RESULTS)/6_final.odb flow/scripts/spef_corners.tcl flow/scripts/spef_scale.tcl
-	$(call grade_spefs,$(GRADE_TOP_MAKE),$(GRADE_TOP_RESULTS),rob_top)
-
-$(GRADE_TOP_RESULTS)/rob_top_slow.spef $(GRADE_TOP_RESULTS)/rob_top_fast.spef: $(GRADE_TOP_RESULTS)/rob_top_typ.spef
 
 $(GRADE_TOP_VIEW_SDC): $(GRADE_TOP_SDC) $(wildcard $(GRADE_CONSTRAINTS)/rob_top_133*.sdc) scripts/standalone_sdc.py
 	mkdir -p $(@D)
