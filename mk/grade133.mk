@@ -42,6 +42,33 @@ $(GRADE_PLATFORM)/kit_files: eco/kit_update.py
 	  | grep -v -E '1p(35|50|65)V'; then echo "grade-platform: a banned cell is left in the views above"; exit 1; fi
 	printf '%s\n' $(GRADE_KIT_FILES) > $@
 
+# Parasitics of both routed levels
+# Every SPEF of 1.2, from which the slice's timing views and the flow's final timing
+# are written, is the open extraction of the routed DEF (scripts/layout_parasitics.tcl),
+# the one that sign-off times. On the same top the router's own extraction read the
+# clock tree up to 0.09 ns faster (run record of 1.2).
+grade_lefs_rob_slice = $(GRADE_PLATFORM)/lef/sg13g2_tech.lef $(GRADE_PLATFORM)/lef/sg13g2_stdcell.lef \
+  $(foreach macro,$(CLEAR_MACROS),$(CLEAR_KIT)/sg13g2_sram/lef/$(macro).lef)
+grade_lefs_rob_top = $(grade_lefs_rob_slice) $(abspath $(GRADE_SLICE_VIEWS))/rob_slice.lef
+
+# grade_spefs LEVEL RESULTS: one SPEF a corner of a routed level
+define grade_spefs
+	env PARASITICS_LEFS="$(grade_lefs_$(1))" PARASITICS_DEF=$(2)/6_final.def PARASITICS_RULES=$(abspath $(CLEAR_RC_RULES)) \
+	  PARASITICS_OUT=$(2)/$(1) $(CLEAR_OPENROAD) scripts/layout_parasitics.tcl > $(2)/7_spef_corners.log 2>&1 \
+	  || { tail -n 20 $(2)/7_spef_corners.log; exit 1; }
+	ls -l $(2)/$(1)_slow.spef $(2)/$(1)_typ.spef $(2)/$(1)_fast.spef
+endef
+
+$(GRADE_SLICE_RESULTS)/rob_slice_typ.spef: $(GRADE_SLICE_RESULTS)/6_final.def scripts/layout_parasitics.tcl flow/scripts/spef_scale.tcl
+	$(call grade_spefs,rob_slice,$(GRADE_SLICE_RESULTS))
+
+$(GRADE_SLICE_RESULTS)/rob_slice_slow.spef $(GRADE_SLICE_RESULTS)/rob_slice_fast.spef: $(GRADE_SLICE_RESULTS)/rob_slice_typ.spef
+
+$(GRADE_TOP_RESULTS)/rob_top_typ.spef: $(GRADE_TOP_RESULTS)/6_final.def $(GRADE_SLICE_VIEWS)/rob_slice.lef scripts/layout_parasitics.tcl flow/scripts/spef_scale.tcl
+	$(call grade_spefs,rob_top,$(GRADE_TOP_RESULTS))
+
+$(GRADE_TOP_RESULTS)/rob_top_slow.spef $(GRADE_TOP_RESULTS)/rob_top_fast.spef: $(GRADE_TOP_RESULTS)/rob_top_typ.spef
+
 # Frozen start of the 1.2 top
 # The released 1.1 top cut down to its outline, rows, pins and slice instances,
 # which is all that 1.2 keeps of it. It is committed, so that 1.2 builds without
@@ -304,23 +331,25 @@ timing-table-133: ## failing endpoints by class and clock insertion of a top and
 	@python3 scripts/clock_insertion.py top=$(TABLE_DIR)/top.clock slice=$(TABLE_DIR)/slice.clock
 
 # The flow's final timing against sign-off's, term by term
-# Sign-off's and the flow's worst paths at each level, slow corner, timed under six
-# sets of inputs that go from the flow's final report to sign-off's run one input at
-# a time: the flow's nominal extraction, the same capacitance scaled to the slow
-# corner, sign-off's own extraction, the installed library in place of the updated
-# kit's (cells taken out, no value changed), the constraints from their source in
-# sign-off's order, and sign-off's func mode. Run after signoff-133.
+# Sign-off's and the flow's worst paths at each level, slow corner, timed under seven
+# sets of inputs that go from the stock final report to sign-off's run one input at
+# a time: the router's nominal extraction, the same capacitance scaled to the slow
+# corner, the open extraction of the slow corner that the flow's final timing and the
+# slice's views now read, sign-off's own extraction, the installed library in place
+# of the updated kit's (cells taken out, no value changed), the constraints from
+# their source in sign-off's order, and sign-off's func mode. Run after signoff-133.
 TERMS_DIR ?= $(GRADE_DIR)/terms
 TERMS_STA = sta -no_init -no_splash -threads 2 -exit scripts/timing_terms.tcl
 TERMS_KIT_LIB = $(GRADE_PLATFORM)/lib/sg13g2_stdcell_slow_1p08V_125C.lib
-TERMS_SETUPS := flow scaled extraction library sdc_source signoff
+TERMS_SETUPS := flow scaled open extraction library sdc_source signoff
 
 # terms_inputs LEVEL SETUP: library, parasitics, constraints and order of one setup
-terms_lib = $(if $(filter flow scaled extraction,$(2)),$(TERMS_KIT_LIB),$(TABLE_CELL_LIB))
+terms_lib = $(if $(filter flow scaled open extraction,$(2)),$(TERMS_KIT_LIB),$(TABLE_CELL_LIB))
 terms_run_dir = $(if $(filter rob_top,$(1)),$(GRADE_TOP_RUN),$(GRADE_SLICE_RUN))
-terms_spef = $(if $(filter flow,$(2)),$(GRADE_DIR)/$(1)/flow/results/ihp-sg13g2/$(1)/base/6_final.spef,$(if $(filter scaled,$(2)),$(TERMS_DIR)/$(1)_scaled.spef,$(call terms_run_dir,$(1))/$(TABLE_SPEF)))
-terms_sdc = $(if $(filter flow scaled extraction library,$(2)),$(GRADE_DIR)/$(1)/flow/results/ihp-sg13g2/$(1)/base/6_1_fill.sdc,$(if $(filter sdc_source,$(2)),$(GRADE_CONSTRAINTS)/$(1)_133$(if $(filter rob_top,$(1)),.flow).sdc,$(GRADE_CONSTRAINTS)/$(1)_133.func.sdc))
-terms_order = $(if $(filter flow scaled extraction library,$(2)),flow,signoff)
+terms_results = $(GRADE_DIR)/$(1)/flow/results/ihp-sg13g2/$(1)/base
+terms_spef = $(if $(filter flow,$(2)),$(call terms_results,$(1))/6_final.spef,$(if $(filter scaled,$(2)),$(TERMS_DIR)/$(1)_scaled.spef,$(if $(filter open,$(2)),$(call terms_results,$(1))/$(1)_slow.spef,$(call terms_run_dir,$(1))/$(TABLE_SPEF))))
+terms_sdc = $(if $(filter flow scaled open extraction library,$(2)),$(GRADE_DIR)/$(1)/flow/results/ihp-sg13g2/$(1)/base/6_1_fill.sdc,$(if $(filter sdc_source,$(2)),$(GRADE_CONSTRAINTS)/$(1)_133$(if $(filter rob_top,$(1)),.flow).sdc,$(GRADE_CONSTRAINTS)/$(1)_133.func.sdc))
+terms_order = $(if $(filter flow scaled open extraction library,$(2)),flow,signoff)
 terms_libs = $(call terms_lib,$(1),$(2)) $(TABLE_SRAM_LIBS) $(if $(filter rob_top,$(1)),$(GRADE_SLICE_VIEWS)/rob_slice_slow.lib)
 
 # terms_run LEVEL SETUP PATHS: one session
