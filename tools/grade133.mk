@@ -108,9 +108,7 @@ endef
 GRADE_VIEW_CORNERS := slow typ fast
 GRADE_SLICE_VIEW_SDC = $(GRADE_SLICE_RESULTS)/rob_slice.views.sdc
 
-.PHONY: spef-slice-133 views-slice-133
-
-spef-slice-133: $(GRADE_SLICE_RESULTS)/rob_slice_typ.spef ## 1.2 slice parasitics at the slow, typical and fast corners
+.PHONY: views-slice-133
 
 $(GRADE_SLICE_VIEW_SDC): $(GRADE_SLICE_SDC) scripts/standalone_sdc.py
 	mkdir -p $(@D)
