@@ -69,6 +69,11 @@ $(GRADE_TOP_RESULTS)/rob_top_typ.spef: $(GRADE_TOP_RESULTS)/6_final.def $(GRADE_
 
 $(GRADE_TOP_RESULTS)/rob_top_slow.spef $(GRADE_TOP_RESULTS)/rob_top_fast.spef: $(GRADE_TOP_RESULTS)/rob_top_typ.spef
 
+.PHONY: spef-slice-133 spef-top-133
+spef-slice-133: $(GRADE_SLICE_RESULTS)/rob_slice_typ.spef ## 1.2 slice parasitics at the slow, typical and fast corners
+
+spef-top-133: $(GRADE_TOP_RESULTS)/rob_top_typ.spef ## 1.2 top parasitics at the slow, typical and fast corners
+
 # Frozen start of the 1.2 top
 # The released 1.1 top cut down to its outline, rows, pins and slice instances,
 # which is all that 1.2 keeps of it. It is committed, so that 1.2 builds without
