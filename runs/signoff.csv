@@ -17,18 +17,18 @@ rob_slice,wire_length_um,1.27176e+06
 rob_slice_133,bench_merge_wait_grants,3
 rob_slice_133,bench_release_latency_cycles,10
 rob_slice_133,bench_sector_cycles,64
-rob_slice_133,cell_area_um2,379206
+rob_slice_133,cell_area_um2,381287
 rob_slice_133,core_area_um2,1.38671e+06
 rob_slice_133,die_area_um2,1.4626e+06
 rob_slice_133,excepted_endpoints,0
 rob_slice_133,exceptions,4
-rob_slice_133,hold_slack_ns,0.067668
+rob_slice_133,hold_slack_ns,0.05922
 rob_slice_133,period_ns,7.5
-rob_slice_133,power_mw,10.6886
-rob_slice_133,setup_slack_ns,0.164985
+rob_slice_133,power_mw,10.995
+rob_slice_133,setup_slack_ns,0.106234
 rob_slice_133,synth_cells,17266
 rob_slice_133,timed_endpoints,13750
-rob_slice_133,wire_length_um,1.30612e+06
+rob_slice_133,wire_length_um,1.31039e+06
 rob_slice_eco,bench_merge_wait_grants,3
 rob_slice_eco,bench_release_latency_cycles,10
 rob_slice_eco,bench_sector_cycles,64
@@ -63,19 +63,19 @@ rob_top,wire_length_um,4.13419e+06
 rob_top_133,bench_merge_wait_grants,3
 rob_top_133,bench_release_latency_cycles,10
 rob_top_133,bench_sector_cycles,64
-rob_top_133,cell_area_um2,516026
+rob_top_133,cell_area_um2,505374
 rob_top_133,core_area_um2,8.00848e+06
 rob_top_133,die_area_um2,8.1174e+06
 rob_top_133,excepted_endpoints,6730
 rob_top_133,exceptions,16
-rob_top_133,hold_slack_ns,0.049052
+rob_top_133,hold_slack_ns,0.028718
 rob_top_133,max_delays_ns,7.5
 rob_top_133,period_ns,7.5
-rob_top_133,power_mw,83.9312
-rob_top_133,setup_slack_ns,0.333336
+rob_top_133,power_mw,84.7283
+rob_top_133,setup_slack_ns,0.863928
 rob_top_133,synth_cells,18549
 rob_top_133,timed_endpoints,24984
-rob_top_133,wire_length_um,4.01978e+06
+rob_top_133,wire_length_um,4.13079e+06
 rob_top_clear,bench_merge_wait_grants,3
 rob_top_clear,bench_release_latency_cycles,10
 rob_top_clear,bench_sector_cycles,64
