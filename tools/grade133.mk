@@ -215,23 +215,6 @@ $(GRADE_TOP_RESULTS)/rob_top_%.lib: $(GRADE_TOP_RESULTS)/6_final.odb $(GRADE_TOP
 $(GRADE_TOP_RESULTS)/rob_top.lef: $(GRADE_TOP_RESULTS)/rob_top_typ.lib
 	test -s $@ || { rm -f $<; $(MAKE) --no-print-directory $<; }
 
-# Final timing of both levels, each corner in a session of its own on its scaled SPEF.
-# The stock final report (6_finish.rpt) reads the nominal extraction at every corner.
-.PHONY: report-final-133
-report-final-133: $(GRADE_SLICE_RESULTS)/rob_slice_typ.spef $(GRADE_TOP_RESULTS)/rob_top_typ.spef ## final timing of the 1.2 slice and top at the slow and fast corners, on each corner's own parasitics
-	for corner in slow fast; do \
-	  $(GRADE_SLICE_MAKE) run RUN_SCRIPT=$(abspath flow/scripts/final_corner_timing.tcl) CORNERS=$$corner \
-	    RUN_LOG_NAME_STEM=7_final_timing_$$corner > /dev/null || exit 1; \
-	  $(GRADE_TOP_MAKE) run RUN_SCRIPT=$(abspath flow/scripts/final_corner_timing.tcl) CORNERS=$$corner \
-	    RUN_LOG_NAME_STEM=7_final_timing_$$corner > /dev/null || exit 1; \
-	done
-	for level in rob_slice rob_top; do for corner in slow fast; do \
-	  log=$(GRADE_DIR)/$$level/flow/logs/ihp-sg13g2/$$level/base/7_final_timing_$$corner.log; \
-	  grep -q '^worst setup not from' $$log || { echo "report-final-133: no result in $$log"; exit 1; }; \
-	  echo "$$level $$corner: $$(grep -E '^(tns|worst slack)' $$log | tr '\n' ' ')"; \
-	  grep '^worst setup not from' $$log; \
-	done; done
-
 # Constraints that stand alone, measured on an open extraction of each routed DEF
 # (standalone_sdcs of tools/clear_views.mk)
 GRADE_SLICE_SDC_WORK := $(GRADE_DIR)/rob_slice/sdc
