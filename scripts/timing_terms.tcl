@@ -49,7 +49,8 @@ proc terms {label path_end} {
     role [$path_end check_role] $start $end] \t]
 }
 
-# Named paths, "label from to" a line, from an input port or through a register output
+# Named paths, "label from to" a line, from an input port or through a register output,
+# to a register pin or an output port
 set list [open $::env(TERMS_PATHS) r]
 while {[gets $list line] >= 0} {
   if {[string match #* $line] || [llength $line] != 3} continue
@@ -59,7 +60,8 @@ while {[gets $list line] >= 0} {
   } else {
     set start [list -through [get_pins $from]]
   }
-  set path_ends [find_timing_paths -path_delay max {*}$start -to [get_pins $to] -group_path_count 1]
+  set end [expr {[llength [get_ports -quiet $to]] ? [get_ports $to] : [get_pins $to]}]
+  set path_ends [find_timing_paths -path_delay max {*}$start -to $end -group_path_count 1]
   terms $label [lindex $path_ends 0]
 }
 close $list
