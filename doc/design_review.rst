@@ -35,7 +35,11 @@ The plan of release 1.2, the 133 MHz speed grade (clk at 7.50 ns) built anew
 from synthesis at both levels, was reviewed from its issue text, the locked
 limits and the released constraints. Its cases are SG1 to SG5. No RTL change
 was made in 1.2, because no path report asked for one (see the run record of
-1.2), so there was no RTL change to review.
+1.2), so there was no RTL change to review. The one change to the bench, the
+clear sweep's leads taken from the clock periods, was reviewed on its own by
+reading the patch, the APB engine and the counter crossing, working the edge
+counts at 8.47 ns and 7.50 ns by hand, and running the clear test of a copy
+from 5.12 ns to 12.0 ns and with other seeds (SG6).
 
 .. list-table::
    :header-rows: 1
@@ -328,8 +332,9 @@ was made in 1.2, because no path report asked for one (see the run record of
        checker, or shown by the locked bench and a directed run where a
        register moves.
      - No RTL change was needed: both levels met 7.50 ns at sign-off with
-       1.1's RTL (``grade133/`` holds no patch). 1.2's netlists are proved
-       against 1.1's RTL by sign-off's equiv and rtl checks.
+       1.1's RTL (``grade133/`` holds no RTL patch, only the bench's of SG6).
+       1.2's netlists are proved against 1.1's RTL by sign-off's equiv and rtl
+       checks.
      - covered, no change made
    * - SG4
      - medium
@@ -355,3 +360,34 @@ was made in 1.2, because no path report asked for one (see the run record of
        which adds one byte to ``constraints/rob_top.sdc`` in a copy and must
        see that file named; both run in CI.
      - covered
+   * - SG6
+     - high
+     - The clear sweep of 1.1's bench releases its events 89, 89, 22, 21 and
+       21 core cycles after a point, and the register file takes the clear
+       41 ``pclk`` cycles (820 ns) after the same point, 97 core cycles at
+       8.47 ns but 109 at 7.50 ns. At 7.50 ns every event of the six steps
+       lands before the clear, and ``test=clear`` fails on every counter
+       ("events from sweep step -1 -1 -1 -1 -1").
+     - ``grade133/clear_sweep_leads.patch`` counts the ``clk`` edges from the
+       point to the ``pclk`` edge that takes the clear, from the two periods
+       and the phase that the sweep's wait leaves, and subtracts each
+       counter's own distance (8, 8, 75, 76 and 76 cycles). The leads come out
+       89, 89, 22, 21 and 21 at 8.47 ns and 101, 101, 34, 33 and 33 at
+       7.50 ns.
+     - ``make sim-sweep-leads-118``: every run of ``rob_top_clear`` and a
+       verbose clear run log the same at 8.47 ns on both benches, line for
+       line (``-fails``: the last counter's lead one cycle shorter changes 2
+       of the 11 logs). ``make sim-clear-sweep-133`` and sign-off's bench of
+       both 1.2 configurations: boundary at step 3 for every counter at
+       7.50 ns. Found by the review and left: at 8.47 ns, in 67 of the 407
+       phases that the sweep's wait admits (only when it takes the first
+       ``pclk`` edge that it looks at), the count is one lower than 1.1's fixed
+       lead, where 1.2 keeps the boundary at step 3 and 1.1 moves it to step 2;
+       no run of either bench reaches such a phase. The two sector-event leads
+       reach zero near 10.65 ns and the test fails from about 11.3 ns (1.1's
+       bench fails at 12.0 ns too). Where the clearing ``pclk`` edge falls
+       exactly on a ``clk`` edge (5.44 ns, 11.2 ns) the count can come out one
+       short and the boundary moves by one step without a failure. At exactly
+       10.0 ns both benches stall before the sweep, because every ``pclk``
+       edge then has the same phase and the wait never ends.
+     - covered at 7.50 ns and 8.47 ns; the limits above are open
