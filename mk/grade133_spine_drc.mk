@@ -49,8 +49,10 @@ drc-spine-133-fails: ## the slice cut rejects a macro that the top does not hold
 # tiles of whole row pairs, which keep every kit cell and drop the routing, so only the
 # rules on the cells' own layers (the latch-up group, wells, implants) are read from
 # these runs; each run also fails the database's cells and wires, which the tiles lack.
-TILE_DIR := $(GRADE_DIR)/drc_tiles
-TILE_COUNT := 8
+# TILE_COUNT splits finer, TILE_RUN picks the tiles to run (default: all).
+TILE_COUNT ?= 8
+TILE_DIR = $(GRADE_DIR)/drc_tiles$(filter-out 8,$(TILE_COUNT))
+TILE_RUN ?= $(shell seq 0 $$(( $(TILE_COUNT) - 1 )))
 TILE_JOBS := 4
 TILE_DEF := $(GRADE_DIR)/rob_top/flow/results/ihp-sg13g2/rob_top/base/6_final.def
 
@@ -63,15 +65,15 @@ $(TILE_DIR)/tiles.txt: $(SPINE_GDS) $(TILE_DEF) flow/scripts/gds_row_tiles.py
 .PHONY: drc-tiles-133
 drc-tiles-133: $(TILE_DIR)/tiles.txt ## the kit's extra DRC rules on row tiles of the 1.2 top without its slices, for the latch-up group
 	@cat $<
-	@for tile in $$(seq 0 $$(( $(TILE_COUNT) - 1 ))); do \
+	@for tile in $(TILE_RUN); do \
 	  sed -e 's/^extra_rules = false$$/extra_rules = true/' \
 	    -e 's|^gds = "$$layout/6_final.gds"$$|gds = "$(TILE_DIR)/rob_top_tile'$$tile'.gds"|' signoff/rob_top_133.toml > $(TILE_DIR)/rob_top_133-tile$$tile.toml; \
 	  grep -q '^extra_rules = true$$' $(TILE_DIR)/rob_top_133-tile$$tile.toml || { echo "drc-tiles-133: no extra_rules line"; exit 1; }; \
 	  grep -q '^gds = "$(TILE_DIR)/rob_top_tile'$$tile'.gds"$$' $(TILE_DIR)/rob_top_133-tile$$tile.toml || { echo "drc-tiles-133: no gds line"; exit 1; }; \
 	done
-	@seq 0 $$(( $(TILE_COUNT) - 1 )) | xargs -P $(TILE_JOBS) -I{} sh -c \
+	@for tile in $(TILE_RUN); do echo $$tile; done | xargs -P $(TILE_JOBS) -I{} sh -c \
 	  'signoff run $(TILE_DIR)/rob_top_133-tile{}.toml --only drc -j 2 --out $(TILE_DIR)/rob_top_133-tile{} > $(TILE_DIR)/rob_top_133-tile{}.log 2>&1; true'
-	@python3 scripts/drc_tile_summary.py $(TILE_DIR) $(TILE_COUNT)
+	@python3 scripts/drc_tile_summary.py $(TILE_DIR) $(TILE_RUN)
 
 # The tiler must refuse a wrong top cell and more tiles than row pairs; the summary
 # must refuse a folder without runs.
@@ -82,6 +84,6 @@ drc-tiles-133-fails: $(SPINE_GDS) ## the row tiler and the tile summary reject b
 	@grep -q ': no top cell rob_topx$$' $(TILE_DIR)/bad/top.log
 	@! $${PYTHON_EXE:-python3} flow/scripts/gds_row_tiles.py $(SPINE_GDS) $(TILE_DIR)/bad/tile --def $(TILE_DEF) --top rob_top --tiles 400 2> $(TILE_DIR)/bad/count.log
 	@grep -q '^could not make 400 tiles' $(TILE_DIR)/bad/count.log
-	@! python3 scripts/drc_tile_summary.py $(TILE_DIR)/bad 2 > $(TILE_DIR)/bad/summary.log
+	@! python3 scripts/drc_tile_summary.py $(TILE_DIR)/bad 0 1 > $(TILE_DIR)/bad/summary.log
 	@grep -q 'FAIL$$' $(TILE_DIR)/bad/summary.log
 	@cat $(TILE_DIR)/bad/top.log $(TILE_DIR)/bad/count.log; tail -n 1 $(TILE_DIR)/bad/summary.log

@@ -5,9 +5,11 @@ import sys
 
 
 def main():
-    folder, count = sys.argv[1], int(sys.argv[2])
+    folder, tiles = sys.argv[1], [int(tile) for tile in sys.argv[2:]]
+    if not tiles:
+        sys.exit("drc tiles: no tile named")
     bad = 0
-    for tile in range(count):
+    for tile in tiles:
         run = f"{folder}/rob_top_133-tile{tile}"
         try:
             items = json.load(open(f"{run}/report.json"))["checks"]["drc"]["items"]
@@ -21,7 +23,7 @@ def main():
             failed.append("no deck item")
         bad += bool(failed)
         print(f"tile {tile}: " + ("; ".join(failed) if failed else rules["deck"]["text"]))
-    print(f"drc tiles: {count - bad} of {count} tiles without a marker, {'PASS' if not bad else 'FAIL'}")
+    print(f"drc tiles: {len(tiles) - bad} of {len(tiles)} tiles without a marker, {'PASS' if not bad else 'FAIL'}")
     return 1 if bad else 0
 
 
