@@ -316,6 +316,36 @@ and about 1,928,000 um2.
      - 516,026
      - 23.9
      - 26.8
+   * - slice_133_rc
+     - GDS and views, whole sign-off (1.2 slice, each corner's capacitance)
+     - +0.106
+     - 0
+     - +0.059
+     - 1
+     - 0
+     - 381,287
+     - 54.8
+     - 58.5
+   * - top_133_rc
+     - GDS, sign-off's slack (1.2 top on slice_133_rc, views on the router's SPEF)
+     - +0.684
+     - 0
+     - +0.044
+     - not read
+     - not read
+     - not read
+     - not read
+     - not read
+   * - top_133_open
+     - GDS and views, whole sign-off (1.2 top on the views from the open extraction)
+     - +0.864
+     - 0
+     - +0.029
+     - 3
+     - 0
+     - 505,374
+     - 23.4
+     - 26.2
 
 From ``slice_route_64_first`` on, runs go through ``make views-slice`` or as far
 as the stage given. Their setup and hold are at global route after repair
@@ -379,9 +409,16 @@ capacitance on the updated kit, with setup and hold from sign-off (slow and
 fast corner), overflow from the flow's final global-route congestion report
 and DRC the router's count. slice_133 and top_133 are the whole sign-off runs
 recorded with ``--record``. slice_133_recover stopped in the flow's power
-recovery at global route (STA-0103) and was dropped.
+recovery at global route (STA-0103) and was dropped. slice_133_rc,
+top_133_rc and top_133_open are the rebuilds that the flow's timing terms
+asked for (``rob_133.rst``, "The flow's timing against sign-off's");
+slice_133_rc and top_133_open are the released layouts, recorded with
+``--record``, and top_133_rc was overwritten by top_133_open before its
+area and routing were read.
 
-The release run of 1.2, ``make signoff-133 SIGNOFF_J=6 THREADS=8
-SIGNOFF_FLAGS=--release`` on a clean checkout of commit ``a896b83``, rebuilt
-1.2 with DEFs byte-identical to those of slice_133 and top_133 and the same
-figures, so it adds no row.
+The first release run of 1.2, on a clean checkout of commit ``a896b83``,
+rebuilt the first layouts with DEFs byte-identical to those of slice_133 and
+top_133 and the same figures. The release run of the signed-off 1.2, ``make
+signoff-133 SIGNOFF_J=6 THREADS=8 SIGNOFF_FLAGS=--release`` on a clean
+checkout of commit ``1004486``, rebuilt slice_133_rc and top_133_open with
+byte-identical DEFs and the same figures. Neither adds a row.
