@@ -341,17 +341,16 @@ timing-table-133: ## failing endpoints by class and clock insertion of a top and
 # nominal extraction at every corner, and the router's own timer, given these same
 # files, took a port budget's reference register 0.25 ns off the mean (run record of 1.2).
 FINAL_TIMING_DIR ?= $(GRADE_DIR)/final_timing
-final_libs = $(call clear_cell_lib,$(2)) $(foreach macro,$(CLEAR_MACROS),$(CLEAR_KIT)/sg13g2_sram/lib/$(macro)_$(CLEAR_SRAM_CORNER_$(2)).lib) \
-  $(if $(filter rob_top,$(1)),$(abspath $(GRADE_SLICE_VIEWS))/rob_slice_$(2).lib)
 final_sdc_rob_slice = $(GRADE_CONSTRAINTS)/rob_slice_133.sdc
 final_sdc_rob_top = $(GRADE_CONSTRAINTS)/rob_top_133.flow.sdc
 
 # final_run LEVEL CORNER: one session
-final_run = env FINAL_LIBERTY="$(call final_libs,$(1),$(2))" FINAL_NETLIST=$(GRADE_DIR)/$(1)/flow/results/ihp-sg13g2/$(1)/base/6_final.v \
+final_run = env FINAL_LIBERTY="$(call clear_libs_$(1),$(2))" FINAL_NETLIST=$(GRADE_DIR)/$(1)/flow/results/ihp-sg13g2/$(1)/base/6_final.v \
   FINAL_DESIGN=$(1) FINAL_CORNER=$(2) FINAL_SPEF=$(GRADE_DIR)/$(1)/flow/results/ihp-sg13g2/$(1)/base/$(1)_$(2).spef FINAL_SDC=$(final_sdc_$(1)) \
   $(CLEAR_STA) scripts/final_timing.tcl > $(FINAL_TIMING_DIR)/$(1)_$(2).log 2>&1
 
 .PHONY: report-final-133
+report-final-133: CLEAR_TOP_SLICE_VIEWS = $(GRADE_SLICE_VIEWS)
 report-final-133: $(GRADE_SLICE_RESULTS)/rob_slice_typ.spef $(GRADE_TOP_RESULTS)/rob_top_typ.spef ## final timing of the 1.2 slice and top at the slow and fast corners, on each corner's own parasitics
 	@mkdir -p $(FINAL_TIMING_DIR)
 	@$(foreach level,rob_slice rob_top,$(foreach corner,slow fast,$(call final_run,$(level),$(corner)) &)) wait
