@@ -1,7 +1,7 @@
 # Release 1.3: the 133 MHz slice with its area recovered, on 1.2's function, limits,
 # outline and pins.
 include = ["signoff/rob_slice_133r.limits.toml"]
-design = "designs/rob_slice_133.json"
+design = "designs/rob_slice_133r.json"
 
 [vars]
 layout = "build/grade133r/rob_slice/flow/results/ihp-sg13g2/rob_slice/base"

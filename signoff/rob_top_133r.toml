@@ -1,7 +1,7 @@
 # Release 1.3: the 133 MHz top on four 1.3 slices, with 1.2's function, limits,
 # outline and pins.
 include = ["signoff/rob_top_133r.limits.toml"]
-design = "designs/rob_top_133.json"
+design = "designs/rob_top_133r.json"
 
 [vars]
 layout = "build/grade133r/rob_top/flow/results/ihp-sg13g2/rob_top/base"
