@@ -115,7 +115,7 @@ check-standalone-sdc-slice-133r: ## 1.3's slice constraints in plain sta give th
 
 # Every 1.3 check, in the summary loop of the frozen checks
 R13_OWNCHECK_TARGETS := check-release-inputs check-release-inputs-fails check-release-inputs-133r check-release-inputs-133r-fails \
-  check-release-make-133r check-release-make-133r-fails xcheck-133 check-banned-133r check-utilization-133r check-utilization-133r-fails \
+  check-release-make-133r check-release-make-133r-fails prove-rtl-133r prove-rtl-133r-fails xcheck-133r check-banned-133r check-utilization-133r check-utilization-133r-fails \
   check-hold-buffers-133r check-channels-133r check-passthrough-133r check-ir-sum-133r \
   scan-shift-133r flat-timing-133r check-antenna-strict-133r check-standalone-sdc-top-133r check-standalone-sdc-slice-133r
 

@@ -23,7 +23,7 @@ step() {
 }
 
 # Patched sources, made once ahead of the two groups that read them
-step sources make --no-print-directory clear-sources grade-sources
+step sources make --no-print-directory clear-sources grade-sources sources-133r
 
 # Function and constraints
 (
@@ -42,6 +42,14 @@ step sources make --no-print-directory clear-sources grade-sources
   step check-release-inputs-fails make --no-print-directory check-release-inputs-fails
   step signoff-design-133 make --no-print-directory signoff-design-133
   step early-133 make --no-print-directory early-133
+  step signoff-design-133r make --no-print-directory signoff-design-133r
+  step early-133r make --no-print-directory early-133r
+  step prove-rtl-133r make --no-print-directory prove-rtl-133r
+  step prove-rtl-133r-fails make --no-print-directory prove-rtl-133r-fails
+  step check-release-inputs-133r make --no-print-directory check-release-inputs-133r
+  step check-release-inputs-133r-fails make --no-print-directory check-release-inputs-133r-fails
+  step check-release-make-133r make --no-print-directory check-release-make-133r
+  step check-release-make-133r-fails make --no-print-directory check-release-make-133r-fails
 ) &
 function_group=$!
 
