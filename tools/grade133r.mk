@@ -223,3 +223,18 @@ views-top-133r: $(foreach corner,$(GRADE_VIEW_CORNERS),$(R13_TOP_RESULTS)/rob_to
 views-133r: views-slice-133r views-top-133r $(R13_SLICE_SDC_WORK)/rob_slice.func.sdc $(R13_TOP_SDC_WORK)/rob_top.func.sdc ## 1.3 hand-off views of both levels, built as needed, collected into build/views/grade133r
 	$(call clear_collect,rob_slice,$(R13_VIEWS_OUT)/rob_slice,$(R13_SLICE_HANDOFF))
 	$(call clear_collect,rob_top,$(R13_VIEWS_OUT)/rob_top,$(R13_TOP_HANDOFF))
+
+# Four-state check of 1.3's top after reset, run by poppy as xcheck-top
+R13_XCHECK_DIR := $(BUILD)/owncheck/grade133r/xcheck
+.PHONY: xcheck-133r
+
+$(R13_XCHECK_DIR)/files.f: designs/rob_top_133r.json $(R13_SRC)/patched
+	@mkdir -p $(@D)
+	@python3 -c 'import json; print("\n".join(json.load(open("designs/rob_top_133r.json"))["files"]))' > $@
+	@for model in $(XCHECK_MODELS) tb/xcheck/rob_top_xcheck.sv; do echo $$model; done >> $@
+
+xcheck-133r: $(R13_XCHECK_DIR)/files.f ## no control output of 1.3's rob_top unknown after reset, in four states
+	@$(XCHECK_SIM) -f $< > $(R13_XCHECK_DIR)/run.log 2>&1; status=$$?; \
+	grep -E '^FIGURE|unknown:' $(R13_XCHECK_DIR)/run.log; \
+	if [ $$status -eq 0 ] && grep -q '^XCHECK PASS' $(R13_XCHECK_DIR)/run.log; then echo "xcheck-133r: PASS"; \
+	else tail -n 5 $(R13_XCHECK_DIR)/run.log; echo "xcheck-133r: FAIL (exit $$status), log in $(R13_XCHECK_DIR)/run.log"; exit 1; fi
