@@ -37,14 +37,17 @@ R13_SLICE_RESULTS = $(abspath $(R13_SLICE_WORK))/results/ihp-sg13g2/rob_slice/ba
 R13_SLICE_LOGS = $(abspath $(R13_SLICE_WORK))/logs/ihp-sg13g2/rob_slice/base
 R13_SLICE_SDC := $(GRADE_CONSTRAINTS)/rob_slice_133.sdc
 R13_SLICE_SETTINGS ?=
-R13_CTS_SLEW ?=
-R13_CTS_ARGS = CTS_ARGS='-sink_clustering_enable -repair_clock_nets -sink_clustering_size $$(CTS_CLUSTER_SIZE) -distance_between_buffers $$(CTS_BUF_DISTANCE) -max_skew $$(GRADE_CTS_MAX_SKEW)$(if $(R13_CTS_SLEW), -max_slew $(R13_CTS_SLEW))'
+
+# The tree builder's flags, 1.2's, with the slew that the leaves aim at when one is
+# given: r13_cts_args SLEW
+r13_cts_args = CTS_ARGS='-sink_clustering_enable -repair_clock_nets -sink_clustering_size $$(CTS_CLUSTER_SIZE) -distance_between_buffers $$(CTS_BUF_DISTANCE) -max_skew $$(GRADE_CTS_MAX_SKEW)$(if $(1), -max_slew $(1))'
+R13_SLICE_CTS_SLEW ?=
 
 R13_SLICE_MAKE = $(call flow_make,rob_slice_133r,$(R13_SLICE_WORK),$(THREADS)) \
   PLATFORM_DIR=$(abspath $(GRADE_PLATFORM)) \
   SLICE_NETLIST=$(abspath $(R13_SLICE_SYNTH))/rob_slice.v \
   SLICE_SDC=$(abspath $(R13_SLICE_SDC)) \
-  $(R13_CTS_ARGS) $(R13_SLICE_SETTINGS) \
+  $(call r13_cts_args,$(R13_SLICE_CTS_SLEW)) $(R13_SLICE_SETTINGS) \
   -o $(R13_SLICE_RESULTS)/1_2_yosys.v -o $(R13_SLICE_RESULTS)/1_2_yosys.sdc
 
 $(R13_SLICE_RESULTS)/1_2_yosys.v: $(R13_SLICE_SYNTH)/rob_slice.v $(GRADE_PLATFORM)/kit_files flow/rob_slice_133r/config.mk
@@ -111,6 +114,12 @@ R13_TOP_SDC := $(GRADE_CONSTRAINTS)/rob_top_133.flow.sdc
 R13_SLICE_VIEWS := $(R13_DIR)/rob_top/slice_views
 R13_TOP_SETTINGS ?=
 
+# The top's leaves aim at 120 ps, 80% of sign-off's 150 ps limit at register clock
+# pins, where the libraries' pace gave 84 ps. Their smaller buffers took 0.9 mW off
+# the top's own clock tree at the workload (run record of 1.3); an aim of 150 ps
+# left 8 clock pins over the limit.
+R13_TOP_CTS_SLEW ?= 0.12
+
 R13_TOP_MAKE = $(call flow_make,rob_top_133r,$(R13_TOP_WORK),$(THREADS)) \
   PLATFORM_DIR=$(abspath $(GRADE_PLATFORM)) \
   TOP_NETLIST=$(abspath $(R13_TOP_SYNTH))/rob_top.v \
@@ -119,7 +128,7 @@ R13_TOP_MAKE = $(call flow_make,rob_top_133r,$(R13_TOP_WORK),$(THREADS)) \
   TOP_SLICE_SLOW_LIB=$(abspath $(R13_SLICE_VIEWS))/rob_slice_slow.lib \
   TOP_SLICE_FAST_LIB=$(abspath $(R13_SLICE_VIEWS))/rob_slice_fast.lib \
   TOP_SLICE_GDS=$(abspath $(R13_SLICE_VIEWS))/rob_slice_merge.gds \
-  $(GRADE_CTS_ARGS) $(R13_TOP_SETTINGS) \
+  $(call r13_cts_args,$(R13_TOP_CTS_SLEW)) $(R13_TOP_SETTINGS) \
   -o $(R13_TOP_RESULTS)/1_2_yosys.v -o $(R13_TOP_RESULTS)/1_2_yosys.sdc
 
 $(addprefix $(R13_SLICE_VIEWS)/,$(GRADE_SLICE_VIEW_FILES)): $(R13_SLICE_VIEWS)/%: $(R13_SLICE_RESULTS)/%
