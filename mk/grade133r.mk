@@ -117,17 +117,56 @@ check-standalone-sdc-slice-133r: ## 1.3's slice constraints in plain sta give th
 R13_OWNCHECK_TARGETS := check-release-inputs check-release-inputs-fails check-release-inputs-133r check-release-inputs-133r-fails \
   check-release-make-133r check-release-make-133r-fails prove-rtl-133r prove-rtl-133r-fails xcheck-133r check-banned-133r check-utilization-133r check-utilization-133r-fails \
   check-hold-buffers-133r check-channels-133r check-passthrough-133r check-ir-sum-133r \
-  scan-shift-133r flat-timing-133r check-antenna-strict-133r check-standalone-sdc-top-133r check-standalone-sdc-slice-133r
+  scan-shift-133r flat-timing-133r check-antenna-strict-133r check-standalone-sdc-top-133r check-standalone-sdc-slice-133r \
+  check-power-133r check-power-133r-fails check-insertion-133r check-insertion-133r-fails
 
 owncheck-133r: ## every own check of release 1.3, with a summary
 	@$(MAKE) --no-print-directory owncheck OWNCHECK_DIR=$(R13_OWNCHECK_DIR) OWNCHECK_TARGETS="$(R13_OWNCHECK_TARGETS)"
 
 # Power by level
-# Sign-off's workload power of each level; the top's own cells are the top's figure
-# less four slices, so that growth at the top cannot hide behind the slices' savings.
-.PHONY: report-power-133r
-report-power-133r: ## power of the 1.3 slice, of the top's own cells and of both clock trees beside 1.2's
-	@python3 scripts/power_levels.py 1.2=$(GRADE_SLICE_RUN),$(GRADE_TOP_RUN) 1.3=$(R13_SLICE_RUN),$(R13_TOP_RUN)
+# Sign-off's workload power of each level against 1.2's recorded figures; the top's
+# own cells are the top's figure less four slices, so that growth at the top cannot
+# hide behind the slices' savings.
+R13_POWER = python3 scripts/power_levels.py --before 1.2:rob_slice_133,rob_top_133 --after 1.3:$(R13_SLICE_RUN),$(R13_TOP_RUN)
+
+.PHONY: check-power-133r check-power-133r-fails
+check-power-133r: ## power of the 1.3 slice and of the top's own cells below 1.2's, with both clock trees' share
+	@$(R13_POWER) --record runs/signoff.csv
+
+# A copy of the record in which 1.2's top drew 2 mW less must fail on the top's own cells.
+check-power-133r-fails: ## the power check rejects a record whose 1.2 top drew less
+	@mkdir -p $(R13_OWNCHECK_DIR)
+	@awk -F, -v OFS=, '$$1 == "rob_top_133" && $$2 == "power_mw" { $$3 = $$3 - 2 } { print }' runs/signoff.csv > $(R13_OWNCHECK_DIR)/lower_power.csv
+	@! cmp -s runs/signoff.csv $(R13_OWNCHECK_DIR)/lower_power.csv
+	@$(MAKE) --no-print-directory OWNCHECK_DIR=$(R13_OWNCHECK_DIR) expect-fail-power-133r
+
+.PHONY: expect-fail-power-133r
+expect-fail-power-133r:
+	@$(call expect_fail,$(R13_POWER) --record $(R13_OWNCHECK_DIR)/lower_power.csv,power_133)
+	@grep -q "^top's own cells: 1.3 is not below 1.2$$" $(R13_OWNCHECK_DIR)/power_133.log
+
+# Clock insertion that the slow models state
+# The top's clk may not grow past 1.2's 2.50 ns; pclk and the slice's clk are reported.
+R13_INSERTION = python3 scripts/model_insertion.py
+
+.PHONY: check-insertion-133r check-insertion-133r-fails
+check-insertion-133r: ## clk insertion of the 1.3 top's slow model within 1.2's 2.50 ns, with pclk's and the slice's
+	@$(R13_INSERTION) $(R13_VIEWS_OUT)/rob_top/rob_top_slow.lib --pin clk=2.50 --pin pclk
+	@$(R13_INSERTION) $(R13_VIEWS_OUT)/rob_slice/rob_slice_slow.lib --pin clk
+
+# A copy of the top's model with clk's first tree path entry at 2.51 ns must fail.
+check-insertion-133r-fails: ## the insertion check rejects a top model whose clk tree path is 2.51 ns
+	@mkdir -p $(R13_OWNCHECK_DIR)
+	@python3 -c 'import re, sys; text = open(sys.argv[1]).read(); \
+	  start = text.index("max_clock_tree_path"); values = text.index("values", start); quote = text.index("\"", values) + 1; \
+	  end = min(text.index(",", quote), text.index("\"", quote)); open(sys.argv[2], "w").write(text[:quote] + "2.51" + text[end:])' \
+	  $(R13_VIEWS_OUT)/rob_top/rob_top_slow.lib $(R13_OWNCHECK_DIR)/late_clock.lib
+	@$(MAKE) --no-print-directory OWNCHECK_DIR=$(R13_OWNCHECK_DIR) expect-fail-insertion-133r
+
+.PHONY: expect-fail-insertion-133r
+expect-fail-insertion-133r:
+	@$(call expect_fail,$(R13_INSERTION) $(R13_OWNCHECK_DIR)/late_clock.lib --pin clk=2.50,insertion_133)
+	@grep -q '^clk: 2.510 ns (at most 2.50, FAIL)$$' $(R13_OWNCHECK_DIR)/insertion_133.log
 
 # Final timing of both levels, each corner in a session of its own, as 1.2's
 R13_FINAL_DIR ?= $(R13_DIR)/final_timing
@@ -156,7 +195,7 @@ report-final-133r: $(R13_SLICE_RESULTS)/rob_slice_typ.spef $(R13_TOP_RESULTS)/ro
 # Whole 1.3 build and sign-off
 # From a clean checkout this builds 1.3 from synthesis to its hand-off views, runs
 # the sign-off command on both levels (SIGNOFF_FLAGS passes --record or --release),
-# every own check of 1.3, the flow's final timing and the power by level.
+# every own check of 1.3 (power by level among them) and the flow's final timing.
 R13_SUMMARY := $(BUILD)/signoff/summary_133r.txt
 
 .PHONY: signoff-133r
@@ -169,7 +208,6 @@ signoff-133r: ## 1.3 built to GDS and views, then the sign-off command on rob_sl
 	done; \
 	$(MAKE) --no-print-directory owncheck-133r || status=1; \
 	$(MAKE) --no-print-directory report-final-133r > $(BUILD)/signoff/final_timing_133r.log 2>&1 || status=1; \
-	$(MAKE) --no-print-directory report-power-133r > $(BUILD)/signoff/power_133r.log 2>&1 || status=1; \
 	echo "sign-off verdicts:"; cat $(R13_SUMMARY); \
 	exit $$status
 
