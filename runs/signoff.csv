@@ -29,6 +29,21 @@ rob_slice_133,setup_slack_ns,0.106234
 rob_slice_133,synth_cells,17266
 rob_slice_133,timed_endpoints,13750
 rob_slice_133,wire_length_um,1.31039e+06
+rob_slice_133r,bench_merge_wait_grants,3
+rob_slice_133r,bench_release_latency_cycles,10
+rob_slice_133r,bench_sector_cycles,64
+rob_slice_133r,cell_area_um2,366298
+rob_slice_133r,core_area_um2,1.38671e+06
+rob_slice_133r,die_area_um2,1.4626e+06
+rob_slice_133r,excepted_endpoints,0
+rob_slice_133r,exceptions,4
+rob_slice_133r,hold_slack_ns,0.113683
+rob_slice_133r,period_ns,7.5
+rob_slice_133r,power_mw,10.2878
+rob_slice_133r,setup_slack_ns,0.045145
+rob_slice_133r,synth_cells,16989
+rob_slice_133r,timed_endpoints,13362
+rob_slice_133r,wire_length_um,1.29021e+06
 rob_slice_eco,bench_merge_wait_grants,3
 rob_slice_eco,bench_release_latency_cycles,10
 rob_slice_eco,bench_sector_cycles,64
@@ -76,6 +91,22 @@ rob_top_133,setup_slack_ns,0.863928
 rob_top_133,synth_cells,18549
 rob_top_133,timed_endpoints,24984
 rob_top_133,wire_length_um,4.13079e+06
+rob_top_133r,bench_merge_wait_grants,3
+rob_top_133r,bench_release_latency_cycles,10
+rob_top_133r,bench_sector_cycles,64
+rob_top_133r,cell_area_um2,502377
+rob_top_133r,core_area_um2,8.00848e+06
+rob_top_133r,die_area_um2,8.1174e+06
+rob_top_133r,excepted_endpoints,6734
+rob_top_133r,exceptions,16
+rob_top_133r,hold_slack_ns,0.054355
+rob_top_133r,max_delays_ns,7.5
+rob_top_133r,period_ns,7.5
+rob_top_133r,power_mw,81.1858
+rob_top_133r,setup_slack_ns,0.754924
+rob_top_133r,synth_cells,18549
+rob_top_133r,timed_endpoints,24986
+rob_top_133r,wire_length_um,4.18742e+06
 rob_top_clear,bench_merge_wait_grants,3
 rob_top_clear,bench_release_latency_cycles,10
 rob_top_clear,bench_sector_cycles,64
