@@ -72,14 +72,16 @@ R13_UTILIZATION = python3 eco/check_utilization.py --config flow/rob_slice/confi
 check-utilization-133r: ## 1.3 slice's standard cells within 53.0% of its core less the SRAMs
 	@$(R13_UTILIZATION) --def $(R13_SLICE_RESULTS)/6_final.def
 
-# 1.2's routed slice, at 54.81%, is the bad input.
-check-utilization-133r-fails: ## the 1.3 utilization check rejects 1.2's routed slice
+# The bad input is 1.3's routed slice with every plain buffer made a delay cell,
+# about 15,000 um2 more.
+check-utilization-133r-fails: ## the 1.3 utilization check rejects 1.3's slice with its buffers made delay cells
 	@mkdir -p $(R13_OWNCHECK_DIR)
+	@python3 tests/cases/hold_heavy_def.py $(R13_SLICE_RESULTS)/6_final.def $(R13_OWNCHECK_DIR)/heavy_slice.def
 	@$(MAKE) --no-print-directory OWNCHECK_DIR=$(R13_OWNCHECK_DIR) expect-fail-utilization-133r
 
 .PHONY: expect-fail-utilization-133r
 expect-fail-utilization-133r:
-	@$(call expect_fail,$(R13_UTILIZATION) --def $(GRADE_SLICE_RESULTS)/6_final.def,utilization_133)
+	@$(call expect_fail,$(R13_UTILIZATION) --def $(R13_OWNCHECK_DIR)/heavy_slice.def,utilization_133)
 	@grep -q -E '^utilization: .*, FAIL$$' $(R13_OWNCHECK_DIR)/utilization_133.log
 
 check-hold-buffers-133r: ## hold buffers under 10% of the standard-cell area of the 1.3 slice and top
