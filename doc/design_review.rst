@@ -32,7 +32,7 @@ of the last cycles and the reset lengths hold as specified. DR18 and DR19 are
 about what firmware sees of the register file.
 
 The plan of release 1.2, the 133 MHz speed grade (clk at 7.50 ns) built anew
-from synthesis at both levels, was reviewed from its issue text, the locked
+from synthesis at both levels, was reviewed from its plan, the locked
 limits and the released constraints. Its cases are SG1 to SG5. No RTL change
 was made in 1.2, because no path report asked for one (see the run record of
 1.2), so there was no RTL change to review. The one change to the bench, the
@@ -40,6 +40,20 @@ clear sweep's leads taken from the clock periods, was reviewed on its own by
 reading the patch, the APB engine and the counter crossing, working the edge
 counts at 8.47 ns and 7.50 ns by hand, and running the clear test of a copy
 from 5.12 ns to 12.0 ns and with other seeds (SG6).
+
+Release 1.3, the same grade brought to the specification's 53% partition
+utilization with its power recovered, was reviewed from its plan, the locked
+limits and 1.2's results. Its cases are AP1 to AP5. Its one RTL change, the row
+select without registers for the groups that 32 commands leave empty, was
+reviewed on its own by a reviewer who did not write it (RS1): by reading the
+patch against the unpatched module, working the group pointer after a take in
+the last real group, no request, requests in the last group alone, reset and
+the hold counter through both versions, linting both at 32, 40 and 64 rows, a
+testbench that drove both side by side for 500,000 cycles a run at 32, 33, 36,
+40, 48, 57, 63 and 64 rows with random requests, takes and resets and compared
+every output and register each cycle, and an induction proof of the two equal
+at every row count from 32 to 64. The register names that sign-off's RTL check
+pairs are unchanged. No fault was found at 32 rows.
 
 .. list-table::
    :header-rows: 1
@@ -391,3 +405,77 @@ from 5.12 ns to 12.0 ns and with other seeds (SG6).
        10.0 ns both benches stall before the sweep, because every ``pclk``
        edge then has the same phase and the wait never ends.
      - covered at 7.50 ns and 8.47 ns; the limits above are open
+   * - AP1
+     - medium
+     - The release run's lock check finds no lock folder beside a checkout
+       that sits elsewhere, and passes on nothing, so the locked limits and
+       bench of 1.3 are not judged in the run that releases it.
+     - The release checkout is cloned beside the lock folder, where its lock
+       check reads the locked files, and the run record shows the lock item.
+     - The release run of 1.3, a clean checkout of commit ``3288507`` beside the
+       lock folder: its lock check read "0 of 12 locked files are missing or
+       changed" on both configurations (run record of 1.3).
+     - covered
+   * - AP2
+     - medium
+     - Where 53% is missed after three attempts, a release target that drops
+       the utilization check, or runs it at a looser bar, would report 1.3 as
+       passing.
+     - ``make check-utilization-133r`` runs ``eco/check_utilization.py
+       --limit 53.0`` on the routed slice inside ``make owncheck-133r``, and
+       nothing lowers or skips it.
+     - The check passes on 1.3 at 52.66% and its ``-fails`` rejects 1.2's
+       slice at 54.81%. 1.3 met 53%, so the fallback was not needed.
+     - covered
+   * - AP3
+     - medium
+     - The slices' savings hide growth in the top's own cells: the first 1.3
+       top drew 82.24 mW with its slices, below 1.2's 84.73 mW, while its own
+       cells drew 41.09 mW against 1.2's 40.75 mW.
+     - ``make check-power-133r`` takes the top's own cells as its figure less
+       four slices, against 1.2's recorded figures in ``runs/signoff.csv``,
+       and fails unless both the slice and the top's own cells are lower. The
+       top's clock leaves now aim at 120 ps, which took its own cells to
+       40.04 mW.
+     - ``make check-power-133r`` in ``make owncheck-133r``; its ``-fails``
+       lowers 1.2's recorded top by 2 mW and must fail on the top's own cells.
+     - covered
+   * - AP4
+     - medium
+     - A flow margin is lowered for area without evidence that it is unused,
+       and hold or setup then fails at sign-off's corners.
+     - A margin changes only with the measured gap between the flow's repair
+       and the routed sign-off figure at that corner in both modes, in the run
+       record.
+     - No flow margin changed in 1.3: the slice keeps 0.15 ns of hold margin
+       (+0.114 ns at sign-off) and the top 0.05 ns and its 0.3 ns setup
+       margin (run record of 1.3).
+     - covered, no margin changed
+   * - AP5
+     - high
+     - A 1.3 make file sets a variable that an earlier release's rule reads,
+       so that an earlier target builds differently although none of its files
+       changed.
+     - 1.3's variables and targets carry 1.3 names. ``make
+       check-release-make-133r`` plans every target that ``make help`` listed
+       at commit ``9d32ec7`` with ``make -n`` in a clean copy of the tree and
+       compares the commands, every variable that a make file sets and the
+       recipes' environment with records written from that commit.
+     - ``make check-release-make-133r`` and its ``-fails``, a copy with one
+       more make file that sets ``GRADE_DIR`` to 1.3's folder, which must be
+       named with the ten 1.2 targets it changes; both run in CI.
+     - covered
+   * - RS1
+     - low
+     - The row select of 1.3 reads ``group_index`` and ``group_payload`` with a
+       three-bit group number, and for 33 to 56 rows (five to seven groups)
+       synthesis finds that read able to pass the end of the array. The
+       chosen group always has registers, so behaviour is unchanged, but the
+       RTL gains an open value that the equivalence proof then treats as free.
+     - The second level reads zero-padded copies of the group registers, sized
+       to the next power of two. At 32 rows the slice's netlist is the same
+       byte for byte with and without the fix.
+     - ``make prove-rtl-133r`` (1.3's slice against 1.2's RTL at 32 rows) and
+       sign-off's bench. Other row counts are covered only by the review's
+       side-by-side runs and proof, not by a test of the project.
+     - fixed

@@ -574,7 +574,7 @@ The model figures are the first entries of each clock pin's
 ``max_clock_tree_path`` table. The top's ``clk`` insertion grew because its
 registers are balanced against the slices' clock pins plus the slices' own
 trees, and the tree builder delayed ``pclk`` by more than 1 ns against the
-fastest tree it could build (CTS-0957). Neither changes a port budget, which
+fastest tree it could build. Neither changes a port budget, which
 counts from the mean arrival, but a chip that balances its clock tree to the
 block's insertion must take 1.2's figures. Inside the top, the port registers
 of ``clk`` lie within 0.126 ns of their mean at the slow corner (sign-off allows
@@ -658,3 +658,68 @@ holds, so the block's sign-off does not cover timing with the chip's fill in
 place. The chip should extract the block with its fill, or keep the fill's
 density to what its own extraction assumes.
 
+
+Release 1.3
+===========
+
+Release 1.3 is the 133 MHz grade laid out again, with 1.2's function, register
+map, clocks, port budgets and constraints. For the chip it drops into the same
+slot as 1.2:
+
+* The top's outline, pins and pin order are those of the released 1.1 top, as
+  in 1.2. The slice's outline, pins and pin order are 1.2's, held by sign-off's
+  frozen check against a cut of 1.2's routed slice
+  (``flow/rob_slice_133r/released_pins.def``), so the top's channels and
+  slots are 1.2's.
+* The slice has 96 registers fewer (2,890): the row select of the release
+  engine and of the scanner no longer holds registers for the four groups of
+  command rows that 32 commands leave empty. Every port behaves as in 1.1,
+  cycle by cycle, and the slice's netlist is proved equal to 1.2's RTL.
+* The hand-off views are written as 1.2's into ``build/views/grade133r/`` by
+  ``make views-133r``.
+
+.. image:: images/rob_top_133r.png
+   :width: 600px
+   :alt: the routed 1.3 top, four slices around the spine, the channel registers in the south band
+
+The routed 1.3 top (``make image-133r``): the four slices in their 1.2 slots,
+the spine between them and the channel registers in the south band.
+
+.. list-table:: Clock insertion of 1.3 (slow Liberty model)
+   :header-rows: 1
+
+   * - clock
+     - 1.2 (ns)
+     - 1.3 (ns)
+   * - ``clk`` of ``rob_top``
+     - 2.50
+     - 2.31
+   * - ``pclk`` of ``rob_top``
+     - 2.02
+     - 0.51
+   * - ``clk`` of ``rob_slice``
+     - 1.45
+     - 1.39
+
+``make check-insertion-133r`` reads these from the slow models and holds the
+top's ``clk`` to 1.2's 2.50 ns. 1.2's ``pclk`` tree was built late for hold on
+crossings whose exceptions the scan swap had dropped from the constraints that
+placement and the tree step read; 1.3's top reads its constraints again after
+the swap, and its ``pclk`` tree is back to its own depth through the command
+queue's clock gates. A chip that balances its trees to the block's insertion
+must take 1.3's figures.
+
+The power at 133 MHz in sign-off's power check, at the typical corner with the
+workload run's activity, is 81.19 mW with the four slices: 10.29 mW a slice
+(1.2: 10.99) and 40.04 mW in the top's own cells (1.2: 40.75). The clock trees
+take 26.6% of the slice's power and 23.0% of the top's own. The top's clock
+leaves aim at a 120 ps slew at the register clock pins, under sign-off's
+150 ps limit. These figures rest on the SRAMs' typical Liberty views and are
+estimates.
+
+The worst hold slack of the top is +0.054 ns at a ``ch_`` input into a channel
+register at the fast corner, and the worst setup slack +0.755 ns. The slice's
+worst setup slack is +0.045 ns, an SRAM read of the scoreboard. The kit's extra
+DRC rules pass on the 1.3 slice with no marker; on the 1.3 top they have not
+run as a whole, so the chip's own DRC must cover the top's metal rules too (see
+the README).

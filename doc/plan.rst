@@ -360,14 +360,16 @@ Slice
 -----
 
 Utilization in this plan is the area of all standard cells except fill and
-decap, divided by the free core, measured on the routed database. The free core
-is the core less the macros and the keep-outs around them. The slice is sized
-for 53% at RTL freeze.
+decap, divided by the core less the macros, measured on the routed database
+(``eco/check_utilization.py``). The slice is sized for 53% at RTL freeze. The
+density that placement sees is higher, because the keep-outs around the macros
+hold no cells, so we give the figure over the core less the macros and their
+keep-outs beside it.
 
 The cell area is an estimate. About 15,000 cells come to roughly 350,000 um2
-after the clock tree and repair, and at 53% they need 350,000 / 0.53 =
-660,000 um2 of free core. The macros take 691,082 um2 and their keep-outs about
-40,000 um2 more, so the core must hold about 1,391,000 um2. Its width is set by
+after the clock tree and repair. The macros take 691,082 um2 and their keep-outs
+about 45,000 um2 more, and at about 55% of the core left outside both the cells
+need some 640,000 um2 there, so the core must hold about 1,380,000 um2. Its width is set by
 a row of two 512x32 macros (2 x 685.49 = 1,370.98 um) with a little room between
 them, which makes the core about 1,390 x 1,000 um. With a core margin of 15 um
 the slice is 1,420 x 1,030 um.
@@ -377,11 +379,38 @@ keep-outs are a 10 um halo along the inner edge of each row
 (2 x 1,389.6 x 10 = 27,800 um2), the 18.6 um gap between the two macros of a
 row, which is too narrow to route out of (2 x 18.6 x 219.8 = 8,200 um2), and a
 10 um halo around the scoreboard (8,600 um2). That leaves
-1,386,700 - 691,100 - 44,600 = 651,000 um2 of free core. The 350,000 um2
-estimate would give 53.8% there, so the slice stays at 53% only while its cells
-stay below about 345,000 um2. Sign-off's ``utilisation_pct`` counts the macros
-too and divides by the whole core, (350,000 + 691,082) / 1,386,700 = 75%. The
-project's own script reports both figures.
+1,386,700 - 691,100 - 44,600 = 651,000 um2 of free core. The core less the
+macros is 695,600 um2, so 53% holds 368,700 um2 of cells. The 350,000 um2
+estimate gives 50.3% there and 53.8% over the free core. Sign-off's
+``utilisation_pct`` counts the macros too and divides by the whole core,
+(350,000 + 691,082) / 1,386,700 = 75%.
+
+.. list-table:: Routed slices against the plan's 53%
+   :header-rows: 1
+
+   * - slice
+     - cell area (um2)
+     - core less macros
+     - core less macros and keep-outs
+   * - 1.0 (frozen RTL)
+     - 363,412
+     - 52.24%
+     - 55.82%
+   * - 1.0 after the kit update, 1.1
+     - 375,296
+     - 53.95%
+     - 57.65%
+   * - 1.2
+     - 381,287
+     - 54.81%
+     - 58.57%
+   * - 1.3
+     - 366,298
+     - 52.66%
+     - 56.26%
+
+The figures are those of ``make area-table-133r`` on each release's routed
+slice; ``eco/check_utilization.py`` gives the same first figure.
 
 Bank 1 forms a row along the north edge of the slice, placed R0 with its pins
 facing south. Bank 0 forms a row along the south edge, placed MX with its pins
@@ -532,7 +561,7 @@ placement unchanged.
 Most swaps add one site (0.48 x 3.78 = 1.81 um2). We expect about 2% more cell
 area, 7,000 um2 in a slice, which is about 3,900 one-site swaps. We expect most
 of them to be delay cells on the SRAM hold paths. This is an estimate until the frozen
-netlists are counted. The free core takes it, and the utilization script
+netlists are counted. The core less the macros takes it, and the utilization script
 reports the figure after the ECO (about 54%).
 
 The added capacitance slows mainly wire-dominated stages, by at most about 12%.

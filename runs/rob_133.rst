@@ -228,7 +228,7 @@ TABLE_CLASSES="--below 1.5"``).
 The slice's tree is 0.12 ns shorter than the kit-update slice's. The top's is
 0.23 ns longer, because its registers are balanced against the slices' clock
 pins plus the slices' own tree, and the ``pclk`` tree was built 1 ns later than
-it could be (the tree builder's CTS-0957), so ``pclk`` reaches its registers
+it could be (by the tree step's own log), so ``pclk`` reaches its registers
 at 1.80 ns in the slow model against 0.58 ns in 1.1. Neither costs a port
 budget, and both levels keep their margins, so the tree was left as 1.0's
 settings build it.

@@ -346,6 +346,156 @@ and about 1,928,000 um2.
      - 505,374
      - 23.4
      - 26.2
+   * - slice_133r_tie1
+     - global route (SRAM pins share ties)
+     - not read
+     - not read
+     - not read
+     - 0
+     - not routed
+     - 381,407
+     - 54.83
+     - 58.58
+   * - slice_133r_tie2
+     - global route (ties shared and dont_touch)
+     - +0.08
+     - 0
+     - +0.15
+     - 0
+     - not routed
+     - 374,670
+     - 53.86
+     - 57.55
+   * - slice_133r_keep0
+     - global route (tie2, no placement buffers kept)
+     - +0.01
+     - 0
+     - +0.15
+     - 0
+     - not routed
+     - 372,671
+     - 53.57
+     - 57.24
+   * - slice_133r_recover
+     - global route (keep0, power recovery)
+     - +0.01
+     - 0
+     - +0.15
+     - 0
+     - not routed
+     - 372,295
+     - 53.52
+     - 57.19
+   * - slice_133r_tie_recover
+     - global route (tie2, power recovery)
+     - +0.08
+     - 0
+     - +0.15
+     - 0
+     - not routed
+     - 373,342
+     - 53.67
+     - 57.35
+   * - slice_133r_slew150
+     - global route (keep0, leaves at 150 ps)
+     - -0.07
+     - -0.26
+     - +0.15
+     - 0
+     - not routed
+     - 370,789
+     - 53.30
+     - 56.95
+   * - slice_133r_slew120
+     - global route (keep0, leaves at 120 ps)
+     - -0.04
+     - -0.05
+     - +0.15
+     - 0
+     - not routed
+     - 373,650
+     - 53.71
+     - 57.39
+   * - slice_133r_rows
+     - global route (tie2 on 1.3's RTL)
+     - +0.03
+     - 0
+     - +0.15
+     - 0
+     - not routed
+     - 366,151
+     - 52.64
+     - 56.24
+   * - slice_133r_rows_keep0
+     - global route (rows, keep0, leaves at 150 ps)
+     - -0.09
+     - -0.09
+     - +0.15
+     - 1
+     - not routed
+     - 365,736
+     - 52.58
+     - 56.18
+   * - slice_133r
+     - GDS and views, whole sign-off (the rows run at 8 threads)
+     - +0.045
+     - 0
+     - +0.114
+     - 0
+     - 0
+     - 366,298
+     - 52.66
+     - 56.26
+   * - top_133r_io
+     - global route (1.2 slice views, constraints read again)
+     - -0.37 (flow)
+     - -0.50 (flow)
+     - +0.05
+     - 0
+     - not routed
+     - 504,485
+     - 23.38
+     - 26.17
+   * - top_133r_keep0
+     - global route (io, no placement buffers kept)
+     - -0.93 (flow)
+     - -397.8 (flow)
+     - +0.05
+     - 0
+     - not routed
+     - 504,340
+     - 23.37
+     - 26.16
+   * - top_133r_first
+     - GDS and views, whole sign-off (1.3 slices, constraints read again)
+     - +0.576
+     - 0
+     - +0.021
+     - not read
+     - 0
+     - 506,573
+     - 23.47
+     - 26.27
+   * - top_133r_slew150
+     - GDS, sign-off power, slack and clocks (leaves at 150 ps)
+     - +0.584
+     - 0
+     - +0.023
+     - 2
+     - 0
+     - 502,988
+     - 23.31
+     - 26.09
+   * - top_133r
+     - GDS and views, whole sign-off (leaves at 120 ps)
+     - +0.755
+     - 0
+     - +0.054
+     - 2
+     - 0
+     - 502,377
+     - 23.28
+     - 26.06
 
 From ``slice_route_64_first`` on, runs go through ``make views-slice`` or as far
 as the stage given. Their setup and hold are at global route after repair
@@ -422,3 +572,14 @@ top_133 and the same figures. The release run of the signed-off 1.2, ``make
 signoff-133 SIGNOFF_J=6 THREADS=8 SIGNOFF_FLAGS=--release`` on a clean
 checkout of commit ``1004486``, rebuilt slice_133_rc and top_133_open with
 byte-identical DEFs and the same figures. Neither adds a row.
+
+The rows from slice_133r_tie1 on are release 1.3, recorded in ``rob_133r.rst``.
+The slice attempts ran to global route at 4 threads in folders of their own;
+their setup and hold are the flow's after its repair at global route and their
+overflow the flow's final global-route congestion. The top's rows at global
+route give the flow's slack, which includes its own ``scan_en`` and
+``test_mode`` paths. slice_133r and top_133r are the whole sign-off runs
+recorded with ``--record``; top_133r_first was judged by a whole sign-off run
+and top_133r_slew150 by sign-off's power, slack and clocks checks with ``-D
+layout``, and it failed the clocks check (8 clock pins at 152 ps).
+
