@@ -75,14 +75,10 @@ check-utilization-133r: ## 1.3 slice's standard cells within 53.0% of its core l
 # The bad input is 1.3's routed slice with every plain buffer made a delay cell,
 # about 15,000 um2 more.
 check-utilization-133r-fails: ## the 1.3 utilization check rejects 1.3's slice with its buffers made delay cells
-	@mkdir -p $(R13_OWNCHECK_DIR)
-	@python3 tests/cases/hold_heavy_def.py $(R13_SLICE_RESULTS)/6_final.def $(R13_OWNCHECK_DIR)/heavy_slice.def
-	@$(MAKE) --no-print-directory OWNCHECK_DIR=$(R13_OWNCHECK_DIR) expect-fail-utilization-133r
-
-.PHONY: expect-fail-utilization-133r
-expect-fail-utilization-133r:
-	@$(call expect_fail,$(R13_UTILIZATION) --def $(R13_OWNCHECK_DIR)/heavy_slice.def,utilization_133)
-	@grep -q -E '^utilization: .*, FAIL$$' $(R13_OWNCHECK_DIR)/utilization_133.log
+	@mkdir -p $(OWNCHECK_DIR)
+	@python3 tests/cases/hold_heavy_def.py $(R13_SLICE_RESULTS)/6_final.def $(OWNCHECK_DIR)/heavy_slice.def
+	@$(call expect_fail,$(R13_UTILIZATION) --def $(OWNCHECK_DIR)/heavy_slice.def,utilization_133)
+	@grep -q -E '^utilization: .*, FAIL$$' $(OWNCHECK_DIR)/utilization_133.log
 
 check-hold-buffers-133r: ## hold buffers under 10% of the standard-cell area of the 1.3 slice and top
 	@$(R13_OWN) check-hold-buffers
@@ -137,15 +133,11 @@ check-power-133r: ## power of the 1.3 slice and of the top's own cells below 1.2
 
 # A copy of the record in which 1.2's top drew 2 mW less must fail on the top's own cells.
 check-power-133r-fails: ## the power check rejects a record whose 1.2 top drew less
-	@mkdir -p $(R13_OWNCHECK_DIR)
-	@awk -F, -v OFS=, '$$1 == "rob_top_133" && $$2 == "power_mw" { $$3 = $$3 - 2 } { print }' runs/signoff.csv > $(R13_OWNCHECK_DIR)/lower_power.csv
-	@! cmp -s runs/signoff.csv $(R13_OWNCHECK_DIR)/lower_power.csv
-	@$(MAKE) --no-print-directory OWNCHECK_DIR=$(R13_OWNCHECK_DIR) expect-fail-power-133r
-
-.PHONY: expect-fail-power-133r
-expect-fail-power-133r:
-	@$(call expect_fail,$(R13_POWER) --record $(R13_OWNCHECK_DIR)/lower_power.csv,power_133)
-	@grep -q "^top's own cells: 1.3 is not below 1.2$$" $(R13_OWNCHECK_DIR)/power_133.log
+	@mkdir -p $(OWNCHECK_DIR)
+	@awk -F, -v OFS=, '$$1 == "rob_top_133" && $$2 == "power_mw" { $$3 = $$3 - 2 } { print }' runs/signoff.csv > $(OWNCHECK_DIR)/lower_power.csv
+	@! cmp -s runs/signoff.csv $(OWNCHECK_DIR)/lower_power.csv
+	@$(call expect_fail,$(R13_POWER) --record $(OWNCHECK_DIR)/lower_power.csv,power_133)
+	@grep -q "^top's own cells: 1.3 is not below 1.2$$" $(OWNCHECK_DIR)/power_133.log
 
 # Clock insertion that the slow models state
 # The top's clk may not grow past 1.2's 2.50 ns; pclk and the slice's clk are reported.
@@ -158,17 +150,13 @@ check-insertion-133r: ## clk insertion of the 1.3 top's slow model within 1.2's 
 
 # A copy of the top's model with clk's first tree path entry at 2.51 ns must fail.
 check-insertion-133r-fails: ## the insertion check rejects a top model whose clk tree path is 2.51 ns
-	@mkdir -p $(R13_OWNCHECK_DIR)
+	@mkdir -p $(OWNCHECK_DIR)
 	@python3 -c 'import re, sys; text = open(sys.argv[1]).read(); \
 	  start = text.index("max_clock_tree_path"); values = text.index("values", start); quote = text.index("\"", values) + 1; \
 	  end = min(text.index(",", quote), text.index("\"", quote)); open(sys.argv[2], "w").write(text[:quote] + "2.51" + text[end:])' \
-	  $(R13_VIEWS_OUT)/rob_top/rob_top_slow.lib $(R13_OWNCHECK_DIR)/late_clock.lib
-	@$(MAKE) --no-print-directory OWNCHECK_DIR=$(R13_OWNCHECK_DIR) expect-fail-insertion-133r
-
-.PHONY: expect-fail-insertion-133r
-expect-fail-insertion-133r:
-	@$(call expect_fail,$(R13_INSERTION) $(R13_OWNCHECK_DIR)/late_clock.lib --pin clk=2.50,insertion_133)
-	@grep -q '^clk: 2.510 ns (at most 2.50, FAIL)$$' $(R13_OWNCHECK_DIR)/insertion_133.log
+	  $(R13_VIEWS_OUT)/rob_top/rob_top_slow.lib $(OWNCHECK_DIR)/late_clock.lib
+	@$(call expect_fail,$(R13_INSERTION) $(OWNCHECK_DIR)/late_clock.lib --pin clk=2.50,insertion_133)
+	@grep -q '^clk: 2.510 ns (at most 2.50, FAIL)$$' $(OWNCHECK_DIR)/insertion_133.log
 
 # Final timing of both levels, each corner in a session of its own, as 1.2's
 R13_FINAL_DIR ?= $(R13_DIR)/final_timing

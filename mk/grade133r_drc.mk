@@ -32,6 +32,8 @@ R13_TILE_COUNT ?= 24
 R13_TILE_DIR = $(R13_DIR)/drc_tiles$(R13_TILE_COUNT)
 R13_TILE_RUN ?= $(shell seq 0 $$(( $(R13_TILE_COUNT) - 1 )))
 R13_TILE_JOBS ?= 4
+# The top's GDS and DEF are named by relative paths, not by the layout rules' absolute
+# ones, so that a newer GDS reruns the cut but these targets never start the layout.
 R13_TOP_GDS := $(R13_DIR)/rob_top/flow/results/ihp-sg13g2/rob_top/base/6_final.gds
 R13_TILE_DEF := $(R13_DIR)/rob_top/flow/results/ihp-sg13g2/rob_top/base/6_final.def
 R13_SPINE_GDS := $(R13_DIR)/drc_spine/rob_top_spine.gds

@@ -52,10 +52,13 @@ foreach inst [$block getInsts] {
 }
 
 # Regroup along each edge
+# A tie that drove pins of two groups keeps only the first group, so that no tie
+# ends up with more than TIE_SHARE_FANOUT pins.
 set kept 0
 set removed 0
 set pins 0
 set spare {}
+set used {}
 dict for {key members} $groups {
   lassign $key macro master
   set members [lsort -integer -index 0 [lsort -integer -index 1 $members]]
@@ -77,26 +80,30 @@ dict for {key members} $groups {
   }
 
   foreach chunk $chunks {
-    set tie [lindex $chunk 0 3]
+    set tie ""
+    foreach member $chunk {
+      if {[lindex $member 3] ni $used} {
+        set tie [lindex $member 3]
+        break
+      }
+    }
+    if {$tie eq ""} {
+      utl::error FLW 162 "Every tie of a group of $macro pins already serves another group."
+    }
+    lappend used $tie
     set net [[$tie findITerm [expr {$master eq "sg13g2_tielo" ? "L_LO" : "L_HI"}]] getNet]
     set sum_x 0
-    set sum_y 0
     foreach member $chunk {
       lassign $member x y load old
       incr sum_x $x
-      incr sum_y $y
       incr pins
       if {[$load getNet] ne $net} {
-        set old_net [$load getNet]
         $load disconnect
         $load connect $net
         lappend spare $old
       }
     }
-    set count [llength $chunk]
-    set origin [$tie getLocation]
-    set tie_y [lindex $origin 1]
-    $tie setLocation [expr {$sum_x / $count}] $tie_y
+    $tie setLocation [expr {$sum_x / [llength $chunk]}] [lindex [$tie getLocation] 1]
     $tie setPlacementStatus PLACED
     $tie setDoNotTouch 1
     $net setDoNotTouch 1
