@@ -388,7 +388,19 @@ check read the locked files on both configurations::
 
 It gave SIGNOFF PASS on ``rob_slice_133r`` (31 checks, record 17 of 17) and
 ``rob_top_133r`` (32 checks, record 18 of 18), and all 25 own checks of 1.3
-passed. Its synthesized netlists and routed DEFs are byte-identical to those of
+passed. From its logs::
+
+   PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF PASS rob_slice_133r: 31 passed; not applicable: rebuilt, levels, faults
+   PASS  mutants      2 of 2 items passed, 1119 s
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF PASS rob_top_133r: 32 passed; not applicable: rebuilt, faults
+   check-utilization-133r PASS     2 s  utilization: 20520 cells, 366298 um2 over 695627 um2 of core less 691082 um2 of macros, 52.66% (limit 53%), PASS
+   check-power-133r   PASS     1 s  power levels: 1.3 below 1.2 at the slice and the top's own cells, PASS
+   check-antenna-strict-133r PASS  1255 s  antenna strict rob_top: PASS, no marker in 31 categories (21 min)
+
+The mutants' survivors are those of the earlier releases, with their readings
+in the earlier records: slice 29, 95, 101 and 106, top 4, 10, 20 and 23. Its synthesized netlists and routed DEFs are byte-identical to those of
 the recorded build, and the top's GDS differs only in the dates of its 337
 library and cell records, so the release run adds no row to the runs table.
 
