@@ -5,12 +5,20 @@
 R13_DRC_DIR := $(R13_DIR)/drc
 R13_DRC_CONFIGS ?= rob_slice_133r rob_top_133r
 
-# r13_drc_variant CONFIG GDS VARIANT: CONFIG's copy with the extra rules on, and with
-# GDS in place of the layout's when GDS is not empty; one shell command
+# Sign-off multiplies every tool's time-out by its patience setting. The latch-up
+# group alone took 10,794 s of the 180 minutes allowed on 1.2's top without slices,
+# so a whole-top run sets R13_DRC_PATIENCE=2 (empty: sign-off's default).
+R13_DRC_PATIENCE ?=
+
+# r13_drc_variant CONFIG GDS VARIANT: CONFIG's copy with the extra rules on, with
+# GDS in place of the layout's when GDS is not empty, and with R13_DRC_PATIENCE
+# after the include line when it is set; one shell command
 r13_drc_variant = sed -e 's/^extra_rules = false$$/extra_rules = true/' \
+  $(if $(R13_DRC_PATIENCE),-e '/^include = /a patience = $(R13_DRC_PATIENCE)') \
   $(if $(2),-e 's|^gds = "$$layout/6_final.gds"$$|gds = "$(2)"|') signoff/$(1).toml > $(3) \
   && { grep -q '^extra_rules = true$$' $(3) || { echo "$(3): no extra_rules line to turn on"; exit 1; }; } \
-  $(if $(2),&& { test "$$(grep -c '^gds = "$(2)"$$' $(3))" = 1 || { echo "$(3): no gds line in [files] to replace"; exit 1; }; })
+  $(if $(2),&& { test "$$(grep -c '^gds = "$(2)"$$' $(3))" = 1 || { echo "$(3): no gds line in [files] to replace"; exit 1; }; }) \
+  $(if $(R13_DRC_PATIENCE),&& { test "$$(grep -c '^patience = $(R13_DRC_PATIENCE)$$' $(3))" = 1 || { echo "$(3): no include line to set patience after"; exit 1; }; })
 
 .PHONY: drc-extra-133r
 drc-extra-133r: ## the kit's extra DRC rules on 1.3's slice and top GDS, a sign-off drc run each (R13_DRC_CONFIGS picks them)
