@@ -64,3 +64,37 @@ drc-tiles-133r: $(R13_TILE_DIR)/tiles.txt ## the kit's extra DRC rules on row ti
 	@for tile in $(R13_TILE_RUN); do echo $$tile; done | xargs -P $(R13_TILE_JOBS) -I{} sh -c \
 	  'signoff run $(R13_TILE_DIR)/rob_top_133r-tile{}.toml --only drc -j 2 --out $(R13_TILE_DIR)/rob_top_133-tile{} > $(R13_TILE_DIR)/rob_top_133-tile{}.log 2>&1; true'
 	@python3 scripts/drc_tile_summary.py $(R13_TILE_DIR) $(R13_TILE_RUN)
+
+# Design rules across the slices' edges (scripts/slice_edges.py). Sign-off judges
+# the top with its slices taken out of the GDS, and each slice alone, so no
+# sign-off run sees both sides of an edge. This runs the kit's deck, main and
+# extra rules without density, on a band of the merged 1.3 top GDS along every
+# slice edge, R13_EDGE_BAND um on each side, and counts each marker that is more
+# than 1 um from the band's cut lines; latch-up rules are left out (whole wells
+# and taps only). The deck's exit status also counts markers, so the judge reads
+# its logs and report instead.
+R13_EDGE_BAND ?= 10
+R13_EDGE_DIR = $(R13_DIR)/drc_edges
+R13_KIT_DRC = $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/run_drc.py
+R13_EDGE_DECK = $(1)/deck/edges_slice_edges
+
+# r13_edges FOLDER EXTRA: the band cut into FOLDER (EXTRA: --bad), the deck run on
+# it and its report judged; one shell command
+r13_edges = rm -rf $(1) && mkdir -p $(1) \
+  && $${PYTHON_EXE:-python3} scripts/slice_edges.py cut --gds $(R13_TOP_GDS) --top rob_top --macro rob_slice \
+       --count 4 --outline 1420 1030 --band $(R13_EDGE_BAND) --out $(1)/edges.gds --json $(1)/edges.json $(2) \
+  && { (cd $(1) && $${PYTHON_EXE:-python3} $(R13_KIT_DRC) --path=edges.gds --topcell=slice_edges \
+       --run_mode=flat --no_density --run_dir=deck > deck.log 2>&1); true; } \
+  && $${PYTHON_EXE:-python3} scripts/slice_edges.py judge --json $(1)/edges.json --report $(R13_EDGE_DECK)_full.lyrdb \
+       --log $(R13_EDGE_DECK)_main.log --log $(R13_EDGE_DECK)_sg13g2_maximal.log
+
+.PHONY: drc-edges-133r drc-edges-133r-fails
+drc-edges-133r: $(R13_TOP_GDS) scripts/slice_edges.py ## the kit's DRC rules across the edges where the 1.3 slices meet the top
+	@$(call r13_edges,$(R13_EDGE_DIR),)
+
+drc-edges-133r-fails: $(R13_TOP_GDS) scripts/slice_edges.py ## the edge check rejects a band with a Metal2 square on a slice's edge
+	@if ( $(call r13_edges,$(R13_EDGE_DIR)_bad,--bad) ) > $(R13_EDGE_DIR)_bad.log 2>&1; then \
+	  echo "drc-edges-133r: passed a bad input"; tail -n 5 $(R13_EDGE_DIR)_bad.log; exit 1; fi; \
+	if ! grep -q '^marker M2.a at' $(R13_EDGE_DIR)_bad.log; then \
+	  echo "drc-edges-133r: failed the bad input without its Metal2 width marker"; tail -n 5 $(R13_EDGE_DIR)_bad.log; exit 1; fi; \
+	echo "drc-edges-133r: rejected as it should be"; grep -E '^(marker|FAIL)' $(R13_EDGE_DIR)_bad.log
