@@ -720,6 +720,9 @@ estimates.
 The worst hold slack of the top is +0.054 ns at a ``ch_`` input into a channel
 register at the fast corner, and the worst setup slack +0.755 ns. The slice's
 worst setup slack is +0.045 ns, an SRAM read of the scoreboard. The kit's extra
-DRC rules pass on the 1.3 slice with no marker; on the 1.3 top they have not
-run as a whole, so the chip's own DRC must cover the top's metal rules too (see
-the README).
+DRC rules pass with no marker on the 1.3 slice and on the whole 1.3 top,
+latch-up included, each slice read there as a black box, and the kit's rules
+across the edges where the slices meet the top pass on a band 10 um each side
+of them (``make drc-edges-133r``; see the README). Density rules have not run
+and the block carries no metal fill, so the chip's fill and density checks
+must cover it.

@@ -443,13 +443,84 @@ the tiles leave out by design.
      - 48, 57
      - 0
 
-The whole 1.3 top has not been run with the extra rules. That run needs the
-machine to itself for about three hours, because the latch-up group runs flat
-on one core until sign-off's 180-minute time-out and 1.2's whole-top run lost
-four groups to the memory limit when other runs shared the machine. So the
-metal rules over the 1.3 top's routing are not judged, and no run judges the
-edges where a slice meets the top. This is the ``tool:`` row of
-``rob_top_133r-extra`` in ``signoff/pending``.
+The whole 1.3 top
+.................
+
+``make drc-extra-133r R13_DRC_CONFIGS=rob_top_133r DRC_THREADS=4
+R13_DRC_PATIENCE=2`` ran sign-off's ``drc`` check with the extra rules on the
+released top's GDS (its DEF byte-identical to the release run's), started at
+the beginning of a session with no other run on the machine. Patience 2
+doubles sign-off's time-out of each tool, since the latch-up group alone had
+taken 10,794 s of the 10,800 s allowed on 1.2's top without slices; here it
+took 10,523 s. The check passed, 3 of 3 items, in 10,780 s: no shape of the
+database missing from the GDS, no cell differing, and 862 KLayout rules with
+no marker. Sign-off read the four slices as black boxes ("black boxes, not
+checked inside: rob_slice") and noted that density was not checked, and that
+nothing fails under the pending row of ``rob_top_133r-extra``, which was then
+removed. The run's groups, four at a time on one core each, from their logs:
+
+.. list-table:: The kit's rules on the whole 1.3 top (sign-off ``drc``, patience 2)
+   :header-rows: 1
+
+   * - group
+     - rules
+     - seconds
+     - markers
+   * - main rules, front end
+     - Activ, Cont, GatPoly, pSD, latch-up tables and the rest
+     - 215
+     - 0
+   * - main rules, wells
+     - NWell, nBuLay
+     - 299
+     - 0
+   * - main rules, back end
+     - metal, vias, pins
+     - 185
+     - 0
+   * - extra, front end
+     - Activ, GatPoly, Cont and the rest of the front end
+     - 6,006
+     - 0
+   * - extra, metal
+     - Metal1 to Metal5 enclosure and area, slits, fillers
+     - 202
+     - 0
+   * - latch-up
+     - LU.a
+     - 650
+     - 0
+   * - latch-up
+     - LU.d
+     - 408
+     - 0
+   * - latch-up
+     - LU.d1
+     - 384
+     - 0
+   * - latch-up
+     - LU.c, LU.c1
+     - 10,523
+     - 0
+
+The slices' edges
+.................
+
+Sign-off judges the top with its slices taken out and each slice alone, so
+no sign-off run checks the shapes on the two sides of a slice's edge against
+each other. ``make drc-edges-133r`` (``scripts/slice_edges.py``) cuts a band
+of the merged top GDS, 10 um each side of every edge of the four slices
+(392,000 um2, 8,776 shapes on 15 layers: metal, vias, pins, and a few n-well
+and p+ pieces at the band's inner lines), runs the kit's deck on it, main and
+extra rules without density, and counts every marker more than 1 um from the
+band's cut lines. It passed in 14 s: no counted marker; the 1,132 markers
+within 1 um of a cut line all touch one (Metal2 to TopMetal2 width, area and
+enclosure, vias, n-well width, p+ of shapes cut there). No cell of either
+level lies within 10 um of a slice's edge, so the band judges the metal and
+vias across the edges. Latch-up is left out of this check, since it needs
+whole wells and taps; the whole-top run and the slice's own run judge it. The
+check is seen to fail on a band with a Metal2 square of 0.1 um on slice 0's
+west edge (``make drc-edges-133r-fails``: M2.a and M2.d counted there).
 
 What failed or went unchecked
 -----------------------------
@@ -464,3 +535,11 @@ What failed or went unchecked
 * The row select's fix for 33 to 56 rows rests on the review's runs; the project
   builds 32 rows only.
 * Why the logic by unit did not shrink with the 96 registers was not traced.
+* The whole-top run of the extra rules was first started with sign-off's
+  default patience and stopped after three minutes, to give its latch-up group
+  patience 2. The first cut of the edge check flattened each slice whole
+  before clipping it (7 GB and over four minutes) and was stopped; it now
+  reads only the shapes that touch each edge's strip (4 s).
+* The edge check judges only what lies in its band: a rule whose reach is
+  longer than 9 um from an edge, or one that needs whole wells and taps
+  (latch-up, left out), is not judged across the edges by it.

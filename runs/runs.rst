@@ -581,5 +581,8 @@ route give the flow's slack, which includes its own ``scan_en`` and
 ``test_mode`` paths. slice_133r and top_133r are the whole sign-off runs
 recorded with ``--record``; top_133r_first was judged by a whole sign-off run
 and top_133r_slew150 by sign-off's power, slack and clocks checks with ``-D
-layout``, and it failed the clocks check (8 clock pins at 152 ps).
+layout``, and it failed the clocks check (8 clock pins at 152 ps). The extra DRC runs on
+the 1.3 GDS (the slice, 24 row tiles of the top, the whole top and the band
+along the slices' edges) judge the layouts of slice_133r and top_133r and add
+no row; they are in the run record's section on the extra DRC rules.
 
