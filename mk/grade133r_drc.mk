@@ -76,6 +76,7 @@ drc-tiles-133r: $(R13_TILE_DIR)/tiles.txt ## the kit's extra DRC rules on row ti
 R13_EDGE_BAND ?= 10
 R13_EDGE_DIR = $(R13_DIR)/drc_edges
 R13_KIT_DRC = $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/run_drc.py
+# the deck's report and log stem; expanded inside r13_edges, whose $(1) is the folder
 R13_EDGE_DECK = $(1)/deck/edges_slice_edges
 
 # r13_edges FOLDER EXTRA: the band cut into FOLDER (EXTRA: --bad), the deck run on

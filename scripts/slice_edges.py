@@ -191,12 +191,13 @@ def judge(args):
             values += 1
         if values == 0:
             fail(f"{args.report}: a {rule} marker without a shape")
+        # one database unit more on each side, so that a marker of no width is a box
+        marker = db.Region(box.to_itype(dbu).enlarged(1, 1))
         if rule.startswith("LU."):
             left_out[rule] = left_out.get(rule, 0) + 1
-        # one database unit more on each side, so that a marker of no width is a box
-        elif db.Region(box.to_itype(dbu).enlarged(1, 1)).inside(inside).is_empty():
+        elif marker.inside(inside).is_empty():
             at_cut[rule] = at_cut.get(rule, 0) + 1
-            near += not db.Region(box.to_itype(dbu).enlarged(1, 1)).inside(clear).is_empty()
+            near += not marker.inside(clear).is_empty()
         else:
             counted[rule] = counted.get(rule, 0) + 1
             if counted[rule] <= 3:
