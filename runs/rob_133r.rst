@@ -510,13 +510,14 @@ Sign-off judges the top with its slices taken out and each slice alone, so
 no sign-off run checks the shapes on the two sides of a slice's edge against
 each other. ``make drc-edges-133r`` (``scripts/slice_edges.py``) cuts a band
 of the merged top GDS, 10 um each side of every edge of the four slices
-(392,000 um2, 8,776 shapes on 15 layers: metal, vias, pins, and a few n-well
-and p+ pieces at the band's inner lines), runs the kit's deck on it, main and
+(392,000 um2, 8,776 shapes on 15 layers: metal, vias, pins, and the n-well
+and p+ edges of the top's cells west of slices 1 and 3, which reach 0.16 um
+past the band's outer line), runs the kit's deck on it, main and
 extra rules without density, and counts every marker more than 1 um from the
 band's cut lines. It passed in 14 s: no counted marker; the 1,132 markers
 within 1 um of a cut line all touch one (Metal2 to TopMetal2 width, area and
-enclosure, vias, n-well width, p+ of shapes cut there). No cell of either
-level lies within 10 um of a slice's edge, so the band judges the metal and
+enclosure, vias, n-well width, p+ of shapes cut there). No active area,
+poly or Metal1 of either level lies in the band, so it judges the metal and
 vias across the edges. Latch-up is left out of this check, since it needs
 whole wells and taps; the whole-top run and the slice's own run judge it. The
 check is seen to fail on a band with a Metal2 square of 0.1 um on slice 0's
