@@ -457,7 +457,16 @@ database missing from the GDS, no cell differing, and 862 KLayout rules with
 no marker. Sign-off read the four slices as black boxes ("black boxes, not
 checked inside: rob_slice") and noted that density was not checked, and that
 nothing fails under the pending row of ``rob_top_133r-extra``, which was then
-removed. The run's groups, four at a time on one core each, from their logs:
+removed. Its verdict lines:
+
+::
+
+    PASS  drc          3 of 3 items passed, 10780 s
+            note: black boxes, not checked inside: rob_slice (passed in build/signoff/rob_slice_133r/report.json)
+            note: density was not checked
+    SIGNOFF PARTIAL rob_top_133r-extra (not signed off): 1 passed; not run: lock, design, bench, ...
+
+The run's groups, four at a time on one core each, from their logs:
 
 .. list-table:: The kit's rules on the whole 1.3 top (sign-off ``drc``, patience 2)
    :header-rows: 1
