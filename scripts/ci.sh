@@ -23,7 +23,7 @@ step() {
 }
 
 # Patched sources, made once ahead of the two groups that read them
-step sources make --no-print-directory clear-sources grade-sources sources-133r
+step sources make --no-print-directory clear-sources grade-sources sources-133r sources-14
 
 # Function and constraints
 (
@@ -50,6 +50,12 @@ step sources make --no-print-directory clear-sources grade-sources sources-133r
   step check-release-inputs-133r-fails make --no-print-directory check-release-inputs-133r-fails
   step check-release-make-133r make --no-print-directory check-release-make-133r
   step check-release-make-133r-fails make --no-print-directory check-release-make-133r-fails
+  step signoff-design-14 make --no-print-directory signoff-design-14
+  step early-14 make --no-print-directory early-14
+  step check-release-inputs-14 make --no-print-directory check-release-inputs-14
+  step check-release-inputs-14-fails make --no-print-directory check-release-inputs-14-fails
+  step check-release-make-14 make --no-print-directory check-release-make-14
+  step check-release-make-14-fails make --no-print-directory check-release-make-14-fails
 ) &
 function_group=$!
 
@@ -66,6 +72,10 @@ function_group=$!
   step sim-sweep-leads-118-fails make --no-print-directory sim-sweep-leads-118-fails THREADS=4
   step sim-clear-sweep-133 make --no-print-directory sim-clear-sweep-133
   step sim-clear-sweep-133-fails make --no-print-directory sim-clear-sweep-133-fails
+  step sim-latency-14 make --no-print-directory sim-latency-14
+  step sim-latency-14-fails make --no-print-directory sim-latency-14-fails
+  step sim-reset-skew-14 make --no-print-directory sim-reset-skew-14
+  step sim-reset-skew-14-fails make --no-print-directory sim-reset-skew-14-fails
 ) &
 layout_group=$!
 
