@@ -298,7 +298,8 @@ Clocks and resets
 Both clocks have 0.25 ns of setup and 0.05 ns of hold uncertainty in the
 constraints. The two clocks are asynchronous and need no phase relation. No
 port uses a divided or generated clock. Each reset can be asserted at any time
-and must last at least 100 ns with both clocks running. The resets may be
+and must last at least 100 ns with both clocks running. ``pclk`` may stop
+between APB accesses while neither reset is asserted. The resets may be
 released in either order. Their paths are bounded to 8.47 ns from the pin and
 have no hold check. The flash back-end's credit counters and the receiver of
 the host stream must be reset with ``rst_n``, because a core reset loses the

@@ -2,21 +2,23 @@
 Quickstep-ROB interface
 =========================
 
-``rob_top`` puts the sectors of up to 256 outstanding read commands back in
-order. Decoded 512-byte sectors come in on eight flash channels along the south
-edge, in any order, and leave on one 64-bit AXI4-Stream host port along the
-north edge, in offset order within each command. When the last sector of a
-command has left, a completion carrying the command's tag and status is sent on
-the completion port. Firmware opens commands and reads counters over APB3.
+``rob_top`` puts the sectors of up to 4 x ``COMMANDS`` outstanding read
+commands (128 as delivered) back in order. Decoded 512-byte sectors come in on
+eight flash channels along the south edge, in any order, and leave on one
+64-bit AXI4-Stream host port along the north edge, in offset order within each
+command. When the last sector of a command has left, a completion carrying the
+command's tag and status is sent on the completion port. Firmware opens
+commands and reads counters over APB3.
 
 Inside the top, four identical slices (``rob_slice``, instances ``u_slice0`` to
 ``u_slice3``) each own a quarter of the tags. Tag ``t`` belongs to slice
 ``t[1:0]`` and uses row ``t[7:2]`` of that slice, which we call the command
 index. The number of rows in a slice is ``COMMANDS``, set in ``rtl/rob_pkg.sv``
-from the define ``ROB_COMMANDS`` (64 by default, values from 32 to 64 are
-accepted). The top never overrides a parameter of the slice, because the slice
-is hardened. With ``COMMANDS`` below 64, a tag whose index is ``COMMANDS`` or
-more is refused when it is opened and dropped when its sectors arrive.
+from the define ``ROB_COMMANDS`` (32 by default, as delivered, and values from
+32 to 64 are accepted). The top never overrides a parameter of the slice,
+because the slice is hardened. With ``COMMANDS`` below 64, a tag whose index
+is ``COMMANDS`` or more is refused when it is opened and dropped when its
+sectors arrive.
 
 The core clock ``clk`` runs at 118 MHz (8.47 ns) and the APB clock ``pclk`` at
 50 MHz (20 ns). The two are asynchronous. In shift mode both run at 25 MHz
@@ -113,14 +115,15 @@ each bused channel port, for example ``ch_data[64c+63:64c]``,
      - 64
      - south
      - ``clk``
-     - Command tag, 8 bits a channel, held for the whole sector.
+     - Command tag, 8 bits a channel, the same on every beat of a sector. It
+       has no meaning while ``ch_valid`` is low.
    * - ``ch_offset``
      - in
      - 56
      - south
      - ``clk``
-     - Sector offset within the command, 7 bits a channel, held for the whole
-       sector.
+     - Sector offset within the command, 7 bits a channel, the same on every
+       beat of a sector. It has no meaning while ``ch_valid`` is low.
    * - ``ch_last``
      - in
      - 8
@@ -248,19 +251,21 @@ Channel sectors
 ===============
 
 A sector is 512 bytes, sent as 64 beats of 64 bits on one channel.
-``ch_valid`` and ``ch_ready`` form an ordinary valid/ready handshake, so a beat
-moves on a rising edge of ``clk`` where both are high. A channel finishes one
-sector before it starts the next, but it may pause between beats. ``ch_tag``
-and ``ch_offset`` must stay the same on every beat of a sector. Byte ``n`` of
-the sector is carried in bits ``8(n mod 8)+7`` to ``8(n mod 8)`` of beat
-``n/8``, so beat 0 holds bytes 0 to 7 with byte 0 in bits 7:0.
+``ch_valid`` and ``ch_ready`` form a valid/ready handshake, so a beat moves on
+a rising edge of ``clk`` where both are high. A beat that has not been taken
+may be withdrawn. A channel finishes one sector before it starts the next, but
+it may pause between beats. ``ch_tag`` and ``ch_offset`` must be the same on
+every beat of a sector, and they have no meaning while ``ch_valid`` is low.
+Byte ``n`` of the sector is carried in bits ``8(n mod 8)+7`` to ``8(n mod 8)``
+of beat ``n/8``, so beat 0 holds bytes 0 to 7 with byte 0 in bits 7:0.
 
 The block counts the beats of each channel itself, and a sector always ends at
 its 64th beat. ``ch_last`` should be high on beat 63 and low on every other
 beat. When it is missing on beat 63 or high on an earlier beat, the sector has
 a framing error. It is still taken in and checked like any other sector (see
-Arrival check), it counts in ``FRAME_COUNT``, it leaves the host port with its
-error flag set, and it sets bit 1 of its command's completion status.
+Arrival check), and it counts in ``FRAME_COUNT``. When it is released, it
+leaves the host port with its error flag set and sets bit 1 of its command's
+completion status.
 
 ``ch_guard`` is sampled on beat 63 by the block's own count. It must hold the
 CRC-16 of the 512 bytes in order, with polynomial 0x8BB7, initial value 0, no
@@ -281,10 +286,10 @@ beats stay in order.
 
 ``ch_ready`` comes from a register (a skid buffer in the channel register). It
 is low while the core is in reset and until every slice has finished its
-scoreboard clear after reset. After that it is low for a channel whose beat
-waits for its turn on the lane, and for the first beat of a sector while the
-target pool has no free slot. A slice never refuses a beat that the top has
-granted.
+scoreboard clear after reset. After that it is low while the channel's
+register holds two beats, which happens while its beats wait for their turn on
+the lane, and while the first beat of a sector waits there for a free slot of
+its pool. A slice never refuses a beat that the top has granted.
 
 
 Slot credits
@@ -312,8 +317,9 @@ way to avoid a deadlock of its slots.
 
 With this rule a head sector always finds a slot, its release frees a slot, and
 the pools cannot fill with sectors that can never leave. A sector that is sent
-without a credit is not lost. Its first beat waits with ``ch_ready`` low until a
-slot of its pool is freed, which can hang the lane.
+without a credit is not lost. Its first beat and at most one more are taken
+into the channel register, and the channel then waits with ``ch_ready`` low
+until a slot of its pool is freed, which can hang the lane.
 
 
 Commands
@@ -410,6 +416,12 @@ The guard is checked only for sectors that are released.
    * - ``COMPLETION_COUNT``
      - completion pushed into the completion FIFO
 
+``DROP_COUNT`` and ``FRAME_COUNT`` count a sector within 24 ``clk`` cycles after
+its last beat is accepted on ``ch_``. ``SECTOR_COUNT`` and ``COMPLETION_COUNT``
+count within 12 cycles after the ``host_tlast`` handshake, and ``CRC_COUNT``
+counts a sector at its release, after its last beat on ``ch_`` and within 12
+cycles after its ``host_tlast`` handshake.
+
 When several slices report an event in the same cycle, the counter adds all of
 them.
 
@@ -459,7 +471,8 @@ Completions
 When the last beat of a command's final sector is accepted on the host port, a
 completion is pushed into the completion FIFO, which drives ``cpl_valid``,
 ``cpl_ready`` and ``cpl_data``. A completion therefore never overtakes the data
-of its command, and each opened command completes once.
+of its command, and each opened command completes once. ``cpl_valid`` and
+``cpl_data`` hold until ``cpl_ready`` takes the completion.
 
 .. list-table:: ``cpl_data``
    :header-rows: 1
@@ -470,7 +483,7 @@ of its command, and each opened command completes once.
    * - 15:10
      - Always 0.
    * - 9
-     - Status bit 1. Some sector of the command had a framing error.
+     - Status bit 1. Some released sector of the command had a framing error.
    * - 8
      - Status bit 0. Some released sector of the command failed its guard.
    * - 7:0
@@ -537,7 +550,8 @@ with ``pslverr`` and changes nothing.
 WC means read as is, and cleared by any write (release 1.1; read only in 1.0).
 A read never clears a counter.
 
-``ID``, ``STATUS`` and ``CMD_OPEN`` answer without wait states. A counter read
+``ID``, ``STATUS``, ``CMD_OPEN``, every other address, and a counter access
+that starts while ``READY`` is 0 answer without wait states. A counter read
 is passed to the core by a request and acknowledge handshake, and ``pready``
 stays low while it waits, for at most 10 ``pclk`` cycles. The value returned is
 the counter as the core took the request. ``prdata`` has a meaning only for a
@@ -615,9 +629,12 @@ Latency and throughput
 
 The latency of a sector is counted in ``clk`` cycles from the edge that accepts
 its last beat on ``ch_`` (E0) to the edge that accepts its first beat on the
-host port (E10). It is measured when the sector completes the run at the head
-of its command, every other unit of the block is idle and ``host_tready`` is
-high. The limit is 14 cycles. The design takes 10, along these registers:
+host port (E10). It holds for every sector that completes the run at the head
+of its command without contention: ``host_tready`` is high, and no other sector
+waits for its lane, the release engine, the merge or the host port. Sectors
+that arrived before it are not contention. Under contention the latency has no
+bound of its own, and the throughput figure holds. The limit is 14 cycles.
+The design takes 10, along these registers:
 
 .. list-table::
    :header-rows: 1
@@ -715,8 +732,9 @@ both give a correct result.
        channel) is kept. Without other traffic to the slice, two last beats
        accepted on ``ch_`` at the same edge reach the check together.
    * - One tag and offset arriving twice on one lane
-     - Their last beats cannot reach the check in the same cycle. The first is
-       kept and the second dropped.
+     - Their last beats cannot reach the check in the same cycle. A copy whose
+       last beat is accepted on ``ch_`` more than 8 cycles after the other's is
+       dropped. Closer together, either copy may be kept.
    * - An open and an arrival check of the same command in the same cycle
      - The open takes effect first, so the arriving sector is stale and is
        dropped.
@@ -767,9 +785,11 @@ Resets
 
 Both resets are active low and asserted asynchronously. Each is released
 through a two-stage reset synchronizer of its own domain. A reset of either
-domain clears both ends of the command FIFO, because each end is reset by its
-own domain's reset or by the other domain's reset synchronized into its clock.
-Both clocks must run during a reset.
+domain clears both ends of the command FIFO. Each end is reset asynchronously
+only by its own domain's reset. The other domain's reset reaches it through a
+two-stage synchronizer on its own clock, then holds that end so that no open is
+taken or dispatched, and clears it synchronously. Both clocks must run during a
+reset. ``pclk`` may stop between APB accesses while neither reset is asserted.
 
 A reset of the core alone (``rst_n``) clears the crossbar, the slices, the
 merge, the completion FIFO, the counters and the command FIFO. Sectors in
@@ -807,9 +827,11 @@ edges of ``clk``.
 
 After ``rst_n`` rises, each slice clears all 512 words of its scoreboard, two
 words a cycle over both ports of the SRAM, which takes 256 cycles. When every
-slice has finished, ``ch_ready`` can rise and each pool sends its 8 credits,
-one a cycle. This happens no earlier than 256 and no later than 300 ``clk``
-cycles after ``rst_n`` rises. ``READY`` follows within a few ``pclk`` cycles.
+slice has finished, each pool sends its 8 credits, one a cycle. ``ch_ready``
+rises and the first of each pool's 8 credits is sent no earlier than 256
+``clk`` cycles after ``rst_n`` rises, and the eighth no later than 300.
+``READY`` is 1 for an access that starts 4 or more ``pclk`` cycles after the
+first credit.
 
 .. list-table:: Ports during and after reset
    :header-rows: 1
@@ -836,9 +858,9 @@ cycles after ``rst_n`` rises. ``READY`` follows within a few ``pclk`` cycles.
    * - APB, ``CMD_OPEN`` and counters
      - During ``presetn``, ``pready`` is low. During ``rst_n`` alone they end
        with ``pslverr``.
-     - They end with ``pslverr`` until ``READY`` is 1. After ``presetn`` alone
-       that takes the few ``pclk`` cycles in which the core's status crosses
-       again.
+     - They end with ``pslverr`` until ``READY`` is 1. After ``presetn`` alone,
+       ``READY`` is 1 for an access that starts 6 or more ``pclk`` cycles after
+       ``presetn`` rises.
    * - ``pt_out``
      - Keeps following ``pt_in`` two cycles later, because the passthrough
        has no reset.

@@ -3,14 +3,15 @@ Quickstep-ROB design plan
 ===========================
 
 Quickstep-ROB reassembles the decoded read sectors of an SSD controller. Sectors
-of up to 256 outstanding commands come back from eight flash channels in any
-order, and the block hands them to the host in offset order within each
-command, checks each sector's CRC-16 guard, and reports each command's
-completion. It is four identical slices (``rob_slice``, hardened and placed as
-``u_slice0`` to ``u_slice3``) under a top (``rob_top``). The top holds the
-channel crossbar, the host merge, the completion port, the APB register file and
-the passthrough bus. Each slice owns the tags whose bits 1:0 equal its index,
-and bits 7:2 of the tag (the command index) address its tables.
+of up to 4 x ``COMMANDS`` outstanding commands (128 as delivered) come back from
+eight flash channels in any order, and the block hands them to the host in
+offset order within each command, checks each sector's CRC-16 guard, and
+reports each command's completion. It is four identical slices (``rob_slice``,
+hardened and placed as ``u_slice0`` to ``u_slice3``) under a top (``rob_top``).
+The top holds the channel crossbar, the host merge, the completion port, the APB
+register file and the passthrough bus. Each slice owns the tags whose bits 1:0
+equal its index, and bits 7:2 of the tag (the command index) address its
+tables.
 
 The process is IHP SG13G2. The core clock ``clk`` runs at 118 MHz (8.47 ns) and
 the APB clock ``pclk`` at 50 MHz (20 ns), asynchronous to it. The modes are
@@ -581,6 +582,6 @@ cover the sustained workload, the uncontended latency cases, errors, races of
 requests on one resource, both resets alone and together, backpressure on the
 host and completion ports, and APB. Arrival orders are drawn by weighted
 constrained-random generation, as described in "BDD-based constrained random
-generation" of the reference documents. A separate build with ``COMMANDS`` = 32
-is driven with tags up to 0xFF. The design review lists which run covers each
-fault found in the plan.
+generation" of the reference documents. The default build, with
+``COMMANDS`` = 32, is driven with tags up to 0xFF. The design review lists which
+run covers each fault found in the plan.
