@@ -55,6 +55,18 @@ every output and register each cycle, and an induction proof of the two equal
 at every row count from 32 to 64. The register names that sign-off's RTL check
 pairs are unchanged. No fault was found at 32 rows.
 
+Release 1.4 mends two defects of 1.3 that were found after its release, BH1 and
+BH2 below. Its RTL change was reviewed from the requirements, the plan, the
+interface specification and the two patches by a reviewer who did not write
+them, by working the run end and pick pointer of a row through every event that
+moves them, counting the synchronizer edges of both resets by hand at 7.50 ns
+and 8.47 ns, and running zero-delay simulations with skewed reset and input
+arrival. The fast path was also run on 198 bench runs over six seeds at both
+periods and thirty seeds of ``races``, ``workload`` and ``latency_spacing``. It
+found RC1, which the first version of the reset mend had and the released one
+does not. No fault was found in the fast path, the three-stage pointer
+synchronizers, the reset lengths or the release orders.
+
 .. list-table::
    :header-rows: 1
    :widths: 5 7 28 28 24 8
@@ -479,3 +491,56 @@ pairs are unchanged. No fault was found at 32 rows.
        sign-off's bench. Other row counts are covered only by the review's
        side-by-side runs and proof, not by a test of the project.
      - fixed
+   * - BH1
+     - medium
+     - A head sector whose command had another sector's last beat accepted
+       1 cycle (22 cycles) or 9 cycles (23 cycles) before the head's leaves
+       the host port more than 14 cycles after its last beat, with nothing else
+       in the block. The arrival check took any accepted arrival of the
+       command and any scan result of its row as a move of the run's end, so
+       the fast path and the idle bypass were lost.
+     - Only an open, a fast-path extension or a scan result that extends marks
+       the row as moving, which are the only events that change its run end.
+     - ``test=latency_spacing`` (another sector of the head's command 0 to 16
+       cycles ahead, on the other lane and on the same lane, at offset 1 and
+       2, on every slice): 10 cycles in 1.4, 22 and 23 cycles on 1.3's RTL
+       (``make sim-latency-14`` and its ``-fails``).
+     - fixed in 1.4
+   * - BH2
+     - high
+     - ``presetn`` alone cleared the read end of the command FIFO at any phase
+       of ``clk``, while the dispatcher, which only the core reset clears,
+       sampled ``read_valid`` and ``read_data``. With reset tree skew between
+       the read pointer and the write pointer's synchronizer, a stale open
+       (``entry[0]`` or ``entry[n mod 8]``) was dispatched to a slice, whose
+       command then never completed or completed at a wrong length.
+       ``rst_n`` alone likewise cleared the write end that the register file
+       reads.
+     - Each end is reset asynchronously only by its own domain's reset. The
+       other domain's reset is taken as data through a two-flop synchronizer,
+       which holds that end and clears it at its own edges. The pointer
+       synchronizers have three stages, so that the jump of a pointer cleared
+       by its own reset arrives no earlier than that hold.
+     - The reset skew bench (``make sim-reset-skew-14``): no stale, mixed or
+       repeated dispatch in 72 resets a seed on 1.4, 34 to 38 on 1.3's RTL
+       (``-fails``). The APB skew model (RC1) for the write end.
+     - fixed in 1.4
+   * - RC1
+     - medium
+     - In the first version of the reset mend the register file's core ready
+       input was dropped at once by ``rst_n``. When ``rst_n`` fell within
+       about 0.25 ns before a ``pclk`` edge of a waiting counter read,
+       ``request`` cleared while ``pready`` still saw the core ready, so
+       ``busy`` stayed set and the APB bus hung until ``presetn``. 1.3 had the
+       same hang at the edge that ends a counter access's setup phase, through
+       the write end's ready that ``rst_n`` cleared at once.
+     - The register file's request, busy and response state take only
+       synchronized inputs. The flag that ``rst_n`` drops at once, which the
+       interface specification needs to refuse an open from the first edge,
+       reaches only the ``pslverr`` of a write and the ``READY`` bit of a
+       ``STATUS`` read, one register each.
+     - ``make sim-apb-skew-14``: the register file's response and control
+       registers see such inputs 0.3 ns apart, with ``rst_n`` falling 0.05 to
+       1 ns before the edge. No hang in 120 accesses on 1.4, 10 on 1.3
+       (``-fails``) and 20 on the first version.
+     - fixed in 1.4

@@ -139,6 +139,7 @@ check-standalone-sdc-slice-14: ## 1.4's slice constraints in plain sta give the 
 R14_OWNCHECK_TARGETS := check-release-inputs check-release-inputs-fails check-release-inputs-133r check-release-inputs-133r-fails \
   check-release-make-133r check-release-make-133r-fails check-release-inputs-14 check-release-inputs-14-fails \
   check-release-make-14 check-release-make-14-fails sim-latency-14 sim-latency-14-fails sim-reset-skew-14 sim-reset-skew-14-fails \
+  sim-apb-skew-14 sim-apb-skew-14-fails \
   xcheck-14 check-banned-14 check-utilization-14 check-utilization-14-fails \
   check-hold-buffers-14 check-channels-14 check-passthrough-14 check-ir-sum-14 \
   scan-shift-14 flat-timing-14 check-antenna-strict-14 check-standalone-sdc-top-14 check-standalone-sdc-slice-14 \
@@ -306,3 +307,43 @@ drc-edges-14: ## the kit's DRC rules across the edges where the 1.4 slices meet 
 
 drc-edges-14-fails: ## the edge check rejects 1.4's band with a Metal2 square on a slice's edge
 	@$(R14_EDGES) drc-edges-133r-fails
+
+# Reset skew inside the APB register file
+# r14/apb_skew.py writes a copy of the register file whose response registers
+# (pready, pslverr, prdata) take the named inputs 0.3 ns later than its control
+# registers, or the other way round, and r14/rob_apb_skew_tb.sv drops rst_n just
+# before a pclk edge of a counter wait or of a setup phase and asserts that every
+# access ends. The inputs are those that rst_n changes at any phase of pclk.
+R14_APB_SKEW_DIR := $(R14_DIR)/apb_skew
+R14_APB_SKEW_13_INPUTS := open_ready,open_full
+
+# r14_apb_skew_run FOLDER REGISTER_FILE INPUTS FILES: the skewed copy, the bench
+# built on FILES with it, and a run with and without skew
+define r14_apb_skew_run
+	mkdir -p $(1)
+	python3 r14/apb_skew.py $(2) $(1)/rob_apb_regs.sv --late $(3) > $(1)/skew_copy.log
+	verilator $(subst --top-module rob_tb,--top-module rob_apb_skew_tb,$(VERILATOR_FLAGS)) --Mdir $(1)/obj $(SIM_MODELS) \
+	  $(subst $(2),$(1)/rob_apb_regs.sv,$(4)) r14/rob_apb_skew_tb.sv > $(1)/build.log 2>&1 || { tail -n 20 $(1)/build.log; exit 1; }
+	$(1)/obj/Vrob_apb_skew_tb +verilator+rand+reset+2 +skew_ns=0.3 > $(1)/skew.log 2>&1; true
+	$(1)/obj/Vrob_apb_skew_tb +verilator+rand+reset+2 +skew_ns=0 > $(1)/no_skew.log 2>&1; true
+	echo "skew 0.3 ns: $$(grep '^APB SKEW' $(1)/skew.log || echo 'no verdict')"; echo "no skew: $$(grep '^APB SKEW' $(1)/no_skew.log || echo 'no verdict')"
+	grep -q '^APB SKEW PASS$$' $(1)/no_skew.log
+endef
+
+.PHONY: sim-apb-skew-14 sim-apb-skew-14-fails
+sim-apb-skew-14: $(R14_SRC)/patched r14/apb_skew.py r14/rob_apb_skew_tb.sv ## rst_n just before a pclk edge never hangs 1.4's APB register file, with its inputs skewed
+	$(call r14_apb_skew_run,$(R14_APB_SKEW_DIR)/r14,$(R14_SRC)/rtl/rob_apb_regs.sv,core_alive,$(R14_SKEW_FILES_14))
+	grep -q '^APB SKEW PASS$$' $(R14_APB_SKEW_DIR)/r14/skew.log
+
+sim-apb-skew-14-fails: $(R13_SRC)/patched r14/apb_skew.py r14/rob_apb_skew_tb.sv ## the same model hangs 1.3's register file, whose FIFO write side rst_n clears at once
+	$(call r14_apb_skew_run,$(R14_APB_SKEW_DIR)/r13,$(R13_SRC)/rtl/rob_apb_regs.sv,$(R14_APB_SKEW_13_INPUTS),$(R14_SKEW_FILES_13))
+	grep -q -E '^APB SKEW FAIL [1-9][0-9]* hung of 120$$' $(R14_APB_SKEW_DIR)/r13/skew.log
+
+# The kit's extra DRC rules on 1.4's GDS, by 1.3's targets (mk/grade133r_drc.mk): a
+# sign-off drc run of a copy of each configuration with the extra rules on. The whole
+# top's latch-up group needs R13_DRC_PATIENCE=2 and the machine to itself.
+R14_DRC_CONFIGS ?= rob_slice_14 rob_top_14
+
+.PHONY: drc-extra-14
+drc-extra-14: ## the kit's extra DRC rules on 1.4's slice and top GDS, a sign-off drc run each (R14_DRC_CONFIGS picks them)
+	@$(MAKE) --no-print-directory drc-extra-133r R13_DRC_CONFIGS="$(R14_DRC_CONFIGS)" R13_DRC_DIR=$(R14_DIR)/drc

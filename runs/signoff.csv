@@ -44,6 +44,21 @@ rob_slice_133r,setup_slack_ns,0.045145
 rob_slice_133r,synth_cells,16989
 rob_slice_133r,timed_endpoints,13362
 rob_slice_133r,wire_length_um,1.29021e+06
+rob_slice_14,bench_merge_wait_grants,3
+rob_slice_14,bench_release_latency_cycles,10
+rob_slice_14,bench_sector_cycles,64
+rob_slice_14,cell_area_um2,367213
+rob_slice_14,core_area_um2,1.38671e+06
+rob_slice_14,die_area_um2,1.4626e+06
+rob_slice_14,excepted_endpoints,0
+rob_slice_14,exceptions,4
+rob_slice_14,hold_slack_ns,0.079788
+rob_slice_14,period_ns,7.5
+rob_slice_14,power_mw,10.296
+rob_slice_14,setup_slack_ns,0.120545
+rob_slice_14,synth_cells,16927
+rob_slice_14,timed_endpoints,13362
+rob_slice_14,wire_length_um,1.29061e+06
 rob_slice_eco,bench_merge_wait_grants,3
 rob_slice_eco,bench_release_latency_cycles,10
 rob_slice_eco,bench_sector_cycles,64
@@ -107,6 +122,22 @@ rob_top_133r,setup_slack_ns,0.754924
 rob_top_133r,synth_cells,18549
 rob_top_133r,timed_endpoints,24986
 rob_top_133r,wire_length_um,4.18742e+06
+rob_top_14,bench_merge_wait_grants,3
+rob_top_14,bench_release_latency_cycles,10
+rob_top_14,bench_sector_cycles,64
+rob_top_14,cell_area_um2,506909
+rob_top_14,core_area_um2,8.00848e+06
+rob_top_14,die_area_um2,8.1174e+06
+rob_top_14,excepted_endpoints,6756
+rob_top_14,exceptions,16
+rob_top_14,hold_slack_ns,0.05517
+rob_top_14,max_delays_ns,7.5
+rob_top_14,period_ns,7.5
+rob_top_14,power_mw,81.4327
+rob_top_14,setup_slack_ns,0.644267
+rob_top_14,synth_cells,18544
+rob_top_14,timed_endpoints,25047
+rob_top_14,wire_length_um,4.13672e+06
 rob_top_clear,bench_merge_wait_grants,3
 rob_top_clear,bench_release_latency_cycles,10
 rob_top_clear,bench_sector_cycles,64

@@ -76,6 +76,8 @@ function_group=$!
   step sim-latency-14-fails make --no-print-directory sim-latency-14-fails
   step sim-reset-skew-14 make --no-print-directory sim-reset-skew-14
   step sim-reset-skew-14-fails make --no-print-directory sim-reset-skew-14-fails
+  step sim-apb-skew-14 make --no-print-directory sim-apb-skew-14
+  step sim-apb-skew-14-fails make --no-print-directory sim-apb-skew-14-fails
 ) &
 layout_group=$!
 
