@@ -84,7 +84,7 @@ reason = "the four top chains and the APB chain are stitched after global placem
 scheme = "reset"
 from = ["rst_n", "presetn"]
 modes = ["func"]
-reason = "each reset is asserted asynchronously only into its own domain and released through a two-flop synchronizer there; the other domain takes it through a two-flop data synchronizer and holds and clears its end of the command queue at its own edges; rst_n also reaches pclk through the reset synchronizer u_core_alive_sync, whose flag only makes the register file refuse accesses that need the core"
+reason = "each reset is asserted asynchronously only into its own domain and released through a two-flop synchronizer there; the other domain takes it through a two-flop data synchronizer and holds and clears its end of the command queue at its own edges; rst_n also reaches pclk through the reset synchronizer u_core_alive_sync, whose flag reaches only the pslverr of a write and the READY bit of a STATUS read, one register each, so that an open is refused from the first pclk edge of rst_n"
 
 [[crossing]]
 scheme = "other"
