@@ -53,16 +53,15 @@ R14_SLICE_LOGS = $(abspath $(R14_SLICE_WORK))/logs/ihp-sg13g2/rob_slice/base
 R14_SLICE_SDC := $(GRADE_CONSTRAINTS)/rob_slice_133.sdc
 R14_SLICE_SETTINGS ?=
 
-# The tree builder's flags, 1.2's, with the slew that the leaves aim at and the cell
-# that drives them when given: r14_cts_args SLEW LEAF
-r14_cts_args = CTS_ARGS='-sink_clustering_enable -repair_clock_nets -sink_clustering_size $$(CTS_CLUSTER_SIZE) -distance_between_buffers $$(CTS_BUF_DISTANCE) -max_skew $$(GRADE_CTS_MAX_SKEW)$(if $(1), -max_slew $(1))$(if $(2), -sink_clustering_buffer $(2))'
-R14_SLICE_CTS_SLEW ?=
+# The tree builder's flags, 1.2's, with a level's own flags after them:
+# r14_cts_args FLAGS
+r14_cts_args = CTS_ARGS='-sink_clustering_enable -repair_clock_nets -sink_clustering_size $$(CTS_CLUSTER_SIZE) -distance_between_buffers $$(CTS_BUF_DISTANCE) -max_skew $$(GRADE_CTS_MAX_SKEW)$(1)'
 
 R14_SLICE_MAKE = $(call flow_make,rob_slice_14,$(R14_SLICE_WORK),$(THREADS)) \
   PLATFORM_DIR=$(abspath $(GRADE_PLATFORM)) \
   SLICE_NETLIST=$(abspath $(R14_SLICE_SYNTH))/rob_slice.v \
   SLICE_SDC=$(abspath $(R14_SLICE_SDC)) \
-  $(call r14_cts_args,$(R14_SLICE_CTS_SLEW)) $(R14_SLICE_SETTINGS) \
+  $(call r14_cts_args,) $(R14_SLICE_SETTINGS) \
   -o $(R14_SLICE_RESULTS)/1_2_yosys.v -o $(R14_SLICE_RESULTS)/1_2_yosys.sdc
 
 $(R14_SLICE_RESULTS)/1_2_yosys.v: $(R14_SLICE_SYNTH)/rob_slice.v $(GRADE_PLATFORM)/kit_files flow/rob_slice_14/config.mk
@@ -129,18 +128,6 @@ R14_TOP_SDC := $(GRADE_CONSTRAINTS)/rob_top_133.flow.sdc
 R14_SLICE_VIEWS := $(R14_DIR)/rob_top/slice_views
 R14_TOP_SETTINGS ?=
 
-# The top's leaves aim at 120 ps, 80% of sign-off's 150 ps limit at register clock
-# pins, where the libraries' pace gave 84 ps. Their smaller buffers took 0.9 mW off
-# the top's own clock tree at the workload (run record of 1.3); an aim of 150 ps
-# left 8 clock pins over the limit.
-R14_TOP_CTS_SLEW ?= 0.12
-
-# The leaves are driven by sg13g2_buf_2. Left to pick them, the tree builder gave 1.4's
-# first top 536 leaves of sg13g2_buf_4 with 8 registers each, 0.66 mW more clock power
-# than 1.3's tree of mostly sg13g2_buf_2 with 5 or 6, which put the top's own cells
-# 0.08 mW over 1.2's power (run record of 1.4).
-R14_TOP_CTS_LEAF ?= sg13g2_buf_2
-
 R14_TOP_MAKE = $(call flow_make,rob_top_14,$(R14_TOP_WORK),$(THREADS)) \
   PLATFORM_DIR=$(abspath $(GRADE_PLATFORM)) \
   TOP_NETLIST=$(abspath $(R14_TOP_SYNTH))/rob_top.v \
@@ -149,7 +136,7 @@ R14_TOP_MAKE = $(call flow_make,rob_top_14,$(R14_TOP_WORK),$(THREADS)) \
   TOP_SLICE_SLOW_LIB=$(abspath $(R14_SLICE_VIEWS))/rob_slice_slow.lib \
   TOP_SLICE_FAST_LIB=$(abspath $(R14_SLICE_VIEWS))/rob_slice_fast.lib \
   TOP_SLICE_GDS=$(abspath $(R14_SLICE_VIEWS))/rob_slice_merge.gds \
-  $(call r14_cts_args,$(R14_TOP_CTS_SLEW),$(R14_TOP_CTS_LEAF)) $(R14_TOP_SETTINGS) \
+  $(call r14_cts_args, -max_slew $$(TOP_CTS_LEAF_SLEW) -sink_clustering_buffer $$(TOP_CTS_LEAF_CELL)) $(R14_TOP_SETTINGS) \
   -o $(R14_TOP_RESULTS)/1_2_yosys.v -o $(R14_TOP_RESULTS)/1_2_yosys.sdc
 
 $(addprefix $(R14_SLICE_VIEWS)/,$(GRADE_SLICE_VIEW_FILES)): $(R14_SLICE_VIEWS)/%: $(R14_SLICE_RESULTS)/%
