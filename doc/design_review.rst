@@ -55,17 +55,15 @@ every output and register each cycle, and an induction proof of the two equal
 at every row count from 32 to 64. The register names that sign-off's RTL check
 pairs are unchanged. No fault was found at 32 rows.
 
-Release 1.4 mends two defects of 1.3 that were found after its release, BH1 and
-BH2 below. Its RTL change was reviewed from the requirements, the plan, the
-interface specification and the two patches by a reviewer who did not write
-them, by working the run end and pick pointer of a row through every event that
-moves them, counting the synchronizer edges of both resets by hand at 7.50 ns
-and 8.47 ns, and running zero-delay simulations with skewed reset and input
-arrival. The fast path was also run on 198 bench runs over six seeds at both
-periods and thirty seeds of ``races``, ``workload`` and ``latency_spacing``. It
-found RC1, which the first version of the reset mend had and the released one
-does not. No fault was found in the fast path, the three-stage pointer
-synchronizers, the reset lengths or the release orders.
+Release 1.4 fixes two defects of 1.3 that were found after its release, BH1
+and BH2 below. The review of its RTL change, from the requirements, the plan,
+the interface specification and the two patches, worked the run end and pick
+pointer of a row through every event that moves them, counted the
+synchronizer edges of both resets at 7.50 ns and 8.47 ns, and ran zero-delay
+simulations with skewed reset and input arrival and 198 bench runs over six
+seeds at both periods. It found RC1 in the second form of the reset fix, and
+the released form does not have it. No fault was found in the fast path, the
+three-stage pointer synchronizers, the reset lengths or the release orders.
 
 .. list-table::
    :header-rows: 1
@@ -493,10 +491,9 @@ synchronizers, the reset lengths or the release orders.
      - fixed
    * - BH1
      - medium
-     - A head sector whose command had another sector's last beat accepted
-       1 cycle (22 cycles) or 9 cycles (23 cycles) before the head's leaves
-       the host port more than 14 cycles after its last beat, with nothing else
-       in the block. The arrival check took any accepted arrival of the
+     - A head sector left the host port 22 cycles after its last beat when
+       another sector of its command ended 1 cycle earlier, and 23 cycles when
+       it ended 9 cycles earlier, with nothing else in the block. The arrival check took any accepted arrival of the
        command and any scan result of its row as a move of the run's end, so
        the fast path and the idle bypass were lost.
      - Only an open, a fast-path extension or a scan result that extends marks
@@ -522,12 +519,12 @@ synchronizers, the reset lengths or the release orders.
        synchronizers have three stages, so that the jump of a pointer cleared
        by its own reset arrives no earlier than that hold.
      - The reset skew bench (``make sim-reset-skew-14``): no stale, mixed or
-       repeated dispatch in 72 resets a seed on 1.4, 34 to 38 on 1.3's RTL
-       (``-fails``). The APB skew model (RC1) for the write end.
+       repeated dispatch in 72 resets a seed on 1.4, 36 to 38 on 1.3's RTL
+       (``-fails``). The APB skew model (RC1) covers the write end.
      - fixed in 1.4
    * - RC1
      - medium
-     - In the first version of the reset mend the register file's core ready
+     - In the second form of the reset fix the register file's core ready
        input was dropped at once by ``rst_n``. When ``rst_n`` fell within
        about 0.25 ns before a ``pclk`` edge of a waiting counter read,
        ``request`` cleared while ``pready`` still saw the core ready, so
@@ -542,5 +539,5 @@ synchronizers, the reset lengths or the release orders.
      - ``make sim-apb-skew-14``: the register file's response and control
        registers see such inputs 0.3 ns apart, with ``rst_n`` falling 0.05 to
        1 ns before the edge. No hang in 120 accesses on 1.4, 10 on 1.3
-       (``-fails``) and 20 on the first version.
+       (``-fails``) and 20 on the second form.
      - fixed in 1.4

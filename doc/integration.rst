@@ -727,3 +727,67 @@ across the edges where the slices meet the top pass on a band 10 um each side
 of them (``make drc-edges-133r``; see the README). Density rules have not run
 and the block carries no metal fill, so the chip's fill and density checks
 must cover it.
+
+
+Release 1.4
+===========
+
+Release 1.4 is 1.3 with two fixes, laid out anew on 1.3's settings. It drops
+into 1.3's slot. The outlines, pins and pin order of both levels are 1.3's,
+held by sign-off's frozen check, and the hand-off views are written into
+``build/views/r14/`` by ``make views-14``. The register map, clocks, port
+budgets and constraints are unchanged. Two behaviours change at the ports:
+
+* A head sector leaves the host port 10 cycles after its last beat also when
+  another sector of its command arrived just before it. 1.3 took 22 or 23
+  cycles when that sector's last beat came 1 or 9 cycles ahead.
+* A reset of one domain reaches the other domain's end of the command FIFO
+  through a two-flop synchronizer. After ``presetn`` alone, an open still in
+  the FIFO is either dispatched whole in the first two or three ``clk`` cycles
+  or lost, and no other open is dispatched. After ``rst_n`` alone a
+  ``CMD_OPEN`` ends with ``pslverr`` from the first ``pclk`` edge of the reset,
+  as in 1.3, and the write end of the FIFO clears within three ``pclk``
+  cycles. The reset
+  lengths and the release behaviour are those of the interface specification.
+
+.. image:: images/rob_top_14.png
+   :width: 600px
+   :alt: the routed 1.4 top, four slices around the spine, the channel registers in the south band
+
+The routed 1.4 top (``make image-14``).
+
+.. list-table:: Clock insertion of 1.4 (slow Liberty model)
+   :header-rows: 1
+
+   * - clock
+     - 1.3 (ns)
+     - 1.4 (ns)
+   * - ``clk`` of ``rob_top``
+     - 2.31
+     - 2.44
+   * - ``pclk`` of ``rob_top``
+     - 0.51
+     - 0.63
+   * - ``clk`` of ``rob_slice``
+     - 1.39
+     - 1.20
+
+``make check-insertion-14`` reads these from the slow models and holds the
+top's ``clk`` to 1.2's 2.50 ns. The top's tree is deeper than 1.3's because its
+leaves are driven by ``sg13g2_buf_2`` with 5 or 6 registers each, which draws
+less power than the larger leaves that the tree builder picked on its own. A
+chip that balances its trees to the block's insertion must take 1.4's figures.
+
+The power at 133 MHz in sign-off's power check, at the typical corner with the
+workload run's activity, is 81.43 mW with the four slices: 10.30 mW a slice and
+40.25 mW in the top's own cells, below 1.2's 10.99 and 40.75 mW. These figures
+rest on the SRAMs' typical Liberty views and are estimates.
+
+The worst setup slack of the top is +0.644 ns, from the crossbar's first-beat
+flags through its grant to a lane register, and its worst hold slack +0.055 ns at a ``ch_`` input into
+a channel register at the fast corner. The slice's worst setup slack is
++0.121 ns, the SRAM read of the scoreboard. The kit's extra DRC rules pass with
+no marker on the 1.4 slice, and the kit's rules pass across the edges where the
+slices meet the top (``make drc-edges-14``). Density rules
+have not run and the block carries no metal fill, so the chip's fill and
+density checks must cover it.

@@ -496,6 +496,36 @@ and about 1,928,000 um2.
      - 502,377
      - 23.28
      - 26.06
+   * - slice_14
+     - GDS and views, whole sign-off (1.4 RTL, 1.3 settings)
+     - +0.121
+     - 0
+     - +0.080
+     - 1
+     - 0
+     - 367,213
+     - 52.79
+     - 56.40
+   * - top_14_first
+     - GDS and views, whole sign-off (1.4 slices, 1.3 settings)
+     - +0.209
+     - 0
+     - +0.052
+     - 4
+     - 0
+     - 506,571
+     - 23.47
+     - 26.27
+   * - top_14
+     - GDS and views, whole sign-off (leaves of sg13g2_buf_2)
+     - +0.644
+     - 0
+     - +0.055
+     - 4
+     - 0
+     - 506,909
+     - 23.49
+     - 26.29
 
 From ``slice_route_64_first`` on, runs go through ``make views-slice`` or as far
 as the stage given. Their setup and hold are at global route after repair
@@ -585,4 +615,13 @@ layout``, and it failed the clocks check (8 clock pins at 152 ps). The extra DRC
 the 1.3 GDS (the slice, 24 row tiles of the top, the whole top and the band
 along the slices' edges) judge the layouts of slice_133r and top_133r and add
 no row; they are in the run record's section on the extra DRC rules.
+
+The rows from slice_14 on are release 1.4, recorded in the run record "Two
+fixes of 1.3 (release 1.4)". Their overflow is the flow's final global-route
+count of gcell edges short of tracks. slice_14 and top_14 are the whole sign-off runs recorded with
+``--record``; top_14_first was judged by a whole sign-off run with
+``--record`` that top_14's record replaced. top_14's leaf cell was tried first
+at 4 threads in a folder of its own and judged by sign-off's power, clocks,
+slack and electrical checks with ``-D layout``; the rebuild at 8 threads gave
+the same DEF, so the trial adds no row.
 
