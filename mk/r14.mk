@@ -347,3 +347,23 @@ R14_DRC_CONFIGS ?= rob_slice_14 rob_top_14
 .PHONY: drc-extra-14
 drc-extra-14: ## the kit's extra DRC rules on 1.4's slice and top GDS, a sign-off drc run each (R14_DRC_CONFIGS picks them)
 	@$(MAKE) --no-print-directory drc-extra-133r R13_DRC_CONFIGS="$(R14_DRC_CONFIGS)" R13_DRC_DIR=$(R14_DIR)/drc
+
+# The latency case on 1.3's netlists
+# Sign-off's bench and gate-level checks of a copy of rob_top_133r whose bench is
+# 1.4's run latency_spacing alone; it needs 1.3's layout (make views-133r) and must
+# fail on its synthesized and final netlists as on its RTL.
+R14_SPACING_13 := $(R14_DIR)/spacing_13
+
+.PHONY: sim-latency-14-fails-netlists
+sim-latency-14-fails-netlists: $(R14_OLD_SRC)/patched ## the latency case fails on 1.3's synthesized and final netlists (needs make views-133r)
+	@mkdir -p $(R14_SPACING_13)
+	@python3 -c 'import json, sys; design = json.load(open("designs/rob_top_133r.json")); \
+	  design["bench"]["files"] = [name.replace(sys.argv[1] + "/", sys.argv[2] + "/") for name in design["bench"]["files"]]; \
+	  design["bench"]["plusargs"] = ["+test=latency_spacing"]; json.dump(design, open(sys.argv[3], "w"), indent=1)' \
+	  $(R13_SRC) $(R14_OLD_SRC) $(R14_SPACING_13)/design.json
+	@sed 's|^design = "designs/rob_top_133r.json"$$|design = "$(R14_SPACING_13)/design.json"|' signoff/rob_top_133r.toml > $(R14_SPACING_13)/rob_top_13_spacing.toml
+	@grep -q '^design = "$(R14_SPACING_13)/design.json"$$' $(R14_SPACING_13)/rob_top_13_spacing.toml
+	@signoff run $(R14_SPACING_13)/rob_top_13_spacing.toml --only bench,gatesim --out $(R14_SPACING_13)/run -j $(SIGNOFF_J) > $(R14_SPACING_13)/run.log 2>&1; true
+	@grep -E '^(PASS|FAIL) +(bench|gatesim)' $(R14_SPACING_13)/run.log
+	@test "$$(grep -c -E '^FAIL +(bench|gatesim)' $(R14_SPACING_13)/run.log)" = 2
+	@test "$$(grep -c -E 'fail (run|synth|final)/test=latency_spacing: .*22 cycles at spacing 1, 23 cycles at spacing 9' $(R14_SPACING_13)/run.log)" = 3

@@ -54,7 +54,11 @@ offset 1, on every slice, 264 heads in all, and counts the worst in
      - BENCH PASS
 
 Sign-off's bench runs ``latency_spacing`` with the others on the RTL and on
-the netlists of both levels. The slice's synthesis came out 62 cells smaller
+the netlists of both levels. On 1.3's top, sign-off's bench and gate-level
+checks of a copy of ``rob_top_133r`` whose bench is ``latency_spacing`` alone
+fail on the RTL and on the synthesized and final netlists alike, with 22
+cycles at 1 edge and 23 at 9 (``make sim-latency-14-fails-netlists``, after
+``make views-133r``). The slice's synthesis came out 62 cells smaller
 (16,927 against 16,989).
 
 ``presetn`` alone and the dispatcher
