@@ -788,6 +788,9 @@ flags through its grant to a lane register, and its worst hold slack +0.055 ns a
 a channel register at the fast corner. The slice's worst setup slack is
 +0.121 ns, the SRAM read of the scoreboard. The kit's extra DRC rules pass with
 no marker on the 1.4 slice, and the kit's rules pass across the edges where the
-slices meet the top (``make drc-edges-14``). Density rules
+slices meet the top (``make drc-edges-14``). On the whole top the extra rules
+mark ten Metal4 pin shapes of ``u_slice0`` that the check reads with the slice
+as a black box, whose merged shapes hold the kit's area, and their latch-up
+group has not been judged on 1.4 (README, What 1.4 leaves open). Density rules
 have not run and the block carries no metal fill, so the chip's fill and
 density checks must cover it.

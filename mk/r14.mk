@@ -367,3 +367,26 @@ sim-latency-14-fails-netlists: $(R14_OLD_SRC)/patched ## the latency case fails 
 	@grep -E '^(PASS|FAIL) +(bench|gatesim)' $(R14_SPACING_13)/run.log
 	@test "$$(grep -c -E '^FAIL +(bench|gatesim)' $(R14_SPACING_13)/run.log)" = 2
 	@test "$$(grep -c -E 'fail (run|synth|final)/test=latency_spacing: .*22 cycles at spacing 1, 23 cycles at spacing 9' $(R14_SPACING_13)/run.log)" = 3
+
+# Metal4 landings at the slices' pins
+# The whole-top run of the extra rules reads the slices as black boxes, and its
+# M4.d (Metal4 area) marks ten Metal4 pin shapes of the slices on their east edge,
+# each 0.061 or 0.104 um2, whose metal goes on inside the slice. This measures
+# each shape in the merged GDS, slices included; the bad input is the same GDS with
+# its slices taken out, where nothing is left at those points.
+R14_METAL_AREA_POINTS := --point 1429.440,979.020 --point 1429.440,971.880 --point 1428.960,939.005 \
+  --point 1429.440,975.660 --point 1429.440,981.120 --point 1429.440,980.280 --point 1429.440,984.480 \
+  --point 1429.440,966.000 --point 1429.440,961.800 --point 1429.440,969.360
+
+.PHONY: check-metal-area-14 check-metal-area-14-fails
+check-metal-area-14: ## the ten Metal4 landings at the slices' pins that the whole top's extra rules mark hold 0.144 um2 in 1.4's merged GDS
+	@$(METAL_AREA) $(R14_TOP_GDS) $(R14_METAL_AREA_POINTS)
+
+check-metal-area-14-fails: ## the same shapes fail in 1.4's top GDS with its slices taken out
+	@mkdir -p $(R14_DIR)/metal_area
+	@$(SPINE_CUT) --count 4 $(R14_TOP_GDS) $(R14_DIR)/metal_area/rob_top_spine.gds > $(R14_DIR)/metal_area/cut.log 2>&1 \
+	  || { tail -n 5 $(R14_DIR)/metal_area/cut.log; exit 1; }
+	@if $(METAL_AREA) $(R14_DIR)/metal_area/rob_top_spine.gds $(R14_METAL_AREA_POINTS) > $(R14_DIR)/metal_area/spine.log 2>&1; then \
+	  cat $(R14_DIR)/metal_area/spine.log; echo "check-metal-area-14: passed the top without its slices"; exit 1; fi
+	@test "$$(grep -c '^metal area at .*: FAIL' $(R14_DIR)/metal_area/spine.log)" = 10
+	@echo "check-metal-area-14-fails: rejected as it should be"; tail -n 1 $(R14_DIR)/metal_area/spine.log

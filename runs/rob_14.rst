@@ -331,6 +331,37 @@ cell from the make file into the top's layout settings, where a rebuild of the
 top gave the same DEF and netlist, and give the two skew benches one shared
 instance of ``rob_top``, with the same verdicts.
 
+Extra DRC rules
+---------------
+
+Sign-off leaves the kit's extra rules out of blocks of over 10,000 cells, so
+they ran outside the release run, each as a sign-off ``drc`` check of a copy of
+the configuration with the extra rules on (``make drc-extra-14``). On the 1.4
+slice they passed, 3 of 3 items and 862 rules with no marker, in 3,217 s while
+other runs shared the machine. The kit's rules across the slices' edges
+(``make drc-edges-14``) passed on the merged top GDS, with no marker more than
+1 um from the band's cut lines and 940 markers at them, each touching one.
+
+On the whole 1.4 top, with patience 2 and its groups four at a time, every
+group but latch-up had finished when 1.4 landed. The main rules gave no
+marker, and the extra rules gave ten, all M4.d (Metal4 area at least
+0.144 um2), from the group that took 223 s::
+
+   Number of DRC errors for maximum rule set: 10
+
+Nine are 0.21 x 0.29 um shapes between x = 1429.335 and 1429.545 um and y =
+961.655 and 984.625 um, 0.0609 um2 each, and one is 0.20 x 0.52 um at
+(1428.86, 938.745) um, 0.1040 um2. They are Metal4 pin shapes on the east
+edge of ``u_slice0``, which the check reads as a black box. Measured in the
+merged GDS, where the slice's metal goes on, the ten shapes hold 0.1449 to
+0.7329 um2 (``make check-metal-area-14``, whose ``-fails`` case finds nothing
+at those points once the slices are taken out). 1.1's top had one marker of
+this kind, listed as a ``tool:`` row, and these are listed the same way. The
+group of the extra front-end rules took 7,741 s, against 6,006 s on 1.3. The
+latch-up group (LU.c, LU.c1), which took 10,523 s on 1.3, was still running
+after more than two and a half hours and ended with the session, so the 1.4
+top is not judged by it.
+
 What failed or went unchecked
 -----------------------------
 
@@ -352,6 +383,6 @@ What failed or went unchecked
   sign-off's bench.
 * The whole-top run of the kit's extra DRC rules on 1.4 was first started with
   two threads, which ran the extra deck as one process, and was stopped after
-  95 minutes to run its groups four at a time, as for 1.3. That run had not
-  finished when this record was written.
+  95 minutes to run its groups four at a time, as for 1.3. Its latch-up group
+  had not finished when 1.4 landed (below).
 * Density rules have not run, and the block carries no metal fill.
