@@ -280,7 +280,7 @@ R14_SKEW_FILES_13 = $(shell python3 -c 'import json; print(" ".join(json.load(op
 # r14_skew_run FOLDER FILES: build the skew bench on FILES and run it on seeds 1 to 3
 define r14_skew_run
 	mkdir -p $(1)
-	verilator $(subst --top-module rob_tb,--top-module rob_reset_skew_tb,$(VERILATOR_FLAGS)) +incdir+r14 --Mdir $(1)/obj $(SIM_MODELS) $(2) r14/rob_reset_skew_tb.sv \
+	verilator $(subst --top-module rob_tb,--top-module rob_reset_skew_tb,$(VERILATOR_FLAGS)) +incdir+r14 --Mdir $(1)/obj $(SIM_MODELS) $(2) tb/rob_tb_pkg.sv r14/rob_reset_skew_tb.sv \
 	  > $(1)/build.log 2>&1 || { tail -n 20 $(1)/build.log; exit 1; }
 	for seed in 1 2 3; do $(1)/obj/Vrob_reset_skew_tb +seed=$$seed +verilator+rand+reset+2 > $(1)/seed$$seed.log 2>&1; \
 	  echo "seed $$seed: $$(grep '^RESET SKEW' $(1)/seed$$seed.log || echo 'no verdict')"; done
@@ -323,7 +323,7 @@ define r14_apb_skew_run
 	mkdir -p $(1)
 	python3 r14/apb_skew.py $(2) $(1)/rob_apb_regs.sv --late $(3) > $(1)/skew_copy.log
 	verilator $(subst --top-module rob_tb,--top-module rob_apb_skew_tb,$(VERILATOR_FLAGS)) +incdir+r14 --Mdir $(1)/obj $(SIM_MODELS) \
-	  $(subst $(2),$(1)/rob_apb_regs.sv,$(4)) r14/rob_apb_skew_tb.sv > $(1)/build.log 2>&1 || { tail -n 20 $(1)/build.log; exit 1; }
+	  $(subst $(2),$(1)/rob_apb_regs.sv,$(4)) tb/rob_tb_pkg.sv r14/rob_apb_skew_tb.sv > $(1)/build.log 2>&1 || { tail -n 20 $(1)/build.log; exit 1; }
 	$(1)/obj/Vrob_apb_skew_tb +verilator+rand+reset+2 +skew_ns=0.3 > $(1)/skew.log 2>&1; true
 	$(1)/obj/Vrob_apb_skew_tb +verilator+rand+reset+2 +skew_ns=0 > $(1)/no_skew.log 2>&1; true
 	echo "skew 0.3 ns: $$(grep '^APB SKEW' $(1)/skew.log || echo 'no verdict')"; echo "no skew: $$(grep '^APB SKEW' $(1)/no_skew.log || echo 'no verdict')"

@@ -1,38 +1,19 @@
 // rst_n against APB accesses, with reset skew between the register file's flop groups
 module rob_apb_skew_tb;
   import rob_pkg::*;
+  import rob_tb_pkg::REG_STATUS;
+  import rob_tb_pkg::REG_CMD_OPEN;
+  import rob_tb_pkg::REG_DROP_COUNT;
+  import rob_tb_pkg::REG_COMPLETION_COUNT;
 
-  localparam real CLK_NS = 7.50;
-  localparam real PCLK_NS = 20.0;
   localparam int LIMIT_CYCLES = 20;
   localparam int RESET_CYCLES = 8;
-  localparam logic [11:0] ADDR_STATUS = 12'h004;
-  localparam logic [11:0] ADDR_CMD_OPEN = 12'h008;
-  localparam logic [11:0] ADDR_DROP_COUNT = 12'h010;
-  localparam logic [11:0] ADDR_COMPLETION_COUNT = 12'h020;
   localparam logic [31:0] OPEN_WORD = 32'h0000_0104;
 
   typedef enum int {READ_WAIT, CLEAR_WAIT, READ_SETUP, CLEAR_SETUP, OPEN_SETUP, STATUS_SETUP} case_t;
   typedef enum int {RESPONSE_LATE, CONTROL_LATE} late_t;
   localparam int CASES = 6;
 
-  // Clocks and resets
-  logic clk = 1'b0;
-  logic pclk = 1'b0;
-  logic rst_n = 1'b1;
-  logic presetn = 1'b1;
-
-  initial begin
-    #1.3;
-    forever #(CLK_NS / 2.0) clk = ~clk;
-  end
-
-  initial begin
-    #4.1;
-    forever #(PCLK_NS / 2.0) pclk = ~pclk;
-  end
-
-  // Ports
   `include "rob_top_apb_only.svh"
 
   // Run state
@@ -110,7 +91,7 @@ module rob_apb_skew_tb;
     bit done;
     bit error;
     for (int poll = 0; poll < limit; poll++) begin
-      apb_transfer(1'b0, ADDR_STATUS, 32'd0, done, error, status);
+      apb_transfer(1'b0, REG_STATUS, 32'd0, done, error, status);
       if (done && !error && status[0] === 1'b1) return;
     end
     report_error("STATUS READY never rose");
@@ -123,9 +104,9 @@ module rob_apb_skew_tb;
     logic [31:0] rdata;
     bit done;
     bit error;
-    apb_transfer(1'b1, ADDR_CMD_OPEN, OPEN_WORD, done, error, rdata);
+    apb_transfer(1'b1, REG_CMD_OPEN, OPEN_WORD, done, error, rdata);
     if (!done || !error) report_error($sformatf("CMD_OPEN during the core reset %0s", done ? "ended OKAY" : "never ended"));
-    apb_transfer(1'b0, ADDR_DROP_COUNT, 32'd0, done, error, rdata);
+    apb_transfer(1'b0, REG_DROP_COUNT, 32'd0, done, error, rdata);
     if (!done || !error) report_error($sformatf("DROP_COUNT read during the core reset %0s", done ? "ended OKAY" : "never ended"));
   endtask
 
@@ -141,10 +122,10 @@ module rob_apb_skew_tb;
     bit error;
     real fall_ns;
     case (kind)
-      READ_WAIT, READ_SETUP: {write, address} = {1'b0, ADDR_DROP_COUNT};
-      CLEAR_WAIT, CLEAR_SETUP: {write, address} = {1'b1, ADDR_COMPLETION_COUNT};
-      OPEN_SETUP: {write, address} = {1'b1, ADDR_CMD_OPEN};
-      default: {write, address} = {1'b0, ADDR_STATUS};
+      READ_WAIT, READ_SETUP: {write, address} = {1'b0, REG_DROP_COUNT};
+      CLEAR_WAIT, CLEAR_SETUP: {write, address} = {1'b1, REG_COMPLETION_COUNT};
+      OPEN_SETUP: {write, address} = {1'b1, REG_CMD_OPEN};
+      default: {write, address} = {1'b0, REG_STATUS};
     endcase
     round_name = $sformatf("%s, lead %0.2f ns", kind.name(), lead);
 
@@ -188,7 +169,7 @@ module rob_apb_skew_tb;
     rst_n = 1'b1;
     wait_ready();
 
-    apb_transfer(1'b0, ADDR_DROP_COUNT, 32'd0, done, error, rdata);
+    apb_transfer(1'b0, REG_DROP_COUNT, 32'd0, done, error, rdata);
     if (!done || error) report_error($sformatf("DROP_COUNT read after the reset %0s", done ? "ended SLVERR" : "never ended"));
   endtask
 

@@ -1,38 +1,21 @@
 // Command opens across presetn alone, with skew in the reset tree of the command FIFO
 module rob_reset_skew_tb;
   import rob_pkg::*;
+  import rob_tb_pkg::REG_STATUS;
+  import rob_tb_pkg::REG_CMD_OPEN;
 
-  localparam real CLK_NS = 7.50;
-  localparam real PCLK_NS = 20.0;
-  localparam logic [11:0] ADDR_STATUS = 12'h004;
-  localparam logic [11:0] ADDR_CMD_OPEN = 12'h008;
   localparam int TAGS = 4 * COMMANDS;
 
   typedef enum int {SYNC_LATE, POINTER_LATE, WRITE_END_LATE} skew_order_t;
 
-  // Clocks and resets
-  logic clk = 1'b0;
-  logic pclk = 1'b0;
-  logic rst_n = 1'b1;
-  logic presetn = 1'b1;
+  `include "rob_top_apb_only.svh"
+
+  // Last clock edges
   real clk_rise_ns = 0.0;
   real pclk_rise_ns = 0.0;
 
-  initial begin
-    #1.3;
-    forever #(CLK_NS / 2.0) clk = ~clk;
-  end
-
-  initial begin
-    #4.1;
-    forever #(PCLK_NS / 2.0) pclk = ~pclk;
-  end
-
   always @(posedge clk) clk_rise_ns = $realtime;
   always @(posedge pclk) pclk_rise_ns = $realtime;
-
-  // Ports
-  `include "rob_top_apb_only.svh"
 
   // Skew forces
   // A late group is modelled by forcing its reset net high after presetn falls, then to the
@@ -152,7 +135,7 @@ module rob_reset_skew_tb;
     bit aborted;
     repeat (4) @(posedge pclk);
     for (int poll = 0; poll < limit; poll++) begin
-      apb_transfer(1'b0, ADDR_STATUS, 32'd0, status, error, aborted);
+      apb_transfer(1'b0, REG_STATUS, 32'd0, status, error, aborted);
       if (!error && !aborted && status[0] === 1'b1) return;
     end
     report_error("STATUS READY never rose");
@@ -176,7 +159,7 @@ module rob_reset_skew_tb;
     open_refused.push_back(1'b0);
     open_dispatches.push_back(0);
     round_position++;
-    apb_transfer(1'b1, ADDR_CMD_OPEN, {16'd0, data}, rdata, error, aborted);
+    apb_transfer(1'b1, REG_CMD_OPEN, {16'd0, data}, rdata, error, aborted);
     if (error) begin
       open_refused[number] = 1'b1;
       report_error($sformatf("%s ended with pslverr while READY was 1", describe(number)));

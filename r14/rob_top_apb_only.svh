@@ -1,4 +1,24 @@
-// rob_top with its APB port driven by the bench and every other input idle
+// Clocks, resets and rob_top with its APB port driven by the bench and every other input idle
+  localparam real CLK_NS = 7.50;
+  localparam real PCLK_NS = 20.0;
+
+  // Clocks and resets
+  logic clk = 1'b0;
+  logic pclk = 1'b0;
+  logic rst_n = 1'b1;
+  logic presetn = 1'b1;
+
+  initial begin
+    #1.3;
+    forever #(CLK_NS / 2.0) clk = ~clk;
+  end
+
+  initial begin
+    #4.1;
+    forever #(PCLK_NS / 2.0) pclk = ~pclk;
+  end
+
+  // Ports
   logic apb_psel = 1'b0;
   logic apb_penable = 1'b0;
   logic apb_pwrite = 1'b0;
