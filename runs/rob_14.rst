@@ -358,9 +358,9 @@ merged GDS, where the slice's metal goes on, the ten shapes hold 0.1449 to
 at those points once the slices are taken out). 1.1's top had one marker of
 this kind, listed as a ``tool:`` row, and these are listed the same way. The
 group of the extra front-end rules took 7,741 s, against 6,006 s on 1.3. The
-latch-up group (LU.c, LU.c1), which took 10,523 s on 1.3, was still running
-after more than two and a half hours and ended with the session, so the 1.4
-top is not judged by it.
+latch-up group (LU.c, LU.c1), which took 10,523 s on 1.3, had no result after
+2 h 49 min and was stopped so that 1.4 could land, so the 1.4 top is not
+judged by it.
 
 What failed or went unchecked
 -----------------------------
@@ -384,5 +384,5 @@ What failed or went unchecked
 * The whole-top run of the kit's extra DRC rules on 1.4 was first started with
   two threads, which ran the extra deck as one process, and was stopped after
   95 minutes to run its groups four at a time, as for 1.3. Its latch-up group
-  had not finished when 1.4 landed (below).
+  was stopped without a result (Extra DRC rules).
 * Density rules have not run, and the block carries no metal fill.

@@ -623,5 +623,7 @@ count of gcell edges short of tracks. slice_14 and top_14 are the whole sign-off
 ``--record`` that top_14's record replaced. top_14's leaf cell was tried first
 at 4 threads in a folder of its own and judged by sign-off's power, clocks,
 slack and electrical checks with ``-D layout``; the rebuild at 8 threads gave
-the same DEF, so the trial adds no row.
+the same DEF, so the trial adds no row. The extra DRC runs on the 1.4 GDS judge
+the layouts of slice_14 and top_14 and add no row; they are in the run record's
+section on the extra DRC rules.
 
