@@ -804,9 +804,10 @@ cycles of the wait).
 
 A reset of the APB side alone (``presetn``) clears the APB interface and the
 command FIFO. Core traffic goes on, and the counters keep their values, apart
-from a counter whose clear was waiting, which may or may not be cleared. Opens
-still in the FIFO are lost, while opens that have reached their slice stay.
-Because firmware cannot tell which of the two happened to an open written just
+from a counter whose clear was waiting, which may or may not be cleared. An
+open still in the FIFO is either dispatched whole in the first two or three
+``clk`` cycles of the reset or lost, while opens that have reached their slice
+stay. Because firmware cannot tell which of the two happened to an open written just
 before the reset, it should reset the core as well when it needs a known state.
 
 Each reset must last at least 100 ns. The longest chain that a reset must
