@@ -23,7 +23,7 @@ step() {
 }
 
 # Patched sources, made once ahead of the two groups that read them
-step sources make --no-print-directory clear-sources grade-sources sources-133r sources-14
+step sources make --no-print-directory clear-sources grade-sources sources-133r sources-14 sources-15
 
 # Function and constraints
 (
@@ -56,6 +56,12 @@ step sources make --no-print-directory clear-sources grade-sources sources-133r 
   step check-release-inputs-14-fails make --no-print-directory check-release-inputs-14-fails
   step check-release-make-14 make --no-print-directory check-release-make-14
   step check-release-make-14-fails make --no-print-directory check-release-make-14-fails
+  step signoff-design-15 make --no-print-directory signoff-design-15
+  step early-15 make --no-print-directory early-15
+  step check-release-inputs-15 make --no-print-directory check-release-inputs-15
+  step check-release-inputs-15-fails make --no-print-directory check-release-inputs-15-fails
+  step check-release-make-15 make --no-print-directory check-release-make-15
+  step check-release-make-15-fails make --no-print-directory check-release-make-15-fails
 ) &
 function_group=$!
 
@@ -78,6 +84,10 @@ function_group=$!
   step sim-reset-skew-14-fails make --no-print-directory sim-reset-skew-14-fails
   step sim-apb-skew-14 make --no-print-directory sim-apb-skew-14
   step sim-apb-skew-14-fails make --no-print-directory sim-apb-skew-14-fails
+  step sim-apb-release-15-fails make --no-print-directory sim-apb-release-15-fails
+  step sim-latency-15 make --no-print-directory sim-latency-15
+  step sim-reset-skew-15 make --no-print-directory sim-reset-skew-15
+  step sim-apb-skew-15 make --no-print-directory sim-apb-skew-15
 ) &
 layout_group=$!
 
