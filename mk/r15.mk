@@ -238,3 +238,18 @@ R15_DRC_CONFIGS ?= rob_top_15
 .PHONY: drc-extra-15
 drc-extra-15: ## the kit's extra DRC rules on 1.5's top GDS, a sign-off drc run (R15_DRC_CONFIGS picks the configurations)
 	@$(MAKE) --no-print-directory drc-extra-133r R13_DRC_CONFIGS="$(R15_DRC_CONFIGS)" R13_DRC_DIR=$(R15_DIR)/drc
+
+# Metal4 landings at the slices' pins in 1.5's merged GDS, the shapes that the
+# whole 1.4 top's extra rules marked with the slices read as black boxes (mk/r14.mk)
+.PHONY: check-metal-area-15 check-metal-area-15-fails
+check-metal-area-15: ## the ten Metal4 landings at the slices' pins hold 0.144 um2 in 1.5's merged top GDS
+	@$(METAL_AREA) $(R15_TOP_GDS) $(R14_METAL_AREA_POINTS)
+
+check-metal-area-15-fails: ## the same shapes fail in 1.5's top GDS with its slices taken out
+	@mkdir -p $(R15_DIR)/metal_area
+	@$(SPINE_CUT) --count 4 $(R15_TOP_GDS) $(R15_DIR)/metal_area/rob_top_spine.gds > $(R15_DIR)/metal_area/cut.log 2>&1 \
+	  || { tail -n 5 $(R15_DIR)/metal_area/cut.log; exit 1; }
+	@if $(METAL_AREA) $(R15_DIR)/metal_area/rob_top_spine.gds $(R14_METAL_AREA_POINTS) > $(R15_DIR)/metal_area/spine.log 2>&1; then \
+	  cat $(R15_DIR)/metal_area/spine.log; echo "check-metal-area-15: passed the top without its slices"; exit 1; fi
+	@test "$$(grep -c '^metal area at .*: FAIL' $(R15_DIR)/metal_area/spine.log)" = 10
+	@echo "check-metal-area-15-fails: rejected as it should be"; tail -n 1 $(R15_DIR)/metal_area/spine.log
