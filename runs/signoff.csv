@@ -59,6 +59,21 @@ rob_slice_14,setup_slack_ns,0.120545
 rob_slice_14,synth_cells,16927
 rob_slice_14,timed_endpoints,13362
 rob_slice_14,wire_length_um,1.29061e+06
+rob_slice_15,bench_merge_wait_grants,3
+rob_slice_15,bench_release_latency_cycles,10
+rob_slice_15,bench_sector_cycles,64
+rob_slice_15,cell_area_um2,367213
+rob_slice_15,core_area_um2,1.38671e+06
+rob_slice_15,die_area_um2,1.4626e+06
+rob_slice_15,excepted_endpoints,0
+rob_slice_15,exceptions,4
+rob_slice_15,hold_slack_ns,0.079788
+rob_slice_15,period_ns,7.5
+rob_slice_15,power_mw,10.296
+rob_slice_15,setup_slack_ns,0.120545
+rob_slice_15,synth_cells,16927
+rob_slice_15,timed_endpoints,13362
+rob_slice_15,wire_length_um,1.29061e+06
 rob_slice_eco,bench_merge_wait_grants,3
 rob_slice_eco,bench_release_latency_cycles,10
 rob_slice_eco,bench_sector_cycles,64
@@ -138,6 +153,22 @@ rob_top_14,setup_slack_ns,0.644267
 rob_top_14,synth_cells,18544
 rob_top_14,timed_endpoints,25047
 rob_top_14,wire_length_um,4.13672e+06
+rob_top_15,bench_merge_wait_grants,3
+rob_top_15,bench_release_latency_cycles,10
+rob_top_15,bench_sector_cycles,64
+rob_top_15,cell_area_um2,512541
+rob_top_15,core_area_um2,8.00848e+06
+rob_top_15,die_area_um2,8.1174e+06
+rob_top_15,excepted_endpoints,6756
+rob_top_15,exceptions,16
+rob_top_15,hold_slack_ns,0.056796
+rob_top_15,max_delays_ns,7.5
+rob_top_15,period_ns,7.5
+rob_top_15,power_mw,81.3469
+rob_top_15,setup_slack_ns,0.621613
+rob_top_15,synth_cells,18341
+rob_top_15,timed_endpoints,25047
+rob_top_15,wire_length_um,4.19224e+06
 rob_top_clear,bench_merge_wait_grants,3
 rob_top_clear,bench_release_latency_cycles,10
 rob_top_clear,bench_sector_cycles,64
