@@ -133,23 +133,45 @@ check-standalone-sdc-slice-15: ## 1.5's slice constraints in plain sta give the 
 # Power by level and clock insertion, against 1.2's recorded figures as in 1.4
 R15_POWER = python3 scripts/power_levels.py --before 1.2:rob_slice_133,rob_top_133 --after 1.5:$(R15_SLICE_RUN),$(R15_TOP_RUN)
 
-.PHONY: check-power-15 check-insertion-15
+.PHONY: check-power-15 check-power-15-fails check-insertion-15 check-insertion-15-fails
 check-power-15: ## power of the 1.5 slice and of the top's own cells below 1.2's, with both clock trees' share
 	@$(R15_POWER) --record runs/signoff.csv
+
+# A copy of the record in which 1.2's top drew 2 mW less must fail on the top's own cells.
+check-power-15-fails: ## the 1.5 power check rejects a record whose 1.2 top drew less
+	@mkdir -p $(OWNCHECK_DIR)
+	@awk -F, -v OFS=, '$$1 == "rob_top_133" && $$2 == "power_mw" { $$3 = $$3 - 2 } { print }' runs/signoff.csv > $(OWNCHECK_DIR)/lower_power_15.csv
+	@! cmp -s runs/signoff.csv $(OWNCHECK_DIR)/lower_power_15.csv
+	@$(call expect_fail,$(R15_POWER) --record $(OWNCHECK_DIR)/lower_power_15.csv,power_15)
+	@grep -q "^top's own cells: 1.5 is not below 1.2$$" $(OWNCHECK_DIR)/power_15.log
 
 check-insertion-15: ## clk insertion of the 1.5 top's slow model within 1.2's 2.50 ns, with pclk's and the slice's
 	@$(R14_INSERTION) $(R15_VIEWS_OUT)/rob_top/rob_top_slow.lib --pin clk=2.50 --pin pclk
 	@$(R14_INSERTION) $(R15_VIEWS_OUT)/rob_slice/rob_slice_slow.lib --pin clk
 
+# A copy of the 1.5 top's model with clk's first tree path entry at 2.51 ns must fail.
+check-insertion-15-fails: ## the insertion check rejects a 1.5 top model whose clk tree path is 2.51 ns
+	@mkdir -p $(OWNCHECK_DIR)
+	@python3 -c 'import re, sys; text = open(sys.argv[1]).read(); \
+	  start = text.index("max_clock_tree_path"); values = text.index("values", start); quote = text.index("\"", values) + 1; \
+	  end = min(text.index(",", quote), text.index("\"", quote)); open(sys.argv[2], "w").write(text[:quote] + "2.51" + text[end:])' \
+	  $(R15_VIEWS_OUT)/rob_top/rob_top_slow.lib $(OWNCHECK_DIR)/late_clock_15.lib
+	@$(call expect_fail,$(R14_INSERTION) $(OWNCHECK_DIR)/late_clock_15.lib --pin clk=2.50,insertion_15)
+	@grep -q '^clk: 2.510 ns (at most 2.50, FAIL)$$' $(OWNCHECK_DIR)/insertion_15.log
+
 # The kit's DRC rules across the edges where the slices meet the 1.5 top
 R15_TOP_GDS := $(R15_DIR)/rob_top/flow/results/ihp-sg13g2/rob_top/base/6_final.gds
 
-.PHONY: drc-edges-15
+.PHONY: drc-edges-15 drc-edges-15-fails
 drc-edges-15: ## the kit's DRC rules across the edges where the slices meet the 1.5 top
 	@$(MAKE) --no-print-directory R13_TOP_GDS=$(R15_TOP_GDS) R13_EDGE_DIR=$(R15_DIR)/drc_edges drc-edges-133r
 
+drc-edges-15-fails: ## the edge check rejects 1.5's band with a Metal2 square on a slice's edge
+	@$(MAKE) --no-print-directory R13_TOP_GDS=$(R15_TOP_GDS) R13_EDGE_DIR=$(R15_DIR)/drc_edges drc-edges-133r-fails
+
 # Every 1.5 check, in the summary loop of the frozen checks. The -fails cases of
-# 1.4's checks that read only their bad inputs or 1.3's RTL are 1.4's targets.
+# 1.4's checks that read only 1.3's RTL or the 1.4 slice, which 1.5 builds, are
+# 1.4's targets.
 R15_OWNCHECK_TARGETS := check-release-inputs check-release-inputs-fails check-release-inputs-133r check-release-inputs-133r-fails \
   check-release-make-133r check-release-make-133r-fails check-release-inputs-14 check-release-inputs-14-fails \
   check-release-make-14 check-release-make-14-fails check-release-inputs-15 check-release-inputs-15-fails \
@@ -158,7 +180,7 @@ R15_OWNCHECK_TARGETS := check-release-inputs check-release-inputs-fails check-re
   xcheck-15 check-banned-15 check-utilization-15 check-utilization-14-fails \
   check-hold-buffers-15 check-channels-15 check-passthrough-15 check-ir-sum-15 \
   scan-shift-15 flat-timing-15 check-antenna-strict-15 check-standalone-sdc-top-15 check-standalone-sdc-slice-15 \
-  check-power-15 check-power-14-fails check-insertion-15 check-insertion-14-fails drc-edges-15 drc-edges-14-fails
+  check-power-15 check-power-15-fails check-insertion-15 check-insertion-15-fails drc-edges-15 drc-edges-15-fails
 
 owncheck-15: ## every own check of release 1.5, with a summary
 	@$(MAKE) --no-print-directory owncheck OWNCHECK_DIR=$(R15_OWNCHECK_DIR) OWNCHECK_TARGETS="$(R15_OWNCHECK_TARGETS)"
