@@ -359,8 +359,8 @@ at those points once the slices are taken out). 1.1's top had one marker of
 this kind, listed as a ``tool:`` row, and these are listed the same way. The
 group of the extra front-end rules took 7,741 s, against 6,006 s on 1.3. The
 latch-up group (LU.c, LU.c1), which took 10,523 s on 1.3, had no result after
-2 h 49 min and was stopped so that 1.4 could land, so the 1.4 top is not
-judged by it.
+2 h 49 min and was stopped so that 1.4 could land. The run repeated in full
+after 1.4's release passed every rule (run record of 1.5, Extra DRC rules).
 
 What failed or went unchecked
 -----------------------------

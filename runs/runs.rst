@@ -526,6 +526,26 @@ and about 1,928,000 um2.
      - 506,909
      - 23.49
      - 26.29
+   * - top_15_first
+     - GDS and views, whole sign-off (1.5 RTL, 1.4 settings)
+     - +0.843
+     - 0
+     - +0.054
+     - not read
+     - not read
+     - 511,118
+     - 23.68
+     - 26.51
+   * - top_15
+     - GDS and views, whole sign-off (clock port loads moved)
+     - +0.622
+     - 0
+     - +0.057
+     - 4
+     - 0
+     - 512,541
+     - 23.75
+     - 26.58
 
 From ``slice_route_64_first`` on, runs go through ``make views-slice`` or as far
 as the stage given. Their setup and hold are at global route after repair
@@ -627,3 +647,11 @@ the same DEF, so the trial adds no row. The extra DRC runs on the 1.4 GDS judge
 the layouts of slice_14 and top_14 and add no row; they are in the run record's
 section on the extra DRC rules.
 
+The rows from top_15_first on are release 1.5, recorded in the run record "The
+top's mutants (release 1.5)". 1.5 takes the slice of slice_14 unchanged, so it
+adds no slice row. top_15_first and top_15 are whole sign-off runs recorded
+with ``--record``, top_15's record replacing top_15_first's. top_15_first failed
+sign-off's electrical check (``pclk`` with 9 loads against 8), and the rebuild
+with the clock port hook overwrote its flow logs before its overflow and the
+router's DRC count were read; sign-off's drc check passed on it. The extra DRC runs on the 1.5
+top judge the layout of top_15 and add no row.
