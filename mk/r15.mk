@@ -149,15 +149,10 @@ check-insertion-15: ## clk insertion of the 1.5 top's slow model within 1.2's 2.
 	@$(R14_INSERTION) $(R15_VIEWS_OUT)/rob_top/rob_top_slow.lib --pin clk=2.50 --pin pclk
 	@$(R14_INSERTION) $(R15_VIEWS_OUT)/rob_slice/rob_slice_slow.lib --pin clk
 
-# A copy of the 1.5 top's model with clk's first tree path entry at 2.51 ns must fail.
+# 1.4's bad input, a copy of the top's model with clk's first tree path entry at
+# 2.51 ns, made from 1.5's model
 check-insertion-15-fails: ## the insertion check rejects a 1.5 top model whose clk tree path is 2.51 ns
-	@mkdir -p $(OWNCHECK_DIR)
-	@python3 -c 'import re, sys; text = open(sys.argv[1]).read(); \
-	  start = text.index("max_clock_tree_path"); values = text.index("values", start); quote = text.index("\"", values) + 1; \
-	  end = min(text.index(",", quote), text.index("\"", quote)); open(sys.argv[2], "w").write(text[:quote] + "2.51" + text[end:])' \
-	  $(R15_VIEWS_OUT)/rob_top/rob_top_slow.lib $(OWNCHECK_DIR)/late_clock_15.lib
-	@$(call expect_fail,$(R14_INSERTION) $(OWNCHECK_DIR)/late_clock_15.lib --pin clk=2.50,insertion_15)
-	@grep -q '^clk: 2.510 ns (at most 2.50, FAIL)$$' $(OWNCHECK_DIR)/insertion_15.log
+	@$(MAKE) --no-print-directory R14_VIEWS_OUT=$(R15_VIEWS_OUT) check-insertion-14-fails
 
 # The kit's DRC rules across the edges where the slices meet the 1.5 top
 R15_TOP_GDS := $(R15_DIR)/rob_top/flow/results/ihp-sg13g2/rob_top/base/6_final.gds

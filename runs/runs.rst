@@ -645,7 +645,8 @@ at 4 threads in a folder of its own and judged by sign-off's power, clocks,
 slack and electrical checks with ``-D layout``; the rebuild at 8 threads gave
 the same DEF, so the trial adds no row. The extra DRC runs on the 1.4 GDS judge
 the layouts of slice_14 and top_14 and add no row; they are in the run record's
-section on the extra DRC rules.
+section on the extra DRC rules, and the whole top's run repeated from commit
+``911ebc9`` is in the run record of 1.5.
 
 The rows from top_15_first on are release 1.5, recorded in the run record "The
 top's mutants (release 1.5)". 1.5 takes the slice of slice_14 unchanged, so it
